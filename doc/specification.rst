@@ -1,0 +1,423 @@
+gurkha-vqd specification
+========================
+
+gurkha-vqd is one slice of the accelerator's weight path. It takes lattice
+vector-quantized weights from weight fetch at 4 bits a weight, looks each code
+up in two stages of banked codebooks, adds the scaled residual, undoes the
+randomized Hadamard rotation, and hands 32 BF16 weights a cycle to its matrix
+engine. The slice is hardened flat in ASAP7 at 1.0 GHz and placed 16 times,
+once beside each matrix engine. When the slice stalls, its engine stalls.
+
+The level and the RTL top module are both ``gurkha_vqd``. The ports,
+registers and resets are specified in the interface note, which this
+document does not repeat. The reference model (``model/vqd_model.py``) is
+bit exact to this document.
+
+Number formats
+--------------
+
+Codes
+~~~~~
+
+A code is 16 bits and covers 8 weights.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [7:0]
+     - ``index``
+     - entry of the half-lattice base table
+   * - [14:8]
+     - ``sign[6:0]``
+     - sign of elements 0 to 6, 1 for negative
+   * - [15]
+     - ``shift``
+     - 1 for +1/4, 0 for -1/4
+
+The sign of element 7 is implied by even parity: ``sign[7]`` is the XOR of
+``sign[6:0]``, so every decoded vector has an even number of sign flips.
+
+Base vectors
+~~~~~~~~~~~~
+
+A base vector is a 32-bit word of eight 4-bit unsigned elements, element i in
+bits ``[4i+3:4i]``, each in units of 1/2. Each stage holds four codebooks of
+256 vectors. The vector of (codebook c, index x) lives in bank ``x[1:0]`` of
+its stage, at row ``{c[1:0], x[7:2]}``, so each 256x32 bank holds 64 vectors
+of each of the four codebooks.
+
+Decode
+~~~~~~
+
+With base element b (0 to 15), sign s and shift h, the decoded element in
+units of 1/4 is
+
+.. code-block:: text
+
+   v = (s ? -2b : 2b) + (h ? +1 : -1)          range -31 to +31
+
+A first-stage vector v1 and a residual vector v2 give the lane value, in
+units of 2^-10,
+
+.. code-block:: text
+
+   w = 256 * v1 + SCALE * v2                   two-stage, SCALE 0 to 255
+   w = 256 * v1                                single-stage
+
+so ``|w| <= 31*256 + 255*31 = 15,841`` and w fits 16 bits signed.
+
+Inverse Hadamard
+~~~~~~~~~~~~~~~~
+
+A block is 64 consecutive columns of one row, w[0] to w[63]. The butterfly
+computes the unnormalized Walsh-Hadamard transform in natural order,
+
+.. code-block:: text
+
+   y[i] = sum over j of (-1)^popcount(i & j) * w[j]
+
+with ``|y| <= 64 * 15,841 = 1,013,824``, which fits 21 bits signed. The
+normalization of 1/8 is left to ``EXP_OFFSET``. The cross-beat stage (stride
+32) comes first, then strides 1, 2, 4, 8 and 16 inside each half.
+
+Column signs
+~~~~~~~~~~~~
+
+Each set has a sign memory of 128 words of 64 bits. The blocks of a tensor are
+counted from 0 at its first block, and the count wraps to 0 after ``ROWLEN - 1``.
+Block b of a row reads word b, and bit j of that word negates column j:
+``z[j] = sign ? -y[j] : y[j]``.
+
+BF16 conversion
+~~~~~~~~~~~~~~~
+
+The weight is ``z * 2^(EXP_OFFSET - 10)``, with ``EXP_OFFSET`` from -32 to
++31. For z = 0 the result is ``0x0000``. Otherwise, with m = |z| and p the
+position of the leading one of m (0 to 20):
+
+* the biased exponent is ``127 + p - 10 + EXP_OFFSET``, between 85 and 138,
+  so no weight overflows or underflows;
+* for p of 7 or less the 8-bit significand ``m << (7 - p)`` is exact;
+* for larger p, m is shifted right by ``p - 7`` and rounded to nearest, ties to
+  even; a carry out of the significand raises the exponent by one;
+* the result is ``{sign, exponent[7:0], significand[6:0]}``.
+
+Tensors, beats and blocks
+-------------------------
+
+A two-stage beat carries 32 weights and two beats make a block. A
+single-stage beat carries 64 weights, which intake splits into two half-beats
+of four first-stage codes on consecutive cycles. From intake onward every
+beat is therefore 32 weights, four lookups a stage and half a block, and the
+residual lookups, window slots and lanes stay idle in a single-stage tensor.
+
+Every beat carries its set index, a first-beat flag, a last-beat flag and its
+half of the block from intake to the output, so each stage reads its own
+tensor's shadow fields and sign memory while the next tensor is already in
+the pipe.
+
+Descriptor sets
+~~~~~~~~~~~~~~~
+
+Intake holds a set pointer, 0 after a core reset. A tensor starts on the set
+it points to, and only once that set is armed: its first accepted beat moves
+the set from armed to active, and its accepted ``s_axis_tlast`` moves the
+pointer to the other set. The set turns free when the output beat with
+``out_last`` is taken. Arming copies the cfg-domain descriptor into the set's
+own core-domain shadow, so that neither a cfg reset nor a later write of the
+descriptor can change an armed or running tensor. Arming, loads into the
+codebooks a set reads and loads into its sign memory are refused while the
+set is in use (interface note, Conflicts between requests).
+
+Pipeline
+--------
+
+Data moves west to east through the units below. The 512-bit datapath is 32
+lanes of one weight each, in four lane groups of 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Function
+     - Macros
+   * - Intake
+     - ``u_intake``
+     - input register, 128-deep FIFO with a fall-through bypass when empty,
+       half-beat split, set pointer, tensor boundary
+     - 2 x fakeregfile_128x64
+   * - Gather
+     - ``u_gather``
+     - dispatch, 8 bank request queues, bank arbitration with load writes,
+       return muxes, reorder window
+     - 8 x fakeram7_256x32
+   * - Decode
+     - ``u_decode``
+     - sign flips with implied parity, shift, residual scale and add
+     - none
+   * - Hadamard
+     - ``u_hadamard``
+     - 64-point butterfly over two beats
+     - none
+   * - Sign flip
+     - ``u_signflip``
+     - column signs from the set's sign memory
+     - 2 x fakeram7_128x64
+   * - BF16
+     - ``u_bf16``
+     - conversion with exponent offset, round to nearest even
+     - none
+   * - Output
+     - ``u_outbuf``
+     - output register and one skid register
+     - none
+   * - Control
+     - ``u_ctrl``
+     - AXI4-Lite slave, descriptors and shadows, load sequencing, counters,
+       BIST start and status
+     - none
+   * - BIST
+     - ``u_bist``
+     - March C- on all twelve macros in parallel
+     - none
+   * - Clock and reset
+     - ``u_clkrst``
+     - cfg_clk gate, reset synchronizers, unit root clock gates
+     - none
+
+The stages from window retire to the output buffer advance together on one
+registered advance signal from the output buffer, which is high while its
+skid register is empty. Back-pressure on ``out_ready`` therefore freezes the
+whole datapath behind the output within one cycle, bubbles included, and the
+skid register absorbs the beat in flight. The gather's queues and banks keep
+working behind a frozen datapath until the window is full, and intake and
+its FIFO then take up the rest.
+
+Latency
+~~~~~~~
+
+Latency is counted in cycles from the cycle in which a block's first beat is
+accepted to the cycle in which ``out_valid`` first shows that block's first
+output beat. It is measured with an empty pipeline, ``out_ready`` high and
+input offered at the block's own rate (one beat a cycle for two-stage codes,
+one beat every two cycles for single-stage ones), so that a FIFO filled by a
+faster source does not count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - input register
+     - 1
+   * - FIFO bypass when empty (through the macros: 3)
+     - 1
+   * - dispatch into the bank queues
+     - 1
+   * - bank address register at the queue head
+     - 1
+   * - bank read, four-to-one return mux and capture
+     - 1
+   * - window retire
+     - 1
+   * - decode
+     - 3
+   * - wait for the block's second beat
+     - 1
+   * - Hadamard, cross-beat stage then five in-beat stages
+     - 3
+   * - column sign flip
+     - 1
+   * - BF16 conversion
+     - 2
+   * - output register
+     - 1
+   * - total
+     - 17 (19 through the macros)
+
+The requirement is at most 20 cycles. The measured figure is in the README.
+
+Throughput and the reorder window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stage has four banks that each serve one read a cycle, and a beat brings
+four reads a stage, so a conflict-free stream (the four indices of each stage
+in four different banks) runs at 32 weights a cycle. With uniformly random
+indices a beat often puts two or more reads on one bank. The per-bank queues
+of 8 requests absorb these bursts, and the window, which holds whole beats
+from dispatch to in-order retire, sets the sustained rate. A queueing model
+with the dispatch-to-retire delay of the latency table gives about 23 weights
+a cycle for a 6-beat window, 24.7 for 7, 26 for 8, 28 for 10 and 29 for 12.
+The window depth is the parameter ``REORDER_BEATS``, planned at 8 and allowed
+from 8 to 12. The gather rules, as model-checked, are in the gather rules
+note.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+     - Wrapper
+   * - fakeregfile_128x64 (1R1W)
+     - 2
+     - intake FIFO, 128 entries of 128 bits
+     - ``vqd_fifo_ram``
+   * - fakeram7_256x32 (1RW)
+     - 8
+     - codebook banks, four a stage
+     - ``vqd_codebook_ram``
+   * - fakeram7_128x64 (1RW)
+     - 2
+     - sign memories, one a set
+     - ``vqd_sign_ram``
+
+Each wrapper holds the multiplexer that gives the macro to the BIST. A
+macro's enable is high only in a cycle in which it is read or written: the
+FIFO macros only when the bypass is not taken, each bank once a lookup or a
+load write, and each sign memory once a block. The residual banks stay
+disabled for the whole of a single-stage tensor. The kit's views of these
+macros are typical only, so their timing figures are estimates and they
+carry a 10% derate.
+
+BIST
+~~~~
+
+The BIST runs March C- on all twelve macros in parallel, with an all-zero and
+an all-one word as backgrounds:
+
+.. code-block:: text
+
+   up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+The 128-word macros finish first and wait. Each macro has a fail bit, which a
+mismatch in any read sets. The test ends with every word 0.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Definition
+   * - ``core_clk``
+     - port clock, 1.0 ns in ``func`` and ``bist``, 5.0 ns in ``shift``
+   * - ``cfg_clk``
+     - core_clk gated by ``u_clkrst`` with the registered ``cfg_phase``,
+       2.0 ns with edges {1 2 5} of core_clk
+
+The divider is at the accelerator top. A core_clk register in the south strip
+takes ``cfg_phase`` and drives the enable of the cfg_clk gate, so the block's
+cfg_clk rises on the same edges as the top's. The same register qualifies
+every transfer between the domains. Since cfg_clk is a gated core_clk, paths
+between the domains are ordinary timed paths of one master, and neither
+reset changes the other domain's clock.
+
+Transfers between the domains follow one rule. A cfg-domain request is a
+level held with its payload until its completion is seen, and the core domain
+acts on it once, in a cycle qualified by the phase. A core-domain completion
+stays asserted until the cfg side drops the request. Each domain's reset is
+passed to the other as a level, so a core reset completes an outstanding
+access with SLVERR and a cfg reset cancels a pending one and clears its
+completion. Counters live in the core domain and are read through a snapshot.
+
+Every register has a synchronous reset or none (data registers behind a
+valid), because the ASAP7 scan flops have no asynchronous reset. The
+synchronizer's second stage already forces the port readies and valids low,
+one cycle before the reset tree reaches the logic, and the synchronized reset
+is ORed into the enable of every clock gate, so that a reset reaches flops
+behind a closed gate. The minimum lengths in the interface note cover the
+synchronizer, the reset tree, the gate opening and the pipeline flush.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Held
+   * - ``func``
+     - ``scan_en`` 0
+   * - ``shift``
+     - ``scan_en`` 1: every clock gate passes the clock, and cfg_clk is
+       core_clk itself
+   * - ``bist``
+     - ``scan_en`` 0, memory wrappers on the BIST side
+
+Clock gating
+~~~~~~~~~~~~
+
+Each unit has a root clock gate in ``u_clkrst`` whose enable comes from a
+register in the unit, set one cycle ahead of the work. Inside each unit, each
+pipeline stage of each lane group has a second gate enabled by that stage's
+incoming valid (and the advance signal), which is registered and therefore
+known a cycle ahead. Clock power then follows the data rate, which the
+partial-load target needs. Every gate is a ``vqd_icg`` with its test enable
+on ``scan_en``.
+
+Scan
+~~~~
+
+Scan is full. After the floorplan every flop is swapped for its SDFH twin, and
+after the first global placement 16 chains are stitched by location, balanced
+to within one flop, with no chain ending on a synchronizer's first stage. The
+scan flops give QN only, so the chains invert. ``scan_en`` gets a buffer
+tree.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east. The outline is a
+rectangle at 1.2:1 (width to height), sized so that the standard-cell area
+after the scan swap plus the macro area is 48% of the core. The outline is
+fixed at RTL freeze from the measured scan-mapped area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - west strip
+     - code stream pins, input register, the two FIFO macros mirrored so their
+       pins face east
+   * - north band, west half
+     - first-stage banks as two mirrored pairs, the pin edges of each pair
+       facing a shared channel of about 12 um that holds the queue heads,
+       address registers and return muxes
+   * - south band, west half
+     - residual banks, placed the same way
+   * - centre west
+     - dispatch, queues and reorder window between the bank bands
+   * - centre
+     - decode, then the Hadamard lanes stacked north to south
+   * - north and south, east third
+     - the two sign memories beside the sign flip stage
+   * - east strip
+     - BF16, output register and output pins in lane order
+   * - south, middle
+     - control, BIST, clock and reset, with their pins
+
+Macros keep 5 um halos, and channels between macros that carry no planned
+logic get soft blockages. Signal routing uses M1 to M7. Every third M7 track
+is kept free for the engine result buses that cross the block: the
+floorplan draws obstructions on those tracks while the block is routed. The
+LEF abstract shows the opposite, with the reserved tracks open and the other
+two thirds of M7 blocked, so that the top's router can use exactly the
+reserved tracks.
+
+Power grid
+~~~~~~~~~~
+
+Rails are on M1 and M2. M5 and M6 straps join them to a mesh of M8 and M9,
+which carry power alone. M7 carries no straps. Each M8 strap lies over an M6
+strap and joins it through via stacks on free M7 tracks. Bumps stand on a
+50 um grid, VDD and VSS in a checkerboard, starting 25 um from the lower-left
+corner of the die. The static drop limit is 3% at 1.25 times full-load power,
+so 2.4% at full-load power. This limit is the block's whole share: the top's
+own drop between the bumps and the M9 mesh is not counted in it.
