@@ -342,7 +342,13 @@ domain only. Neither reset clears the contents of the twelve memories.
 
 A port's ready and valid outputs go low in the first cycle of the reset and
 rise again one cycle after the logic behind them leaves reset, so no transfer
-completes while the logic behind the port is in reset. Within the minimum
+completes while the logic behind the port is in reset. In rising edges of the
+port's clock (core_clk for the stream and output ports, cfg_clk for the
+control port), counted from the first edge at which the reset input is seen
+low, the outputs are low from edge 3 on. Counted from the first edge at which
+the reset input is seen high again, they stay low through edge 4, so the
+earliest transfer after a reset completes at edge 5. A transfer that
+completes before edge 3 of a reset is discarded by it. Within the minimum
 length this covers the two synchronizer stages, the reset tree, one cycle for
 the clock gates to open and the pipeline flush. The first access after a reset
 ends is served normally.
