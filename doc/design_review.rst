@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, and a second set of cases was raised later from the same two
+documents. Each finding below has its failing case, its severity, the fix that
+the specification now carries (or the reason for none), and the test or run
+that covers it. The status column says what has been run; "planned" means the
+covering test exists in the plan of this document but has not yet been run on
+the design.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 19 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A row of four 256x32 banks turned 90 degrees to face the window is
+       about 208 um long in a 172 um core, with M4 pins across M4's
+       direction. Unturned, each bank's pins face the next bank's halo.
+     - high
+     - Banks stay R0 or mirrored, two mirrored pairs a stage, the pin edges
+       of a pair facing a shared 12 um channel with the queue heads, address
+       registers and return muxes.
+     - floorplan check (macro orientation, pin edge toward a channel); placed
+       timing of the bank return path
+     - see README
+   * - R2
+     - Sizing the core at 48% from the synthesized netlist leaves out about
+       1,060 um2 of scan flops, so placement starts at about 52%.
+     - high
+     - The core is sized from the scan-mapped cell area plus the macros.
+     - floorplan check (utilization on the placed, scan-swapped design)
+     - see README
+   * - R3
+     - With the FIFO full behind back-pressure about 148 beats of tensor A are
+       in flight when its tlast is accepted. Rewriting set 0 then corrupts A's
+       last blocks.
+     - high
+     - Every beat carries its set to the output; a set stays in use until its
+       ``out_last`` is taken; writes to its sign memory or codebooks and
+       re-arming it are refused with SLVERR.
+     - bench run ``test=switch``
+     - see README
+   * - R4
+     - A core reset alone returned the set pointer to 0 while the control side
+       still showed set 1 in use; a cfg reset alone cleared the descriptors
+       under a running tensor.
+     - high
+     - Set pointer, flags and shadows live in the core domain; a core reset
+       frees both sets; a cfg reset leaves them alone.
+     - bench runs ``test=reset_core`` and ``test=reset_cfg``
+     - see README
+   * - R5
+     - The synchronized reset clears the ready register at edge k, but the
+       ready shown before edge k lets a beat transfer at edge k, which the
+       clearing input register loses.
+     - high
+     - Port readies and valids are cleared by the synchronizer's second stage,
+       one cycle ahead of the logic, and released one cycle after it.
+     - bench assertions in ``test=reset_core``, ``test=reset_cfg`` and
+       ``test=reset_both``
+     - see README
+   * - R6
+     - A core-side pulse raised at edge 2n and dropped at 2n+1 is missed by
+       the cfg side; a cfg request held over two core edges acts twice.
+     - medium
+     - Requests are levels acted on once in the phase-qualified cycle;
+       completions stay high until the request drops; counters live in the
+       core domain behind a snapshot.
+     - bench run ``test=control`` (accesses in both phases, counters against
+       beats); crossing model in the gather rules note
+     - see README
+   * - R7
+     - In a conflict-free stream every bank queue is always busy, so a load
+       that waits for an empty queue waits until the tensor ends.
+     - medium
+     - A load that has waited 16 cycles takes the next bank cycle ahead of
+       the queue head (see S5).
+     - bench run ``test=control`` (load during a conflict-free stream, with
+       its bound)
+     - see README
+   * - R8
+     - The latency table left out the bank address register, and a
+       single-stage stream offered every cycle fills the FIFO and reports
+       about 275 cycles.
+     - medium
+     - The table counts the address register (17 cycles, 19 through the
+       macros), and latency is measured at the block's own rate.
+     - goal ``bench_latency_cycles``; single-stage check in ``test=stream``
+     - see README
+   * - R9
+     - With gates only at the unit root and per lane group, decode, Hadamard
+       and BF16 clock every cycle at partial load, which puts the ratio near
+       55%.
+     - medium
+     - Stage-level gates per lane group on each stage's incoming valid, and
+       single-stage beats split so the residual half stays gated.
+     - power estimate of the three workloads on the first placed netlist
+       (runs/)
+     - see README
+   * - R10
+     - ``cfg_phase`` drove the cfg_clk gate straight from the port, about
+       250 ps ahead of the port registers' mean arrival.
+     - medium
+     - A south-strip core_clk register takes ``cfg_phase`` and drives the
+       gate.
+     - sign-off clocks and slack on the ``cfg_phase`` port and the crossing
+       paths
+     - see README
+   * - R11
+     - With every third M7 track reserved only minimum-width M7 wires fit, so
+       no M7 strap layer can be built, and M8 and M6 both run horizontally.
+     - medium
+     - No M7 straps; each M8 strap over an M6 strap, joined by via stacks on
+       free M7 tracks; M5 and M6 density derived from the drop budget.
+     - floorplan check (routing layers, reserved tracks); static drop at the
+       bump sites
+     - see README
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 19 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - A cfg reset after set 1 was armed cleared set 1's descriptor, and the
+       shadow was copied from the cleared registers at the tensor's first
+       beat.
+     - high
+     - Arming copies the descriptor into the set's core-domain shadow, and
+       arming is refused while the set is in use.
+     - bench run ``test=reset_cfg`` (set armed before the reset)
+     - see README
+   * - S2
+     - A LEF abstract that keeps the routing obstructions on the reserved M7
+       tracks blocks exactly the tracks the engine buses need, over all 16
+       placements.
+     - high
+     - The obstructions serve only while the block is routed. The abstract
+       leaves the reserved tracks open and blocks the other two thirds of
+       M7.
+     - abstract check with a bus wire routed across the abstract (with the
+       hand-off views)
+     - planned
+   * - S3
+     - Flops behind a closed clock gate get no edge during reset, so a
+       Hadamard beat-phase flag left at 1 survives the reset and misaligns
+       every later block.
+     - high
+     - The synchronized reset is ORed into the enable of every root and stage
+       gate, and the minimum reset length counts the gate opening.
+     - bench runs ``test=reset_core`` and ``test=reset_both`` (reset with the
+       pipeline paused mid-block)
+     - see README
+   * - S4
+     - A core reset during a codebook load left the control port without a
+       response; a cfg reset left a completion that the next access took as
+       its own.
+     - high
+     - Each reset is seen by the other domain as a level. A core reset ends
+       an outstanding access with SLVERR; a cfg reset cancels the pending
+       request and clears its completion.
+     - crossing model in the gather rules note; bench runs
+       ``test=reset_core`` and ``test=reset_cfg``
+     - see README
+   * - S5
+     - Holding dispatch for one cycle does not empty a bank queue when every
+       index is 0, so a load into bank 0 waits until the stream pauses.
+     - medium
+     - After 16 cycles of waiting the load takes the next bank cycle ahead of
+       the queue head, and the queue holds for that cycle.
+     - gather model; bench run ``test=control`` (load during an all-zero
+       index stream, with its bound)
+     - see README
