@@ -291,14 +291,22 @@ module vqd_axil_slave (
     end
   end
 
-  always_ff @(posedge cfg_clk) begin
-    if (respond) begin
-      if (is_write) begin
-        s_axil_bresp <= resp_code;
-      end else begin
-        s_axil_rresp <= resp_code;
-        s_axil_rdata <= resp_data;
-      end
+  // RESPONSE REGISTERS
+  logic resp_clk;
+
+  vqd_icg u_resp_icg (
+    .clk  (cfg_clk),
+    .en   (respond),
+    .se   (scan_en),
+    .gclk (resp_clk)
+  );
+
+  always_ff @(posedge resp_clk) begin
+    if (is_write) begin
+      s_axil_bresp <= resp_code;
+    end else begin
+      s_axil_rresp <= resp_code;
+      s_axil_rdata <= resp_data;
     end
   end
 

@@ -33,23 +33,33 @@ module vqd_counters (
   end
 
   // EVENT COUNTERS
-  logic [31:0] beats_in;
-  logic [31:0] beats_out;
-  logic [31:0] out_stalls;
-  logic [31:0] bank_waits;
+  // Each counter has its own gate, opened by its event, so the counters
+  // draw no clock while a set waits for input.
+  logic [3:0]   event_hit;
+  logic [127:0] count;                 // beats in, beats out, output stalls, bank waits
 
-  always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      beats_in   <= 32'd0;
-      beats_out  <= 32'd0;
-      out_stalls <= 32'd0;
-      bank_waits <= 32'd0;
-    end else begin
-      beats_in   <= beats_in + {31'd0, beat_in};
-      beats_out  <= beats_out + {31'd0, beat_out};
-      out_stalls <= out_stalls + {31'd0, out_stall};
-      bank_waits <= bank_waits + {31'd0, bank_wait};
+  assign event_hit = {bank_wait, out_stall, beat_out, beat_in};
+
+  for (genvar index = 0; index < 4; index++) begin : g_event
+    logic        count_clk;
+    logic [31:0] value;
+
+    vqd_icg u_count_icg (
+      .clk  (clk),
+      .en   (event_hit[index] | clear | rst),
+      .se   (scan_en),
+      .gclk (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (rst || clear) begin
+        value <= 32'd0;
+      end else begin
+        value <= value + 32'd1;
+      end
     end
+
+    assign count[32*index +: 32] = value;
   end
 
   // SNAPSHOT
@@ -71,10 +81,10 @@ module vqd_counters (
       snap_bank_wait <= 32'd0;
     end else begin
       snap_cycles    <= cycles;
-      snap_beats_in  <= beats_in;
-      snap_beats_out <= beats_out;
-      snap_out_stall <= out_stalls;
-      snap_bank_wait <= bank_waits;
+      snap_beats_in  <= count[31:0];
+      snap_beats_out <= count[63:32];
+      snap_out_stall <= count[95:64];
+      snap_bank_wait <= count[127:96];
     end
   end
 
