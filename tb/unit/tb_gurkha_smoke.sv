@@ -215,6 +215,11 @@ module tb_gurkha_smoke;
     core_rst_n = 1'b1;
     cfg_rst_n  = 1'b1;
     repeat (10) @(negedge core_clk);
+    if ($isunknown({s_axis_tready, out_valid, out_last, awready, wready, arready, bvalid, rvalid, bist_done,
+                    bist_pass})) begin
+      $error("a port ready, valid or test output is unknown after reset");
+      errors++;
+    end
 
     // REGISTERS AND LOADS
     check_read(16'h0000, 32'h5644_0001);
