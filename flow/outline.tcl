@@ -1,0 +1,52 @@
+# CORE SIZE
+# The core is sized from the synthesized netlist as it will stand after the
+# scan swap, since every flop grows into its SDFH twin before placement.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+
+set cell_area 0.0
+set scan_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[regsub {^DFFHQN(x\d+)_} [$master getName] {SDFH\1_} twin]} {
+        set twin_master [$db findMaster $twin]
+        set twin_area [expr {double([$twin_master getWidth]) * [$twin_master getHeight] / $dbu / $dbu}]
+        set scan_area [expr {$scan_area + $twin_area - $area}]
+        incr flops
+    }
+}
+
+set utilization 0.48
+set aspect 1.2
+set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
+
+# Width is a whole number of sites and height a whole number of rows.
+set site_width 0.054
+set row_height 0.270
+set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+
+# The margin is four rows, enough for the pins and the grid's ends.
+set margin [expr {4 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+puts [format "Outline: cells %.1f um2, scan swap of %d flops %+.1f um2, macros %.1f um2" \
+    $cell_area $flops $scan_area $macro_area]
+puts [format "Outline: core %.3f x %.3f um (%.1f um2) at %.1f%%, die %.3f x %.3f um" \
+    $core_width $core_height [expr {$core_width * $core_height}] \
+    [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}] \
+    $die_width $die_height]
+
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+    [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
