@@ -26,7 +26,7 @@ set_design_rules -same_polarity
 read_rtl -top gurkha_vqd {*}$sources
 read_sdc -read_dir constraints -read_dir /opt/signoff $sdc
 
-synthesize -stages $stages
+synthesize -effort high -stages $stages
 report_results
 report_cell_usage
 write_netlist -flat $netlist
