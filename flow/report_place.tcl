@@ -1,3 +1,10 @@
+# SETUP REPAIR
+# Setup is repaired once the scan chains are in, so that the placed timing
+# shows what the RTL leaves. Hold waits for the clock tree.
+repair_timing -setup -repair_tns 100 -setup_margin 0
+detailed_placement
+estimate_parasitics -placement
+
 # PLACED TIMING BY UNIT
 # The worst setup end at the slow corner and hold end at the fast corner of
 # each unit, with the worst path of each, by placement estimates.
@@ -34,4 +41,26 @@ foreach {delay scene} {max slow min fast} {
     set report [open $report_file a]
 }
 close $report
-puts [exec cat $report_file | head -40]
+
+# VT MIX AND AREA
+set counts [dict create SLVT 0 LVT 0 RVT 0]
+set area 0.0
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match "TAPCELL*" [$master getName]]} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    switch -regexp -- [$master getName] {
+        {_SL$} { dict incr counts SLVT }
+        {_L$}  { dict incr counts LVT }
+        {_R$}  { dict incr counts RVT }
+    }
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+set report [open $report_file a]
+puts $report [format "Cells %d, area %.1f um2: SLVT %.1f%%, LVT %.1f%%, RVT %.1f%%" $total $area \
+    [expr {100.0 * [dict get $counts SLVT] / $total}] [expr {100.0 * [dict get $counts LVT] / $total}] \
+    [expr {100.0 * [dict get $counts RVT] / $total}]]
+close $report
+puts [exec head -30 $report_file]
+puts [exec tail -1 $report_file]
