@@ -300,6 +300,8 @@ module tb_vqd_gather;
   bit bench_parity = 1'b0;
   int frame_errors_expected = 0;
   int frame_errors_seen = 0;
+  bit starts [$];                        // set of each tensor start still to be signalled
+  int start_errors = 0;
 
   always @(posedge core_clk) begin
     if (running && s_axis_tvalid && s_axis_tready) begin
@@ -313,6 +315,9 @@ module tb_vqd_gather;
       end
       beat.set      = bench_ptr;
       beat.accepted = cycle;
+      if (!bench_in_tensor) begin
+        starts.push_back(bench_ptr);
+      end
       if (d.two_stage) begin
         beat.lanes = lanes_of(s_axis_tdata[63:0], s_axis_tdata[127:64], d);
         beat.first = !bench_in_tensor;
@@ -340,6 +345,14 @@ module tb_vqd_gather;
     if (running && frame_err) begin
       frame_errors_seen++;
     end
+    if (running && !rst && tensor_start) begin
+      if (starts.size() == 0 || starts[0] != tensor_start_set) begin
+        $display("ERROR cycle %0d: tensor start on set %b not expected", cycle, tensor_start_set);
+        start_errors++;
+      end else begin
+        void'(starts.pop_front());
+      end
+    end
   end
 
   // CONTROL EMULATION
@@ -364,7 +377,7 @@ module tb_vqd_gather;
   longint  latency_first = -1;
 
   always @(posedge core_clk) begin
-    if (running && dc_valid && adv) begin
+    if (running && !rst && dc_valid && adv) begin
       beat_t want;
       if (expected.size() == 0) begin
         $display("ERROR cycle %0d: decoded beat with none expected", cycle);
@@ -411,6 +424,18 @@ module tb_vqd_gather;
           errors++;
         end
       end
+    end
+  end
+
+  // No beat is taken while the intake is in reset, or once a test has held
+  // it for a cycle (tready is a register, so the first held cycle may take one).
+  bit bist_held = 1'b0;
+
+  always @(posedge core_clk) begin
+    bist_held <= bist_busy;
+    if (running && s_axis_tvalid && s_axis_tready && (rst || bist_held)) begin
+      $display("ERROR cycle %0d: beat taken while %s", cycle, rst ? "in reset" : "held for the test");
+      errors++;
     end
   end
 
@@ -551,10 +576,25 @@ module tb_vqd_gather;
     repeat (5) @(posedge core_clk);
   endtask
 
+  // Clears what the bench expects, as a core reset clears the units.
+  function automatic void forget_stream();
+    source.delete();
+    expected.delete();
+    starts.delete();
+    s_axis_tvalid <= 1'b0;
+    bench_ptr       = 1'b0;
+    bench_in_tensor = 1'b0;
+    bench_parity    = 1'b0;
+    arm_next        = 1'b0;
+    armed           = 2'b00;
+    active          = 2'b00;
+  endfunction
+
   task automatic reset_units();
     rst_early = 1'b1;
     @(negedge core_clk);
     rst = 1'b1;
+    forget_stream();
     repeat (8) @(negedge core_clk);
     rst_early = 1'b0;
     @(negedge core_clk);
@@ -613,12 +653,21 @@ module tb_vqd_gather;
     return u_intake.u_fifo_low.u_macro.enable_cycles + u_intake.u_fifo_high.u_macro.enable_cycles;
   endfunction
 
+  // CONTROL OUTPUTS AFTER RESET
+  function automatic bit outputs_known();
+    return !$isunknown({s_axis_tready, set_ptr, tensor_start, frame_err, beat_in, issue_valid,
+                        issue_soon, issue_take, bank_wait, cl_done, window_soon, retire, dc_valid,
+                        intake_root_en, gather_root_en, decode_root_en});
+  endfunction
+
   // TESTS
   string test;
   int    failures = 0;
   int    passes = 0;
 
   task automatic verdict(string name, bit ok);
+    errors += start_errors;
+    start_errors = 0;
     if (ok && errors == 0) begin
       $display("PASS %s", name);
       passes++;
@@ -682,7 +731,7 @@ module tb_vqd_gather;
     drain(2000);
     gap_percent = 0;
     stall_percent = 0;
-    verdict("mixed_backpressure", expected.size() == 0);
+    verdict("mixed_backpressure", expected.size() == 0 && starts.size() == 0);
   endtask
 
   // A two-stage tlast on the first beat of a block is ignored and counted.
@@ -708,13 +757,16 @@ module tb_vqd_gather;
     foreach (kind_list[n]) begin
       tensor(d, 600, kind_list[n]);
       repeat (40) @(negedge core_clk);
-      for (int n2 = 0; n2 < 12; n2++) begin
+      for (int n2 = 0; n2 < 20; n2++) begin
+        repeat ($urandom_range(7)) @(negedge core_clk);
         load_word(1'($urandom()), 2'd2 + 2'($urandom_range(1)), 8'(4 * $urandom_range(63)), random_vector());
       end
       drain(1000);
     end
+    // In the all-zero stream bank 0 is never idle, so a load is registered
+    // (1 cycle), waits 16, takes the bank and writes (2) before cl_done.
     $display("load worst case %0d cycles from request to completion", load_worst);
-    verdict("load_bound", load_worst <= 20);
+    verdict("load_bound", load_worst == 19);
     d.cb1 = 2'd2;
     d.cb2 = 2'd3;
     tensor(d, 400, CODES_BANK0);
@@ -722,11 +774,56 @@ module tb_vqd_gather;
     verdict("load_data", 1'b1);
   endtask
 
+  // A core reset in mid-stream, with gaps and back-pressure; the tensors
+  // after it start again on set 0 and must decode exactly.
+  task automatic test_reset();
+    gap_percent = 20;
+    stall_percent = 20;
+    tensor(random_descriptor(1'b1), 400, CODES_RANDOM);
+    tensor(random_descriptor(1'b0), 200, CODES_RANDOM);
+    repeat ($urandom_range(60, 400)) @(negedge core_clk);
+    reset_units();
+    verdict("known_after_reset", outputs_known());
+    tensor(random_descriptor(1'b1), 60, CODES_RANDOM);
+    tensor(random_descriptor(1'b0), 30, CODES_SPREAD);
+    drain(2000);
+    gap_percent = 0;
+    stall_percent = 0;
+    verdict("reset_mid_stream", expected.size() == 0 && starts.size() == 0);
+  endtask
+
+  // A memory test started in mid-tensor: intake stops, what it took drains,
+  // and after the test the next tensor starts on the same set as a new one.
+  task automatic test_bist_abort();
+    tensor(random_descriptor(1'b1), 300, CODES_RANDOM);
+    repeat ($urandom_range(40, 200)) @(negedge core_clk);
+    bist_busy = 1'b1;
+    repeat (60) @(negedge core_clk);
+    source.delete();
+    s_axis_tvalid <= 1'b0;
+    drain(500);
+    bist_sel = 1'b1;
+    repeat (20) @(negedge core_clk);
+    bist_sel = 1'b0;
+    repeat (4) @(negedge core_clk);
+    bist_busy = 1'b0;
+    bench_in_tensor = 1'b0;
+    bench_parity    = 1'b0;
+    arm_next        = bench_ptr;
+    armed           = 2'b00;
+    active          = 2'b00;
+    tensor(random_descriptor(1'b1), 40, CODES_RANDOM);
+    tensor(random_descriptor(1'b0), 20, CODES_RANDOM);
+    drain(1000);
+    verdict("bist_abort", expected.size() == 0 && starts.size() == 0);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) begin
       test = "all";
     end
     reset_units();
+    verdict("known_after_first_reset", outputs_known());
     if (test == "all" || test == "latency") begin
       test_latency();
     end
@@ -745,6 +842,12 @@ module tb_vqd_gather;
     end
     if (test == "all" || test == "mixed") begin
       test_mixed();
+    end
+    if (test == "all" || test == "reset") begin
+      test_reset();
+    end
+    if (test == "all" || test == "bist") begin
+      test_bist_abort();
     end
     $display("%0d passed, %0d failed", passes, failures);
     $finish;
