@@ -427,6 +427,116 @@ module tb_vqd_gather;
     end
   end
 
+  // GATHER RULES
+  // Restated from the rules, on the queue counts, window state and load
+  // state: a beat dispatches exactly when the tail entry is free or retires
+  // this cycle and every bank's count, less a pop that is not held by a
+  // load, plus its demand is at most 8; a load takes its bank exactly when
+  // the queue is empty or it has waited 16 cycles, and the queue then holds;
+  // a return fills a busy entry's used slot that is still empty.
+  localparam int Beats = 8;
+
+  logic [3:0] bank_count [8];
+  logic       bank_take [8];
+  logic       bank_return [8];
+  logic [2:0] bank_entry [8];
+  logic [1:0] bank_lookup [8];
+  logic [7:0] entry_filled [Beats];
+
+  for (genvar stage = 0; stage < 2; stage++) begin : g_rule_bank
+    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+      assign bank_count[4*stage+bank]  = u_gather.g_stage[stage].g_bank[bank].u_queue.count;
+      assign bank_take[4*stage+bank]   = u_gather.g_stage[stage].g_bank[bank].u_queue.take;
+      assign bank_return[4*stage+bank] = u_gather.g_stage[stage].g_bank[bank].u_queue.return_valid;
+      assign bank_entry[4*stage+bank]  = u_gather.g_stage[stage].g_bank[bank].u_queue.return_entry;
+      assign bank_lookup[4*stage+bank] = u_gather.g_stage[stage].g_bank[bank].u_queue.return_lookup;
+    end
+  end
+
+  for (genvar e = 0; e < Beats; e++) begin : g_rule_entry
+    assign entry_filled[e] = u_gather.u_window.g_entry[e].filled;
+  end
+
+  int load_waited = 0;
+
+  always @(posedge core_clk) begin
+    if (running && !rst) begin
+      bit       fits;
+      bit       complete;
+      bit       retire_now;
+      logic [2:0] head;
+      logic [2:0] tail;
+      logic [7:0] busy;
+      int       target;
+      head = u_gather.u_window.head;
+      tail = u_gather.u_window.tail;
+      busy = u_gather.u_window.entry_busy;
+
+      // window
+      complete = &entry_filled[head][3:0] && (!u_gather.u_window.entry_side[head][4] || &entry_filled[head][7:4]);
+      retire_now = adv && busy[head] && complete;
+      if (retire !== retire_now) begin
+        $display("ERROR cycle %0d: retire %b, the rule gives %b", cycle, retire, retire_now);
+        errors++;
+      end
+
+      // dispatch
+      fits = issue_valid && (!busy[tail] || retire_now);
+      for (int port = 0; port < 8; port++) begin
+        int demand;
+        int pop;
+        demand = 0;
+        for (int k = 0; k < 4; k++) begin
+          logic [15:0] code;
+          code = (port < 4) ? issue_stage1[16*k +: 16] : issue_residual[16*k +: 16];
+          if ((port < 4 || issue_two_stage) && code[1:0] == 2'(port % 4)) begin
+            demand++;
+          end
+        end
+        pop = (bank_count[port] != 0 && !bank_take[port]) ? 1 : 0;
+        if (int'(bank_count[port]) - pop + demand > 8) begin
+          fits = 1'b0;
+        end
+      end
+      if (issue_take !== fits) begin
+        $display("ERROR cycle %0d: dispatch %b, the rule gives %b", cycle, issue_take, fits);
+        errors++;
+      end
+
+      // loads
+      target = 4 * int'(cl_stage) + int'(cl_index[1:0]);
+      for (int port = 0; port < 8; port++) begin
+        bit due;
+        due = u_gather.load_request && port == target && (bank_count[port] == 0 || load_waited == 16);
+        if (bank_take[port] !== due) begin
+          $display("ERROR cycle %0d: bank %0d take %b, the rule gives %b (waited %0d)", cycle, port,
+                   bank_take[port], due, load_waited);
+          errors++;
+        end
+      end
+      if (load_waited > 16) begin
+        $display("ERROR cycle %0d: load waited %0d cycles", cycle, load_waited);
+        errors++;
+      end
+      load_waited = (u_gather.load_request && !bank_take[target]) ? load_waited + 1 : 0;
+
+      // returns
+      for (int port = 0; port < 8; port++) begin
+        if (bank_return[port]) begin
+          int e;
+          int slot;
+          e = int'(bank_entry[port]);
+          slot = 4 * (port / 4) + int'(bank_lookup[port]);
+          if (!busy[e] || (slot >= 4 && !u_gather.u_window.entry_side[e][4]) || entry_filled[e][slot]) begin
+            $display("ERROR cycle %0d: bank %0d returns into entry %0d slot %0d (busy %b filled %b)", cycle,
+                     port, e, slot, busy[e], entry_filled[e]);
+            errors++;
+          end
+        end
+      end
+    end
+  end
+
   // No beat is taken while the intake is in reset, or once a test has held
   // it for a cycle (tready is a register, so the first held cycle may take one).
   bit bist_held = 1'b0;
@@ -552,11 +662,13 @@ module tb_vqd_gather;
     add_tensor(d.two_stage, beats, kind);
   endtask
 
+  bit low_codebooks = 1'b0;              // tensors read codebooks 0 and 1 only
+
   function automatic descriptor_t random_descriptor(bit two_stage);
     descriptor_t d;
     d.two_stage = two_stage;
-    d.cb1 = 2'($urandom());
-    d.cb2 = 2'($urandom());
+    d.cb1 = low_codebooks ? 2'($urandom_range(1)) : 2'($urandom());
+    d.cb2 = low_codebooks ? 2'($urandom_range(1)) : 2'($urandom());
     d.scale = 8'($urandom());
     return d;
   endfunction
@@ -714,10 +826,25 @@ module tb_vqd_gather;
     verdict("residual_banks_idle", residual_enables() == earlier);
   endtask
 
-  // Random tensors of both kinds, random gaps and random back-pressure.
+  // Random tensors of both kinds, random gaps and random back-pressure,
+  // with loads into the two codebooks that no tensor reads meanwhile.
+  bit loading = 1'b0;
+
+  task automatic background_loads();
+    while (loading) begin
+      repeat ($urandom_range(30)) @(negedge core_clk);
+      load_word(1'($urandom()), 2'd2 + 2'($urandom_range(1)), 8'($urandom()), random_vector());
+    end
+  endtask
+
   task automatic test_mixed();
     gap_percent = 30;
     stall_percent = 30;
+    low_codebooks = 1'b1;
+    loading = 1'b1;
+    fork
+      background_loads();
+    join_none
     for (int t = 0; t < 12; t++) begin
       bit two_stage;
       int beats;
@@ -729,6 +856,9 @@ module tb_vqd_gather;
       end
     end
     drain(2000);
+    loading = 1'b0;
+    wait fork;
+    low_codebooks = 1'b0;
     gap_percent = 0;
     stall_percent = 0;
     verdict("mixed_backpressure", expected.size() == 0 && starts.size() == 0);
@@ -750,10 +880,22 @@ module tb_vqd_gather;
   // the first stage is never idle; then a tensor reads the loaded words.
   task automatic test_load();
     descriptor_t d;
+    int idle_worst;
     d.two_stage = 1'b1;
     d.cb1 = 2'd0;
     d.cb2 = 2'd1;
     d.scale = 8'd77;
+
+    // idle slice: the request is registered, takes the empty bank, writes
+    load_worst = 0;
+    for (int n = 0; n < 8; n++) begin
+      repeat ($urandom_range(3)) @(negedge core_clk);
+      load_word(1'(n / 4), 2'd2, 8'(n), random_vector());
+    end
+    idle_worst = load_worst;
+    load_worst = 0;
+    $display("load into an idle slice %0d cycles", idle_worst);
+    verdict("load_idle", idle_worst <= 4);
     foreach (kind_list[n]) begin
       tensor(d, 600, kind_list[n]);
       repeat (40) @(negedge core_clk);
