@@ -105,6 +105,10 @@ early: $(RESULTS)/3_place.odb
 check-floorplan: $(RESULTS)/3_place.odb
 	$(call LAYOUT_SCRIPT,scripts/check_floorplan.tcl,DATABASE=$(RESULTS)/2_floorplan.odb CONFIG=flow/config.mk)
 	$(call LAYOUT_SCRIPT,scripts/check_floorplan.tcl,DATABASE=$(RESULTS)/3_place.odb CONFIG=flow/config.mk)
+	$(call LAYOUT_SCRIPT,scripts/bump_sources.tcl,DATABASE=$(RESULTS)/2_floorplan.odb) | grep '^sources' > $(BUILD)/bump_sources.toml
+	@grep '^sources' signoff/gurkha_vqd.toml | diff -q - $(BUILD)/bump_sources.toml > /dev/null \
+	    || { echo "FAIL the power sources in signoff/gurkha_vqd.toml are not those of this floorplan ($(BUILD)/bump_sources.toml)"; exit 1; }
+	@echo "PASS power sources match the floorplan's bumps"
 
 # LATER STAGES
 cts route final views:
