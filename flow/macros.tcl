@@ -28,6 +28,12 @@ proc size_of {master} {
 set halo 5.0
 set channel 12.0
 
+# Macros stand on multiples of 0.048 um in y, which puts their M4 pins on
+# tracks. Those at the north edge round down and those at the south edge
+# round up, so that they stay in the core.
+set track_step 0.048
+set south_y [expr {ceil($y0 / $track_step - 1e-6) * $track_step}]
+
 # FIFO
 # The two FIFO macros stand at the middle of the west edge, mirrored so their
 # pins face the input register and the dispatch logic to the east.
@@ -50,7 +56,7 @@ set band_x [expr {$x0 + $fifo_width + 2 * $halo + $channel}]
 set pair_pitch [expr {2 * $bank_width + $channel + 4 * $halo}]
 set offsets [list 0 [expr {$bank_width + $channel + 2 * $halo}]]
 set orients {MY R0}
-foreach {band y} [list 0 [expr {$y1 - $bank_height}] 1 $y0] {
+foreach {band y} [list 0 [expr {floor(($y1 - $bank_height) / $track_step) * $track_step}] 1 $south_y] {
     for {set index 0} {$index < 4} {incr index} {
         set pair [expr {$index / 2}]
         set side [expr {$index % 2}]
@@ -67,8 +73,8 @@ set bands_east [expr {$band_x + 2 * $pair_pitch - 2 * $halo}]
 lassign [size_of fakeram7_128x64] sign_width sign_height
 set signs [macros_of fakeram7_128x64]
 set sign_x [expr {max($bands_east + 2 * $halo + $channel, $x0 + 2 * $core_width / 3)}]
-place_macro -macro_name [lindex $signs 0] -location [list $sign_x [expr {$y1 - $sign_height}]] -orientation R0
-place_macro -macro_name [lindex $signs 1] -location [list $sign_x $y0] -orientation R0
+place_macro -macro_name [lindex $signs 0] -location [list $sign_x [expr {floor(($y1 - $sign_height) / $track_step) * $track_step}]] -orientation R0
+place_macro -macro_name [lindex $signs 1] -location [list $sign_x $south_y] -orientation R0
 
 # SOFT BLOCKAGES
 # A gap between the backs of two macros, beyond their halos, carries no

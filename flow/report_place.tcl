@@ -62,5 +62,10 @@ puts $report [format "Cells %d, area %.1f um2: SLVT %.1f%%, LVT %.1f%%, RVT %.1f
     [expr {100.0 * [dict get $counts SLVT] / $total}] [expr {100.0 * [dict get $counts LVT] / $total}] \
     [expr {100.0 * [dict get $counts RVT] / $total}]]
 close $report
+# SUPPLY
+# Every placed cell must reach the grid.
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 puts [exec head -30 $report_file]
 puts [exec tail -1 $report_file]

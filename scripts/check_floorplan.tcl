@@ -77,6 +77,24 @@ foreach macro $macros {
     judge pin-edge $free "$name faces its pins [expr {$orient in {R0 MX} ? "west" : "east"}] onto a logic channel"
 }
 
+# Each macro lies inside the core, fixed, and clear of every other macro.
+set illegal {}
+foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]
+            || [$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend illegal [$macro getName]
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other ne $macro && [$box xMin] < [$other_box xMax] && [$box xMax] > [$other_box xMin]
+                && [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin]} {
+            lappend illegal "[$macro getName] on [$other getName]"
+        }
+    }
+}
+judge macro-legal [expr {![llength $illegal]}] "[llength $macros] macros inside the core, fixed and apart [lrange $illegal 0 3]"
+
 # Halos: no cell within 5 um of a macro.
 set intruders 0
 foreach macro $macros {
@@ -92,6 +110,19 @@ foreach macro $macros {
     }
 }
 judge halo [expr {$intruders == 0}] "$intruders cells within $halo um of a macro"
+
+# SUPPLY
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne [expr {[$iterm getSigType] eq "POWER" ? "VDD" : "VSS"}]} {
+            incr unconnected
+        }
+    }
+}
+judge supply-pins [expr {$unconnected == 0}] "$unconnected supply pins off VDD and VSS"
 
 # PINS
 set sides [dict create]
