@@ -62,6 +62,15 @@ from = ["core_rst_n", "cfg_rst_n", "bist_run"]
 modes = ["shift"]
 reason = "in shift the synchronizer stages take the scan chain through their scan inputs, and the tester holds these pins"
 
+# FAULTS
+# The floorplan check must catch a FIFO macro whose pins face the core's edge.
+[[fault]]
+name = "fifo_pins_west"
+patch = "tests/cases/check_floorplan/fifo_pins_west.patch"
+build = "make place"
+command = "make check-floorplan"
+says = "FAIL pin-edge"
+
 # POWER
 # Each bump of the 50 um grid feeds the M9 straps of its net under its 16 um
 # pad. Written by scripts/bump_sources.tcl from the floorplan.
