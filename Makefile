@@ -27,7 +27,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-.PHONY: all ci synth floorplan place eqcheck early check-floorplan cts route final views clean
+.PHONY: all ci signoff-ci synth floorplan place eqcheck early check-floorplan cts route final views clean
 all: place eqcheck early check-floorplan
 
 # SYNTHESIS
@@ -97,9 +97,14 @@ $(EQ_BUILD)/passed: $(RESULTS)/3_place.odb $(EQUIVALENCE_JOB)
 	tail -3 $(EQ_BUILD)/run.log
 	touch $@
 
-# EARLY SIGN-OFF
+# SIGN-OFF
+SIGNOFF = signoff run signoff/gurkha_vqd.toml -j $(THREADS)
+
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/gurkha_vqd.toml --early $(RESULTS)/3_place.def --out $(BUILD)/signoff-early
+	$(SIGNOFF) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff-early
+
+signoff-ci:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
 
 # FLOORPLAN AND SCAN RULES
 check-floorplan: $(RESULTS)/3_place.odb
@@ -118,7 +123,19 @@ cts route final views:
 
 # SIMULATION
 
-ci: all
+# CI
+# Each step runs even when an earlier one fails, and the tally ends the log.
+CI_STEPS = signoff-ci place eqcheck early check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)/synth $(FLOW_BUILD) $(STAMPS) $(EQ_BUILD) $(BUILD)/signoff-early
