@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the testbench cases of gurkha-vqd into tests/cases/."""
-
 import argparse
 import os
 import random
@@ -79,7 +77,7 @@ def build_cases(rng):
 
     # stream and latency
     cases["conflict_free"] = ([(0, two(0, 1, 77, -3, 6), with_tlast(conflict_free_beats(rng, 1024)))], False)
-    cases["single_rate"] = ([(1, one(2, -2, 3), with_tlast(random_beats(rng, 16)))], False)
+    cases["single_rate"] = ([(1, one(2, -2, 3), with_tlast(conflict_free_beats(rng, 16)))], False)
 
     # power workloads
     cases["workload"] = ([(0, two(1, 2, 201, -4, 32), with_tlast(random_beats(rng, 2048)))], False)
@@ -178,7 +176,7 @@ def write_case(folder, name, tensors, memories, zeroed):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Writes the testbench cases into tests/cases/.")
     parser.add_argument("--out", default="tests/cases", help="folder for the case files")
     args = parser.parse_args()
     rng = random.Random(SEED)

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Bit-exact reference model of the gurkha-vqd weight decoder."""
-
 import argparse
 import sys
 
@@ -301,7 +299,7 @@ def self_test(wrong=None):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Bit-exact reference model of the gurkha-vqd decoder.")
     parser.add_argument("--self-test", action="store_true", help="check the hand-worked values")
     parser.add_argument("--wrong", metavar="NAME",
                         help="flip one expected value of the self-test, which must then fail")
