@@ -10,6 +10,9 @@ estimate_parasitics -placement
 # each unit, with the worst path of each, by placement estimates.
 set report_file $::env(REPORTS_DIR)/3_place_units.rpt
 set report [open $report_file w]
+puts $report [format "Setup WNS %.1f ps, TNS %.1f ps at slow; hold WNS %.1f ps at fast" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 foreach {delay scene} {max slow min fast} {
     set worst [dict create]
     set failing [dict create]
