@@ -1,0 +1,87 @@
+Runs
+====
+
+Each row is one run of the flow on the full design, at the commit named.
+Timing is in ps at the slow corner for setup and the fast corner for hold,
+with ideal clocks, placement estimates of the wires, scan flops and clock
+gates in the netlist, 5% derates (10% on the macros) and the clock
+uncertainty. The macros have typical views only, so every figure that
+crosses them is an estimate. Area is the standard-cell area without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - place-1
+     - 58e63c5
+     - placement
+     - -98.1
+     - not recorded
+     - -7.8
+     - not routed
+     - not routed
+     - not recorded
+     - `placement-timing.rst`_
+   * - place-2
+     - a4b6581
+     - placement
+     - -84.1
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - `placement-timing.rst`_
+   * - place-3
+     - 4222247
+     - placement
+     - 20.0
+     - 0.0
+     - -7.7
+     - not routed
+     - not routed
+     - 8529.1
+     - `placement-timing.rst`_
+   * - grid
+     - 4222247
+     - placement
+     - as place-3
+     - as place-3
+     - as place-3
+     - not routed
+     - not routed
+     - 8529.1
+     - `power-grid.rst`_
+   * - fault
+     - 35637c8
+     - placement
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - `floorplan-fault.rst`_
+   * - place-4
+     - 578671a
+     - placement
+     - 18.8
+     - 0.0
+     - -7.2
+     - not routed
+     - not routed
+     - 8657.7
+     -
+
+.. _placement-timing.rst: placement-timing.rst
+.. _power-grid.rst: power-grid.rst
+.. _floorplan-fault.rst: floorplan-fault.rst
