@@ -28,7 +28,7 @@ endef
 FORCE:
 
 .PHONY: all ci signoff-ci synth floorplan place eqcheck early check-floorplan cts route final views clean
-all: place eqcheck early check-floorplan
+all: place eqcheck early check-floorplan final
 
 # SYNTHESIS
 NETLIST := $(BUILD)/synth/gurkha_vqd.v
@@ -115,9 +115,42 @@ check-floorplan: $(RESULTS)/3_place.odb
 	    || { echo "FAIL the power sources in signoff/gurkha_vqd.toml are not those of this floorplan ($(BUILD)/bump_sources.toml)"; exit 1; }
 	@echo "PASS power sources match the floorplan's bumps"
 
-# LATER STAGES
-cts route final views:
-	@echo "$@: not written yet"; exit 1
+# CLOCK TREE
+# The tree, with the macros' clock pins moved onto their units' register
+# trees, then the port budgets read again and setup and hold repaired.
+CTS_INPUTS = $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl
+
+$(STAMPS)/cts: FORCE $(RESULTS)/3_place.odb
+	$(call stamp,$@,$(CTS_INPUTS))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(LAYOUT) do-4_1_cts do-4_cts
+
+cts: $(RESULTS)/4_cts.odb
+
+# ROUTING
+$(STAMPS)/route: FORCE $(RESULTS)/4_cts.odb
+	$(call stamp,$@,$(RESULTS)/4_cts.odb)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(LAYOUT) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(RESULTS)/5_route.odb
+
+# FINAL LAYOUT
+# The final report writes the DEF, netlist and SPEF; the GDS is merged from
+# the DEF with the cells' layouts.
+$(STAMPS)/final: FORCE $(RESULTS)/5_route.odb
+	$(call stamp,$@,$(RESULTS)/5_route.odb flow/pre_final.tcl)
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final
+	$(LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+final: $(RESULTS)/6_final.gds
+
+# VIEWS
+views:
+	@echo "views: the LEF abstract, Liberty, netlist, SPEF and SDC for hand-off are not written yet"; exit 1
 
 # MODEL
 

@@ -35,3 +35,14 @@ export PLACE_DENSITY        = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export HOLD_SLACK_MARGIN    = 20
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/report_place.tcl
+
+# CLOCK TREE
+# Timing is repaired in the hook, once the SDC has been read again with the
+# tree in place.
+export LAYOUT_SDC             = $(PROJECT_DIR)/constraints/flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/pre_cts.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/pre_final.tcl
