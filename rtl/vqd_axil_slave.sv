@@ -327,7 +327,7 @@ module vqd_axil_slave (
       desc_cb2       <= 4'd0;
       desc_exp       <= 12'd0;
       desc_scale     <= 16'd0;
-      desc_rowlen    <= {8'd1, 8'd1};
+      desc_rowlen    <= 16'd0;
       sign_low       <= 32'd0;
     end else if (sign_low_write) begin
       sign_low <= req_data;

@@ -62,7 +62,7 @@ module vqd_bist (
       root_en       <= 1'b1;
     end else begin
       start_pending <= (start_req | start_pending) & (state == IDLE);
-      root_en       <= start_req | start_pending | (state != IDLE);
+      root_en       <= start_req | start_pending | (state != IDLE) | bist_hold;
     end
   end
 
@@ -197,6 +197,19 @@ module vqd_bist (
     end
   end
 
-  assign bist_hold = busy;
+  // INTAKE HOLD
+  // The hold outlasts the test by two cycles, so that intake sees both sets
+  // freed before it may take a beat again.
+  logic busy_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_early || rst) begin
+      busy_q    <= 1'b0;
+      bist_hold <= 1'b0;
+    end else begin
+      busy_q    <= busy;
+      bist_hold <= ((state == IDLE) & start_pending) | busy | busy_q;
+    end
+  end
 
 endmodule

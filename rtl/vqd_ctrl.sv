@@ -152,8 +152,9 @@ module vqd_ctrl (
   assign sl_data  = {req_data, sign_low};
 
   // REQUEST EXECUTION
-  // A request is taken once, in a cycle whose closing edge is a cfg_clk
-  // edge. The completion stays high until the cfg side drops the request.
+  // A request is taken once, in a cycle that begins with a cfg_clk edge
+  // (phase_q low), so its completion is seen at the next cfg_clk edge. The
+  // completion stays high until the cfg side drops the request.
   logic        cfg_down;
   logic        loading;
   logic        take;
@@ -170,7 +171,7 @@ module vqd_ctrl (
   logic [1:0]  active;
 
   assign cfg_down = cfg_rst_early | cfg_rst;
-  assign take     = phase_q & req & ~ack & ~loading & ~cfg_down & ~rst_early;
+  assign take     = ~phase_q & req & ~ack & ~loading & ~cfg_down & ~rst_early;
   assign in_use   = armed | active;
   assign arm_set  = req_addr[4];
 

@@ -681,7 +681,7 @@ module tb_vqd_control;
     load_wait = 3;
     bready <= 1'b0;
     repeat (10) @(negedge core_clk);
-    check_read(16'h0108, 32'h0000_0001);
+    check_read(16'h0108, 32'h0000_0000);
     axi_write(16'h2014, 32'h5555_AAAA, OKAY);
 
     if (errors == 0) begin
