@@ -194,7 +194,6 @@ module gurkha_vqd_tb;
   bit cfg_seq   = 1'b0;
   bit core_quiet = 1'b0;
   bit cfg_quiet  = 1'b0;
-  int quiet_shift = 0;    // +inject=window moves the window one edge early
 
   always @(negedge core_clk) begin
     #(period_ns / 8.0);
@@ -208,9 +207,9 @@ module gurkha_vqd_tb;
     end else if (core_seq) begin
       core_high++;
     end
-    core_quiet  = core_seq && (core_rst_n !== 1'b1 ? core_low >= 3 - quiet_shift : core_high <= 4 + quiet_shift);
+    core_quiet  = core_seq && (core_rst_n !== 1'b1 ? core_low >= 3 : core_high <= 4);
     sink.exempt = core_seq;
-    if (core_seq && core_rst_n === 1'b1 && core_high >= 4 + quiet_shift) begin
+    if (core_seq && core_rst_n === 1'b1 && core_high >= 4) begin
       core_seq = 1'b0;
     end
     if (cfg_phase == 1'b0) begin
@@ -224,8 +223,8 @@ module gurkha_vqd_tb;
       end else if (cfg_seq) begin
         cfg_high++;
       end
-      cfg_quiet = cfg_seq && (cfg_rst_n !== 1'b1 ? cfg_low >= 3 - quiet_shift : cfg_high <= 4 + quiet_shift);
-      if (cfg_seq && cfg_rst_n === 1'b1 && cfg_high >= 4 + quiet_shift) begin
+      cfg_quiet = cfg_seq && (cfg_rst_n !== 1'b1 ? cfg_low >= 3 : cfg_high <= 4);
+      if (cfg_seq && cfg_rst_n === 1'b1 && cfg_high >= 4) begin
         cfg_seq = 1'b0;
       end
     end else begin
@@ -837,6 +836,8 @@ module gurkha_vqd_tb;
     longint      idle_latency;
     longint      latency;
     int          loads;
+    int          bound;
+    longint      slowest;
 
     // registers, in both cfg_clk phases
     check_registers(1'b1);
@@ -912,6 +913,7 @@ module gurkha_vqd_tb;
     // load latency with the banks idle
     load_entry(0, 3, 100, 1'b0, OKAY, "load with idle banks");
     idle_latency = control.response_cycle - control.request_cycle;
+    bound = int'(idle_latency) + (inject == "bound" ? -LOAD_BOUND : LOAD_BOUND);
     $display("control: codebook load with idle banks answers in %0d cycles", idle_latency);
 
     // loads beside a conflict-free stream
@@ -920,17 +922,19 @@ module gurkha_vqd_tb;
     while (source.accepted < 40) begin
       @(negedge core_clk);
     end
+    slowest = 0;
     for (int i = 0; i < 14; i++) begin
       if (poison_index[i] != 0 && poison_index[i] < 12) begin
         control.parity = i[0];
         load_entry(poison_stage[i], poison_stage[i] == 0 ? 3 : 0, poison_index[i], 1'b0, OKAY,
                    "load beside a conflict-free stream");
         latency = control.response_cycle - control.request_cycle;
-        check(latency <= idle_latency + LOAD_BOUND,
-              $sformatf("load beside a conflict-free stream took %0d cycles, bound %0d", latency,
-                        idle_latency + LOAD_BOUND));
+        check(latency <= bound, $sformatf("load beside a conflict-free stream took %0d cycles, bound %0d",
+                                          latency, bound));
+        slowest = latency > slowest ? latency : slowest;
       end
     end
+    $display("control: slowest load beside a conflict-free stream %0d cycles, bound %0d", slowest, bound);
     control.parity = 1'b0;
     check(!source.done(), "the conflict-free stream ended before its loads");
     wait_done("cf_load");
@@ -943,17 +947,19 @@ module gurkha_vqd_tb;
       @(negedge core_clk);
     end
     loads = 0;
+    slowest = 0;
     for (int i = 0; i < 14; i++) begin
       if (poison_index[i] % 4 == 0 && (poison_index[i] == 0 || poison_index[i] >= 12)) begin
         load_entry(poison_stage[i], poison_stage[i] == 0 ? 3 : 0, poison_index[i], 1'b0, OKAY,
                    "load during an all-index-0 stream");
         latency = control.response_cycle - control.request_cycle;
-        check(latency <= idle_latency + LOAD_BOUND,
-              $sformatf("load during an all-index-0 stream took %0d cycles, bound %0d", latency,
-                        idle_latency + LOAD_BOUND));
+        check(latency <= bound, $sformatf("load during an all-index-0 stream took %0d cycles, bound %0d",
+                                          latency, bound));
+        slowest = latency > slowest ? latency : slowest;
         loads++;
       end
     end
+    $display("control: slowest load during an all-index-0 stream %0d cycles, bound %0d", slowest, bound);
     check(loads == 6, "all-index-0 loads missing");
     check(!source.done(), "the all-index-0 stream ended before its loads");
     wait_done("index0");
@@ -1053,6 +1059,7 @@ module gurkha_vqd_tb;
     load_entry(0, 3, 7, 1'b0, SLVERR, "codebook load during BIST");
     load_sign(1, 0, 1'b0, SLVERR, "sign load during BIST");
     wait_bist(second_run, control.response_cycle);
+    forget_memories();
     check(bist_pass === 1'b1, "bist_pass low after the drain");
     check(source.accepted == 0, "intake took beats during BIST");
     read_status_masked(32'h0FF, 32'h0C0, "both sets free after BIST");
@@ -1336,9 +1343,6 @@ module gurkha_vqd_tb;
     void'($urandom(seed));
     void'($value$plusargs("inject=%s", inject));
     void'($value$plusargs("limit=%d", limit));
-    if (inject == "window") begin
-      quiet_shift = 1;
-    end
     control.monitor_delay = period_ns / 4.0;
     sink.monitor_delay    = period_ns / 4.0;
 

@@ -31,7 +31,7 @@ module vqd_axil_master (
 
   // SETTINGS
   bit     parity       = 1'b0;   // 1: raise requests one core cycle earlier
-  int     ready_delay  = 0;      // cfg cycles before bready or rready rises
+  int     ready_delay  = 0;      // cfg cycles a response is left waiting
   bit     abort        = 1'b0;   // set while the master is held in cfg reset
   longint cycle        = 0;
   real    monitor_delay = 0.25;
@@ -148,7 +148,7 @@ module vqd_axil_master (
           response_done  = 1'b1;
           response_cycle = cycle + 1;
         end
-        if (address_done && data_done) begin
+        if (address_done && data_done && bvalid === 1'b1) begin
           waited++;
         end
         edges++;
@@ -199,7 +199,7 @@ module vqd_axil_master (
           response_done  = 1'b1;
           response_cycle = cycle + 1;
         end
-        if (address_done) begin
+        if (address_done && rvalid === 1'b1) begin
           waited++;
         end
       end
