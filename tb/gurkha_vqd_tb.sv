@@ -832,6 +832,7 @@ module gurkha_vqd_tb;
   task automatic test_control();
     logic [31:0] data;
     longint      clear_cycle;
+    longint      elapsed;
     logic [31:0] snapshot;
     longint      idle_latency;
     longint      latency;
@@ -877,9 +878,10 @@ module gurkha_vqd_tb;
       end
     join
     control.write_check(CONTROL_ADDR, SNAPSHOT, OKAY, "SNAPSHOT");
+    elapsed = control.response_cycle - clear_cycle;
     control.read_value(CYCLES_ADDR, data);
-    check(data >= control.response_cycle - clear_cycle - 2 && data <= control.response_cycle - clear_cycle + 2,
-          $sformatf("CNT_CYCLES %0d, bench counted %0d", data, control.response_cycle - clear_cycle));
+    check(data + 2 >= elapsed && data <= elapsed + 2,
+          $sformatf("CNT_CYCLES %0d from CLEAR_COUNTERS to SNAPSHOT, bench counted %0d", data, elapsed));
     control.read_check(IN_ADDR, case_in, OKAY, "CNT_BEATS_IN");
     control.read_check(OUT_ADDR, case_out, OKAY, "CNT_BEATS_OUT");
     control.read_check(STALL_ADDR, sink.stalls, OKAY, "CNT_OUT_STALL");
@@ -897,11 +899,10 @@ module gurkha_vqd_tb;
     snapshot = data;
     cycles(300);
     control.write_check(CONTROL_ADDR, SNAPSHOT, OKAY, "SNAPSHOT");
+    elapsed = control.response_cycle - clear_cycle;
     control.read_value(CYCLES_ADDR, data);
-    check(data - snapshot >= control.response_cycle - clear_cycle - 2
-          && data - snapshot <= control.response_cycle - clear_cycle + 2,
-          $sformatf("CNT_CYCLES moved %0d between snapshots %0d cycles apart", data - snapshot,
-                    control.response_cycle - clear_cycle));
+    check(data - snapshot + 2 >= elapsed && data - snapshot <= elapsed + 2,
+          $sformatf("CNT_CYCLES moved %0d between snapshots %0d cycles apart", data - snapshot, elapsed));
 
     // tlast on a first beat
     read_status_masked(32'h100, 32'h000, "FRAME_ERR clear");
