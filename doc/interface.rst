@@ -253,8 +253,13 @@ in the core domain: during a core reset an access to it completes with SLVERR.
        the half: a write with [2] = 0 holds the low 32 signs, and a write
        with [2] = 1 writes them together with the high 32 to the memory.
 
-Reads of the two load windows are refused with SLVERR. Every other address is
-decoded as DECERR.
+Reads of the two load windows and of ``CONTROL``, and writes to read-only
+registers, are refused with SLVERR. Every other address is decoded as DECERR,
+which takes precedence over a refused ``s_axil_wstrb``. Writing 0 to
+``DESC_ARM[0]`` or ``BIST[0]`` does nothing and responds OKAY. The ``DESC_*``
+registers reset to 0, and arming a set whose ``ROWLEN`` is 0 is refused with
+SLVERR. The low half written to the sign window is refused on the same rules
+as a sign load, and is held only when it responds OKAY.
 
 Arming copies the set's ``DESC_MODE``, ``DESC_SCALE`` and ``DESC_ROWLEN`` into
 core-domain shadow registers. From then on the set decodes with the copied
@@ -299,8 +304,10 @@ Conflicts between requests
    * - ``CONTROL.SNAPSHOT`` while the counters count
      - The snapshot holds the counters' values of one core cycle.
    * - BIST start while tensors are armed, active or in flight
-     - The start is taken at once. Intake stops accepting beats, and the
-       March test begins once every accepted beat has left the output. Loads
+     - The start is taken at once. Intake stops accepting beats at the next
+       block boundary (a two-stage block that has its first beat still takes
+       its second), and the March test begins once every accepted beat has
+       left the output. Loads
        and ``DESC_ARM`` writes during BIST are refused with SLVERR. When the
        test ends both sets are free, and every codebook and sign memory word
        is 0, so codebooks and signs must be loaded again.
@@ -345,10 +352,11 @@ rise again one cycle after the logic behind them leaves reset, so no transfer
 completes while the logic behind the port is in reset. In rising edges of the
 port's clock (core_clk for the stream and output ports, cfg_clk for the
 control port), counted from the first edge at which the reset input is seen
-low, the outputs are low from edge 3 on. Counted from the first edge at which
-the reset input is seen high again, they stay low through edge 4, so the
-earliest transfer after a reset completes at edge 5. A transfer that
-completes before edge 3 of a reset is discarded by it. Within the minimum
+low, the outputs are cleared at edge 3, so no transfer completes at edge 4
+or later. Counted from the first edge at which the reset input is seen high
+again, they stay low through edge 4, so the earliest transfer after a reset
+completes at edge 5. A transfer that completes at edges 1 to 3 of a reset is
+discarded by it. Within the minimum
 length this covers the two synchronizer stages, the reset tree, one cycle for
 the clock gates to open and the pipeline flush. The first access after a reset
 ends is served normally.
