@@ -163,7 +163,7 @@ module gurkha_vqd_tb;
   );
 
   // FAILURES
-  string inject    = "";        // deliberate faults of the bench itself
+  string inject    = "";        // a wrong expectation on purpose: data, last or bound
   string test_name = "";
   int    failures  = 0;
 
@@ -974,8 +974,10 @@ module gurkha_vqd_tb;
   endtask
 
   // BIST: pass, planted fault, drain rule, zeroed memories
-  string fault_where = "u_gather.g_stage[1].g_bank[1].";   // residual bank 1
-  int    fault_bit   = 7;                         // its fail bit
+  // The fault is found by a part of the macro's instance path that survives
+  // flattening in a netlist.
+  string fault_where = "u_sign1";   // sign memory of set 1
+  int    fault_bit   = 11;          // its fail bit
 
   task automatic wait_bist(output longint took, input longint since);
     while (bist_done !== 1'b1) begin
