@@ -277,9 +277,7 @@ module vqd_hadamard (
   // CHECKS
   // A second half must never meet a difference still waiting to leave.
   always_ff @(posedge core_clk) begin
-    if (!rst && !$isunknown({second_load, diff_pending})) begin
-      assert (!(second_load && diff_pending));
-    end
+    assert (rst !== 1'b0 || $isunknown({second_load, diff_pending}) || !(second_load && diff_pending));
   end
 
 endmodule

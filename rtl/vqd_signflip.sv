@@ -190,9 +190,7 @@ module vqd_signflip (
   // The control side never loads the sign memory of a set in use, so a load
   // never meets a fetch from the same memory.
   always_ff @(posedge core_clk) begin
-    if (!rst && !$isunknown({read_set, write_set})) begin
-      assert ((read_set & write_set) == 2'b00);
-    end
+    assert (rst !== 1'b0 || $isunknown({read_set, write_set}) || (read_set & write_set) == 2'b00);
   end
 
 endmodule
