@@ -71,8 +71,9 @@ def one(cb1, exp_offset, rowlen):
 
 
 def build_cases(rng):
-    """Each case is a list of tensors (set, descriptor, [(tdata, tlast)])
-    with a flag for decoding from the all-zero memories left by BIST."""
+    """Each case is a list of tensors (set, descriptor, [(tdata, tlast)]),
+    with True for decoding from the all-zero memories left by BIST, or with
+    the sign words whose low half is left 0."""
     cases = {}
 
     # stream and latency
@@ -133,7 +134,8 @@ def build_cases(rng):
     cases["rf_a"] = ([(0, two(0, 1, 222, -3, 9), with_tlast(random_beats(rng, 200))),
                       (1, one(2, 3, 6), with_tlast(random_beats(rng, 40)))], False)
     cases["rf_c"] = ([(0, two(0, 1, 45, -5, 4), with_tlast(index_zero_beats(rng, 600)))], False)
-    cases["rf_d"] = ([(1, two(0, 1, 99, -3, 2), with_tlast(random_beats(rng, 16)))], False)
+    # rf_d reads sign word 1 of set 1 written by its high half alone
+    cases["rf_d"] = ([(1, two(0, 1, 99, -3, 2), with_tlast(random_beats(rng, 16)))], {(1, 1): "high"})
 
     cases["rb_t"] = ([(0, two(0, 1, 60, -3, 3), with_tlast(conflict_free_beats(rng, 24)))], False)
     return cases
@@ -192,8 +194,13 @@ def main():
 
     zero_codebooks = [[[0] * vqd.CODEBOOK_SIZE for _ in range(4)] for _ in range(2)]
     zero_signs = [[0] * vqd.SIGN_WORDS for _ in range(2)]
-    for name, (tensors, zeroed) in build_cases(rng).items():
-        memories = (zero_codebooks, zero_signs) if zeroed else (codebooks, signs)
+    for name, (tensors, memory) in build_cases(rng).items():
+        zeroed = memory is True
+        case_signs = [list(words) for words in signs]
+        if isinstance(memory, dict):
+            for (set_index, block), _ in memory.items():
+                case_signs[set_index][block] &= ~0xFFFFFFFF
+        memories = (zero_codebooks, zero_signs) if zeroed else (codebooks, case_signs)
         write_case(args.out, name, tensors, memories, zeroed)
     return 0
 

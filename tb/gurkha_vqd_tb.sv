@@ -1259,6 +1259,10 @@ module gurkha_vqd_tb;
     end
     wait_done("rf_c");
 
+    // a sign high half with no low half since the cfg reset; rf_d expects
+    // the low signs of that word to be 0
+    control.write_check(sign_addr(1, 1, 1), sign_words[128 + 1][63:32], OKAY, "sign high half alone");
+
     // a new descriptor after the cfg resets
     run_case("rf_d");
   endtask
