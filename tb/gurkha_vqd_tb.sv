@@ -184,8 +184,9 @@ module gurkha_vqd_tb;
   endtask
 
   // RESET WINDOWS
-  // Counted in edges of each port's clock: outputs are low from edge 3
-  // after the reset is seen low through edge 4 after it is seen high.
+  // Counted in edges of each port's clock: outputs are cleared at edge 3
+  // after the reset is seen low, so they are low from edge 4 on, and stay
+  // low through edge 4 after it is seen high.
   int core_low  = 0;
   int core_high = 0;
   bit core_seq  = 1'b0;
@@ -207,7 +208,7 @@ module gurkha_vqd_tb;
     end else if (core_seq) begin
       core_high++;
     end
-    core_quiet  = core_seq && (core_rst_n !== 1'b1 ? core_low >= 3 : core_high <= 4);
+    core_quiet  = core_seq && (core_rst_n !== 1'b1 ? core_low >= 4 : core_high <= 4);
     sink.exempt = core_seq;
     if (core_seq && core_rst_n === 1'b1 && core_high >= 4) begin
       core_seq = 1'b0;
@@ -223,7 +224,7 @@ module gurkha_vqd_tb;
       end else if (cfg_seq) begin
         cfg_high++;
       end
-      cfg_quiet = cfg_seq && (cfg_rst_n !== 1'b1 ? cfg_low >= 3 : cfg_high <= 4);
+      cfg_quiet = cfg_seq && (cfg_rst_n !== 1'b1 ? cfg_low >= 4 : cfg_high <= 4);
       if (cfg_seq && cfg_rst_n === 1'b1 && cfg_high >= 4) begin
         cfg_seq = 1'b0;
       end
@@ -364,12 +365,8 @@ module gurkha_vqd_tb;
   task automatic load_sign(input int set, input int block, input bit garbage, input logic [1:0] want,
                            input string what);
     logic [63:0] word;
-    logic [1:0]  resp;
     word = sign_words[128*set + block];
-    control.write(sign_addr(set, block, 0), word[31:0], 4'hF, resp);
-    if (want == OKAY) begin
-      check(resp === OKAY, $sformatf("%s: low sign half response %0d", what, resp));
-    end
+    control.write_check(sign_addr(set, block, 0), garbage ? ~word[31:0] : word[31:0], want, {what, ", low half"});
     control.write_check(sign_addr(set, block, 1), garbage ? ~word[63:32] : word[63:32], want, what);
   endtask
 
@@ -527,7 +524,7 @@ module gurkha_vqd_tb;
     cycles(8);
   endtask
 
-  // Core reset; the checker still takes beats that leave before edge 3,
+  // Core reset; the checker still takes beats that leave at edges 1 to 3,
   // and none from edge 4 on.
   task automatic core_reset(input int length);
     core_rst_n = 1'b0;
@@ -709,6 +706,10 @@ module gurkha_vqd_tb;
     control.read_check(desc_addr(0, SCALE), 32'h3C, OKAY, "DESC_SCALE of the active set");
     read_status_masked(32'h00F, 32'h004, "set 0 active, set 1 free");
 
+    // the refused low half above is not held: a high half alone into the
+    // free set joins the low half of its last taken load
+    control.write_check(sign_addr(1, 0, 1), sign_words[128][63:32], OKAY, "sign high half alone into the free set");
+
     // arm set 1; from now on it is in use
     arm_tensor(1);
     control.write_check(desc_addr(1, ARM), 1, SLVERR, "DESC_ARM of the armed set");
@@ -754,6 +755,7 @@ module gurkha_vqd_tb;
     logic [15:0] undecoded [12] = '{16'h0010, 16'h00FC, 16'h0120, 16'h012C, 16'h0130, 16'h0214,
                                     16'h0300, 16'h1000, 16'h1FFC, 16'h4800, 16'h8000, 16'hFFFC};
     logic [15:0] windows [4] = '{16'h2000, 16'h3FFC, 16'h4000, 16'h47FC};
+    logic [15:0] read_only [7] = '{ID_ADDR, STATUS_ADDR, CYCLES_ADDR, IN_ADDR, OUT_ADDR, STALL_ADDR, WAIT_ADDR};
 
     if (first_pass) begin
       control.read_check(STATUS_ADDR, 0, OKAY, "STATUS after reset");
@@ -766,6 +768,10 @@ module gurkha_vqd_tb;
       end
       for (int a = 0; a < 5; a++) begin
         control.read_check(CYCLES_ADDR + 16'(4 * a), 0, OKAY, "counter after reset");
+      end
+      for (int s = 0; s < 2; s++) begin
+        control.write_check(desc_addr(s, ARM), 1, SLVERR, "DESC_ARM with ROWLEN 0");
+        control.read_check(desc_addr(s, ARM), 0, OKAY, "set free after a refused arm");
       end
     end
     control.read_check(ID_ADDR, ID_VALUE, OKAY, "ID");
@@ -804,6 +810,12 @@ module gurkha_vqd_tb;
     foreach (windows[i]) begin
       control.read_check(windows[i], 0, SLVERR, "read of a load window");
     end
+    foreach (read_only[i]) begin
+      control.write_check(read_only[i], 32'hFFFF_FFFF, SLVERR, "write to a read-only register");
+    end
+    control.read_check(ID_ADDR, ID_VALUE, OKAY, "ID after a refused write");
+    control.read_check(CONTROL_ADDR, 0, SLVERR, "read of CONTROL");
+    control.write_strobe_check(16'h0010, 32'h1, 4'h1, DECERR, "undecoded write with a partial strobe");
     control.write_check(CONTROL_ADDR, 0, OKAY, "CONTROL with no bit set");
     control.write_check(BIST_ADDR, 0, OKAY, "BIST with START clear");
     control.read_check(BIST_ADDR, 0, OKAY, "BIST still idle");
