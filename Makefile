@@ -28,7 +28,7 @@ endef
 FORCE:
 
 .PHONY: all ci signoff-ci synth floorplan place eqcheck early check-floorplan cts route final views clean
-all: place eqcheck early check-floorplan final
+all: place eqcheck early check-floorplan final views
 
 # SYNTHESIS
 NETLIST := $(BUILD)/synth/gurkha_vqd.v
@@ -149,8 +149,16 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final
 final: $(RESULTS)/6_final.gds
 
 # VIEWS
-views:
-	@echo "views: the LEF abstract, Liberty, netlist, SPEF and SDC for hand-off are not written yet"; exit 1
+# Hand-off views from the final layout: the LEF abstract, Liberty at the slow
+# and fast corners, netlist, SPEF and SDC, with the GDS beside them.
+VIEWS := $(BUILD)/views
+
+$(VIEWS)/gurkha_vqd.lef: $(RESULTS)/6_final.gds flow/views.tcl constraints/views.sdc
+	$(call LAYOUT_SCRIPT,flow/views.tcl,CORNER=slow RESULTS=$(RESULTS) VIEWS=$(VIEWS)) > $(LOGS)/7_views_slow.log
+	$(call LAYOUT_SCRIPT,flow/views.tcl,CORNER=fast RESULTS=$(RESULTS) VIEWS=$(VIEWS)) > $(LOGS)/7_views_fast.log
+	cp $(RESULTS)/6_final.gds $(VIEWS)/gurkha_vqd.gds
+
+views: $(VIEWS)/gurkha_vqd.lef
 
 # MODEL
 
@@ -171,4 +179,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD)/synth $(FLOW_BUILD) $(STAMPS) $(EQ_BUILD) $(BUILD)/signoff-early
+	rm -rf $(BUILD)/synth $(FLOW_BUILD) $(STAMPS) $(EQ_BUILD) $(BUILD)/signoff-early $(VIEWS)

@@ -135,6 +135,8 @@ if {[llength $chains] != $chain_count || [llength $chain] || [llength $waiting]}
 # Each flop's SI takes the previous flop's QN, so the chains invert at every
 # step. Where the previous flop is a synchronizer stage, SI takes the net on
 # this flop's D instead, so that the stage keeps its single load.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set index 0} {$index < $chain_count} {incr index} {
     set flops [lindex $chains $index]
@@ -157,32 +159,27 @@ for {set index 0} {$index < $chain_count} {incr index} {
         set previous $flop
     }
 
-    # scan_out is tied low in the RTL, through an output buffer by now.
+    # scan_out is tied low in the RTL. A buffer of its own, kept from repair,
+    # now drives it from the chain's last flop, and the tie goes.
     set port [$block findBTerm "scan_out\[$index\]"]
     set port_net [$port getNet]
-    set driver ""
     foreach iterm [$port_net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver ne "" && [is_repeater $driver]} {
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal]} { set input $iterm }
+        if {[$iterm isOutputSignal]} {
+            set tie [$iterm getInst]
+            odb::dbInst_destroy $tie
         }
-        set tie_net [$input getNet]
-        $input connect $source
-    } else {
-        set tie_net $port_net
-        $port disconnect
-        $port connect $source
     }
-    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
-        set tie [[lindex [$tie_net getITerms] 0] getInst]
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $tie_net
-    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $port_net
+    set pin [$port getBBox]
+    $buffer setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}] [$core yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     puts $report "$index scan_out\[$index\] QN"
 }
 close $report
+global_connect
 
 set lengths [lmap flops $chains { llength $flops }]
 puts "Scan stitch: $flop_total flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"

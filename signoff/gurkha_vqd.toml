@@ -49,18 +49,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
 
+# STRUCTURE
+# The control registers are 32-bit words and the interface ignores the byte
+# offset, so address bits 1 and 0 are never read.
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "addresses are word aligned and bits 1 and 0 are ignored, as the interface states"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "cfg_rst_n", "bist_run"]
-modes = ["func", "bist"]
 reason = "pins that the specification calls asynchronous, each taken by a two-stage vqd_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n", "bist_run"]
-modes = ["shift"]
-reason = "in shift the synchronizer stages take the scan chain through their scan inputs, and the tester holds these pins"
 
 # FAULTS
 # The floorplan check must catch a FIFO macro whose pins face the core's edge.

@@ -1,0 +1,90 @@
+# LIBRARIES OF ONE CORNER
+# Each corner's view is written in a session of its own, because with
+# several corners loaded every view gets the slow clock-to-output.
+set corner $::env(CORNER)
+set process [dict get {slow SS fast FF} $corner]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+    foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${process}_nldm_*.lib*] {
+        if {![string match "*FAKE*" $lib]} { read_liberty $lib }
+    }
+}
+foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeram7_128x64} {
+    read_liberty $lib_dir/$macro.lib
+}
+
+# DESIGN
+read_db $::env(RESULTS)/6_final.odb
+set ::clock_tree_built 1
+read_sdc constraints/views.sdc
+read_spef $::env(RESULTS)/6_final.spef
+set_propagated_clock [all_clocks]
+
+# The model keeps the tree's insertion delay but not the source latency.
+set_clock_latency -source 0 [all_clocks]
+
+# TIMING MODEL
+file mkdir $::env(VIEWS)
+write_timing_model -library_name gurkha_vqd_$corner $::env(VIEWS)/gurkha_vqd_$corner.lib
+if {$corner ne "slow"} { exit }
+
+# NETLIST, SDC AND PARASITICS
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(VIEWS)/gurkha_vqd.v
+write_sdc -no_timestamp $::env(VIEWS)/gurkha_vqd.sdc
+file copy -force $::env(RESULTS)/6_final.spef $::env(VIEWS)/gurkha_vqd.spef
+
+# LEF ABSTRACT
+# The block's own M7 obstructions keep its wires off the reserved tracks.
+# The abstract shows the opposite: those tracks open for the top's result
+# buses and the rest of M7 blocked. Each opening is one top wire wide plus
+# its spacing on both sides.
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} { odb::dbObstruction_destroy $obstruction }
+}
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/gurkha_vqd.abstract.lef
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
+set m7 [$tech findLayer M7]
+set die [$block getDieArea]
+set track_xs [[$block findTrackGrid $m7] getGridX]
+set half_opening [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
+set rects {}
+set left [$die xMin]
+for {set index 0} {$index < [llength $track_xs]} {incr index 3} {
+    set x [lindex $track_xs $index]
+    if {$x - $half_opening > $left} {
+        lappend rects [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {double($left) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+            [expr {double($x - $half_opening) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+    }
+    set left [expr {$x + $half_opening}]
+}
+lappend rects [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {double($left) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+
+set file [open $::env(VIEWS)/gurkha_vqd.abstract.lef]
+set lines [split [read $file] \n]
+close $file
+set output {}
+set in_obs 0
+set layer ""
+foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+    if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        lappend output $line
+        if {$layer eq "M7"} { lappend output {*}$rects }
+        continue
+    }
+    if {$in_obs && $layer eq "M7" && [regexp {^\s*RECT} $line]} continue
+    if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0 }
+    lappend output $line
+}
+if {[lsearch -regexp $output {LAYER M7}] < 0} {
+    utl::error FLW 904 "The abstract has no M7 obstruction to open the reserved tracks in"
+}
+set file [open $::env(VIEWS)/gurkha_vqd.lef w]
+puts -nonewline $file [join $output \n]
+close $file
+file delete $::env(VIEWS)/gurkha_vqd.abstract.lef
+puts "LEF abstract: [expr {[llength $rects]}] M7 obstructions leave [expr {([llength $track_xs] + 2) / 3}] reserved tracks open"
