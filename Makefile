@@ -158,7 +158,12 @@ $(VIEWS)/gurkha_vqd.lef: $(RESULTS)/6_final.gds flow/views.tcl constraints/views
 	$(call LAYOUT_SCRIPT,flow/views.tcl,CORNER=fast RESULTS=$(RESULTS) VIEWS=$(VIEWS)) > $(LOGS)/7_views_fast.log
 	cp $(RESULTS)/6_final.gds $(VIEWS)/gurkha_vqd.gds
 
-views: $(VIEWS)/gurkha_vqd.lef
+# The picture of the placed floorplan, drawn by OpenROAD itself.
+$(VIEWS)/gurkha_vqd.png: $(RESULTS)/3_place.odb scripts/layout_picture.tcl
+	@mkdir -p $(VIEWS)
+	DEF=$(RESULTS)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(LOGS)/7_picture.log 2>&1
+
+views: $(VIEWS)/gurkha_vqd.lef $(VIEWS)/gurkha_vqd.png
 
 # MODEL
 
