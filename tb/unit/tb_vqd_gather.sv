@@ -434,7 +434,7 @@ module tb_vqd_gather;
   // load, plus its demand is at most 8; a load takes its bank exactly when
   // the queue is empty or it has waited 16 cycles, and the queue then holds;
   // a return fills a busy entry's used slot that is still empty.
-  localparam int Beats = 8;
+  localparam int Beats = 8;               // the gather's REORDER_BEATS
 
   logic [3:0] bank_count [8];
   logic       bank_take [8];
@@ -533,6 +533,45 @@ module tb_vqd_gather;
             errors++;
           end
         end
+      end
+    end
+  end
+
+  // FILL AND STALL TIMES
+  // A request is queued the cycle after dispatch, has at most seven ahead
+  // of it, which pop one a cycle but for one cycle a load may hold, then
+  // pops itself, spends a cycle in the address register and one in the read,
+  // and shows as filled in the next: every entry must be complete within
+  // 1+7+1+1+1+1 = 12 cycles of the cycle it was dispatched in. The stall time of an
+  // offered beat, leaving out cycles with a full window and adv low, is
+  // measured and printed.
+  longint dispatched_at [Beats];
+  bit     timed [Beats];
+  int     fill_worst = 0;
+  int     stall_worst = 0;
+  int     stall = 0;
+
+  always @(posedge core_clk) begin
+    if (running && !rst) begin
+      for (int e = 0; e < Beats; e++) begin
+        bit done;
+        done = &entry_filled[e][3:0] && (!u_gather.u_window.entry_side[e][4] || &entry_filled[e][7:4]);
+        if (u_gather.u_window.entry_busy[e] && !timed[e] && done) begin
+          timed[e] = 1'b1;
+          if (int'(cycle - dispatched_at[e]) > fill_worst) begin
+            fill_worst = int'(cycle - dispatched_at[e]);
+          end
+        end
+      end
+      if (issue_take) begin
+        dispatched_at[u_gather.u_window.tail] = cycle;
+        timed[u_gather.u_window.tail] = 1'b0;
+      end
+      if (issue_valid && !issue_take && !(u_gather.u_window.entry_busy[u_gather.u_window.tail] && !adv)) begin
+        stall++;
+        stall_worst = stall > stall_worst ? stall : stall_worst;
+      end else if (!issue_valid || issue_take) begin
+        stall = 0;
       end
     end
   end
@@ -991,6 +1030,9 @@ module tb_vqd_gather;
     if (test == "all" || test == "bist") begin
       test_bist_abort();
     end
+    $display("entry fill worst case %0d cycles after dispatch, stall worst case %0d cycles", fill_worst,
+             stall_worst);
+    verdict("fill_bound", fill_worst <= 12);
     $display("%0d passed, %0d failed", passes, failures);
     $finish;
   end
