@@ -138,6 +138,9 @@ def build_cases(rng):
     cases["rf_d"] = ([(1, two(0, 1, 99, -3, 2), with_tlast(random_beats(rng, 16)))], {(1, 1): "high"})
 
     cases["rb_t"] = ([(0, two(0, 1, 60, -3, 3), with_tlast(conflict_free_beats(rng, 24)))], False)
+
+    # BIST started between the two beats of a block
+    cases["bist_cut"] = ([(0, two(0, 1, 40, -3, 4), with_tlast(random_beats(rng, 24)))], False)
     return cases
 
 

@@ -1090,6 +1090,32 @@ module gurkha_vqd_tb;
 
     prepare("bist_next");
     run_case("bist_next");
+
+    // BIST started between the two beats of a block: the block completes
+    prepare("bist_cut");
+    open_case("bist_cut");
+    sink.expect_beats(0, 10);
+    arm_tensor(0);
+    source.start(0, case_in);
+    source.stop_at = 9;
+    while (source.accepted < 9) begin
+      @(negedge core_clk);
+    end
+    cycles(4);
+    control.write_check(BIST_ADDR, 1, OKAY, "BIST.START between the beats of a block");
+    source.stop_at = case_in;
+    since = cycle;
+    while (!sink.done() && cycle - since < 20000) begin
+      @(negedge core_clk);
+    end
+    check(sink.done(), $sformatf("the block cut by BIST did not drain: %0d beats in, %0d of 10 out", source.accepted,
+                                 sink.taken));
+    wait_bist(second_run, since);
+    forget_memories();
+    check(source.accepted == 10, $sformatf("intake took %0d beats around a BIST start after a first beat, expected 10",
+                                           source.accepted));
+    read_status_masked(32'h0FF, 32'h0C0, "both sets free after BIST");
+    source.stop();
   endtask
 
   // RESET_CORE: core reset alone, mid-tensor and mid-load
