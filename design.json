@@ -67,8 +67,10 @@
       "+test=bist",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=reset_both"
-    ]
+      "+test=reset_both",
+      "+test=reset_core +seed=5"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/vqd_model.py",

@@ -96,10 +96,10 @@ BF16 conversion
 
 The weight is ``z * 2^(EXP_OFFSET - 10)``, with ``EXP_OFFSET`` from -32 to
 +31. For z = 0 the result is ``0x0000``. Otherwise, with m = |z| and p the
-position of the leading one of m (0 to 20):
+position of the leading one of m (0 to 19, since m is below 2^20):
 
-* the biased exponent is ``127 + p - 10 + EXP_OFFSET``, between 85 and 138,
-  so no weight overflows or underflows;
+* the biased exponent is ``127 + p - 10 + EXP_OFFSET``, between 85 and 167
+  (168 after a rounding carry), so no weight overflows or underflows;
 * for p of 7 or less the 8-bit significand ``m << (7 - p)`` is exact;
 * for larger p, m is shifted right by ``p - 7`` and rounded to nearest, ties to
   even; a carry out of the significand raises the exponent by one;

@@ -170,10 +170,10 @@ module vqd_axil_slave (
       end else if (hit_desc && desc_reg != 2'd3) begin
         local_ok = 1'b1;
         case (desc_reg)
-          2'd0:    local_rdata = {10'd0, desc_exp[6*desc_set +: 6], 6'd0, desc_cb2[2*desc_set +: 2],
-                                  2'd0, desc_cb1[2*desc_set +: 2], 3'd0, desc_two_stage[desc_set]};
-          2'd1:    local_rdata = {24'd0, desc_scale[8*desc_set +: 8]};
-          default: local_rdata = {24'd0, desc_rowlen[8*desc_set +: 8]};
+          2'd0:    local_rdata = desc_set ? {10'd0, desc_exp[11:6], 6'd0, desc_cb2[3:2], 2'd0, desc_cb1[3:2], 3'd0, desc_two_stage[1]}
+                                          : {10'd0, desc_exp[5:0], 6'd0, desc_cb2[1:0], 2'd0, desc_cb1[1:0], 3'd0, desc_two_stage[0]};
+          2'd1:    local_rdata = {24'd0, desc_set ? desc_scale[15:8] : desc_scale[7:0]};
+          default: local_rdata = {24'd0, desc_set ? desc_rowlen[15:8] : desc_rowlen[7:0]};
         endcase
       end else if (hit_status || hit_bist || hit_desc || hit_counter) begin
         to_core = 1'b1;
@@ -334,16 +334,31 @@ module vqd_axil_slave (
     end else begin
       case (desc_reg)
         2'd0: begin
-          desc_two_stage[desc_set]   <= req_data[0];
-          desc_cb1[2*desc_set +: 2]  <= req_data[5:4];
-          desc_cb2[2*desc_set +: 2]  <= req_data[9:8];
-          desc_exp[6*desc_set +: 6]  <= req_data[21:16];
+          if (desc_set) begin
+            desc_two_stage[1] <= req_data[0];
+            desc_cb1[3:2]     <= req_data[5:4];
+            desc_cb2[3:2]     <= req_data[9:8];
+            desc_exp[11:6]    <= req_data[21:16];
+          end else begin
+            desc_two_stage[0] <= req_data[0];
+            desc_cb1[1:0]     <= req_data[5:4];
+            desc_cb2[1:0]     <= req_data[9:8];
+            desc_exp[5:0]     <= req_data[21:16];
+          end
         end
         2'd1: begin
-          desc_scale[8*desc_set +: 8] <= req_data[7:0];
+          if (desc_set) begin
+            desc_scale[15:8] <= req_data[7:0];
+          end else begin
+            desc_scale[7:0] <= req_data[7:0];
+          end
         end
         default: begin
-          desc_rowlen[8*desc_set +: 8] <= req_data[7:0];
+          if (desc_set) begin
+            desc_rowlen[15:8] <= req_data[7:0];
+          end else begin
+            desc_rowlen[7:0] <= req_data[7:0];
+          end
         end
       endcase
     end

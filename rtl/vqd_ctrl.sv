@@ -186,7 +186,7 @@ module vqd_ctrl (
     end
   end
 
-  assign refuse_arm      = bist_busy | in_use[arm_set] | (desc_rowlen[8*arm_set +: 8] == 8'd0);
+  assign refuse_arm      = bist_busy | in_use[arm_set] | ((arm_set ? desc_rowlen[15:8] : desc_rowlen[7:0]) == 8'd0);
   assign refuse_codebook = bist_busy | codebook_busy;
   assign refuse_sign     = bist_busy | in_use[sl_set];
 

@@ -16,7 +16,7 @@ module vqd_intake (
   // DESCRIPTOR SETS
   input  logic [1:0]   armed,
   input  logic [1:0]   sh_two_stage,
-  input  logic         bist_busy,        // test started: accept no further beats
+  input  logic         bist_busy,        // test started: stop at the next block boundary
   output logic         set_ptr,
   output logic         tensor_start,
   output logic         tensor_start_set,
@@ -129,7 +129,9 @@ module vqd_intake (
 
   assign room_now   = ({1'b0, fifo_count} + {8'd0, ir_valid}) <= 9'd127;
   assign room_after = ({1'b0, fifo_count} + {8'd0, ir_valid}) <= 9'd126;
-  assign ready_next = ~bist_busy & start_ok & (accept ? room_after : room_now);
+  // A memory test stops intake at a block boundary: a two-stage block whose
+  // first beat is in still takes its second, or the drain would never end.
+  assign ready_next = (~bist_busy | in_parity_next) & start_ok & (accept ? room_after : room_now);
 
   always_ff @(posedge core_clk) begin
     if (rst_early | rst) begin
