@@ -303,14 +303,17 @@ Conflicts between requests
      - The word is written with low signs of 0.
    * - ``CONTROL.SNAPSHOT`` while the counters count
      - The snapshot holds the counters' values of one core cycle.
+   * - ``SNAPSHOT`` and ``CLEAR_COUNTERS`` in one write
+     - The snapshot holds the counts from before the clear.
    * - BIST start while tensors are armed, active or in flight
      - The start is taken at once. Intake stops accepting beats at the next
        block boundary (a two-stage block that has its first beat still takes
        its second), and the March test begins once every accepted beat has
        left the output. Loads
        and ``DESC_ARM`` writes during BIST are refused with SLVERR. When the
-       test ends both sets are free, and every codebook and sign memory word
-       is 0, so codebooks and signs must be loaded again.
+       test ends both sets are free, ``SET_PTR`` is unchanged, and every
+       codebook and sign memory word is 0, so codebooks and signs must be
+       loaded again.
    * - ``bist_run`` and ``BIST.START`` together, or a start while BIST runs
      - One test runs. A start during a test is ignored.
    * - Any access to a core register or window during a core reset
