@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+MACRO_LINE = re.compile(r"^MACRO (\S+) enable_cycles (\d+) reads (\d+) writes (\d+)$")
+
+# Macro roles by instance path, in the order of the table
+ROLES = [
+    ("fifo", re.compile(r"\.u_intake\.u_fifo_\w+\.u_macro$")),
+    ("stage1", re.compile(r"\.u_gather\.g_stage\[0\]\.g_bank\[\d\]\.u_ram\.u_macro$")),
+    ("residual", re.compile(r"\.u_gather\.g_stage\[1\]\.g_bank\[\d\]\.u_ram\.u_macro$")),
+    ("sign", re.compile(r"\.u_signflip\.u_sign\d\.u_macro$")),
+]
+COUNTS = {"fifo": 2, "stage1": 4, "residual": 4, "sign": 2}
+
+
+def read_case(path):
+    """Beats in, output beats and stage count of each tensor of a bench case."""
+    words = [int(line, 16) for line in open(path) if line.strip() and not line.startswith("//")]
+    tensors = []
+    for index in range(words[0]):
+        row = words[5 + 8 * index: 13 + 8 * index]
+        tensors.append({"two_stage": bool(row[1] & 1), "beats_in": row[5], "beats_out": row[7]})
+    return tensors
+
+
+def read_log(path, problems):
+    macros = {}
+    text = open(path).read()
+    if not re.search(r"^BENCH PASS$", text, re.M) or re.search(r"^BENCH FAIL", text, re.M):
+        problems.append(f"{path}: the bench run did not pass")
+    for line in text.splitlines():
+        if not line.startswith("MACRO"):
+            continue
+        match = MACRO_LINE.match(line)
+        if not match:
+            problems.append(f"{path}: unparsed line: {line}")
+            continue
+        path_name = match.group(1)
+        role = next((role for role, pattern in ROLES if pattern.search(path_name)), None)
+        if role is None:
+            problems.append(f"{path}: no role for macro {path_name}")
+            continue
+        macros[path_name] = (role, *map(int, match.groups()[1:]))
+    for role, count in COUNTS.items():
+        found = sum(1 for entry in macros.values() if entry[0] == role)
+        if found != count:
+            problems.append(f"{path}: {found} {role} macros, expected {count}")
+    return macros
+
+
+def check_run(name, log, case, problems):
+    macros = read_log(log, problems)
+    tensors = read_case(case)
+    single_stage = not any(tensor["two_stage"] for tensor in tensors)
+
+    # Each code is one lookup in its stage, and each 64-weight block reads one
+    # sign word, two output beats of 32 weights.
+    expected_reads = {
+        "stage1": sum(tensor["beats_in"] * (4 if tensor["two_stage"] else 8) for tensor in tensors),
+        "residual": sum(tensor["beats_in"] * 4 for tensor in tensors if tensor["two_stage"]),
+        "sign": sum(tensor["beats_out"] for tensor in tensors) // 2,
+    }
+    beats_in = sum(tensor["beats_in"] for tensor in tensors)
+
+    print(f"\n{name}: {log}, {beats_in} beats in, {'single-stage' if single_stage else 'two-stage'}")
+    print(f"{'macro':<58} {'enable':>7} {'reads':>7} {'writes':>7}  verdict")
+    reads_by_role = {role: 0 for role in COUNTS}
+    order = [role for role, _ in ROLES]
+    for path_name, (role, enables, reads, writes) in sorted(macros.items(), key=lambda item: (order.index(item[1][0]), item[0])):
+        reads_by_role[role] += reads
+        faults = []
+        if role == "fifo":
+            # One enable cycle can carry a read and a write on the two ports.
+            if not max(reads, writes) <= enables <= reads + writes:
+                faults.append("enable cycles outside the accesses")
+            if reads != writes or writes > beats_in:
+                faults.append("reads differ from writes or exceed the beats")
+        elif enables != reads + writes:
+            faults.append(f"{enables - reads - writes} enable cycles without an access")
+        if role == "residual" and single_stage and enables:
+            faults.append("residual bank enabled in a single-stage run")
+        problems.extend(f"{name}: {path_name}: {fault}" for fault in faults)
+        short = path_name.split(".dut.")[-1]
+        print(f"{short:<58} {enables:>7} {reads:>7} {writes:>7}  {'; '.join(faults) or 'ok'}")
+
+    for role, expected in expected_reads.items():
+        verdict = "ok" if reads_by_role[role] == expected else "MISMATCH"
+        print(f"{role} reads {reads_by_role[role]}, lookups {expected}: {verdict}")
+        if reads_by_role[role] != expected:
+            problems.append(f"{name}: {role} macros read {reads_by_role[role]} times for {expected} lookups")
+    return single_stage
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--run", nargs=3, action="append", required=True, metavar=("NAME", "LOG", "CASE"))
+arguments = parser.parse_args()
+
+problems = []
+single_stage_runs = 0
+for name, log, case in arguments.run:
+    try:
+        single_stage_runs += check_run(name, log, case, problems)
+    except (OSError, ValueError, IndexError) as error:
+        problems.append(f"{name}: cannot read {log} or {case}: {error}")
+if not single_stage_runs:
+    problems.append("no single-stage run was given")
+
+print()
+for problem in problems:
+    print(f"FAIL {problem}")
+verdict = "FAIL" if problems else "PASS"
+print(f"{verdict} macro enables: {len(arguments.run)} runs, {len(problems)} faults")
+sys.exit(1 if problems else 0)

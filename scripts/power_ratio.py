@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+import json
+import re
+import sys
+
+RUNS = {"full": "test=workload", "idle": "test=idle", "partial": "test=partial"}
+LIMITS = {"idle": 15.0, "partial": 50.0}
+POWER_LINE = re.compile(r"^PASS power: total_mw (\S+) macro_mw (\S+) cells_mw \S+ annotated_pct \S+$", re.M)
+
+
+def read_report(path, run):
+    """Total and macro power in mW with the layout they came from, from sign-off's report.json."""
+    report = json.load(open(path))
+    check = report["checks"]["power"]
+    if check["status"] != "pass":
+        raise ValueError(f"the power check has status {check['status']}")
+    total_item = next(item for item in check["items"] if item["name"] == "total")
+    if f"on the run {run}," not in total_item["text"]:
+        raise ValueError(f"the power check ran another workload: {total_item['text']}")
+    layout = {path: digest for path, digest in report["inputs"].items() if path.endswith((".def", ".odb"))}
+    figures = report["figures"]
+    return float(figures["power_mw"]), float(figures["macro_power_mw"]), layout
+
+
+def read_log(path):
+    """Total and macro power in mW from the log of scripts/power.tcl."""
+    matches = POWER_LINE.findall(open(path).read())
+    if len(matches) != 1:
+        raise ValueError(f"{len(matches)} passing power lines")
+    total, macro = map(float, matches[0])
+    return total, macro, None
+
+
+if len(sys.argv) != 4:
+    sys.exit("FAIL power ratio: give the full-load, idle and partial-load reports")
+
+cells = {}
+layouts = []
+print(f"{'workload':<9} {'total mW':>9} {'macro mW':>9} {'cells mW':>9}  report")
+for (workload, run), path in zip(RUNS.items(), sys.argv[1:]):
+    try:
+        total, macro, layout = read_report(path, run) if path.endswith(".json") else read_log(path)
+    except (OSError, KeyError, StopIteration, ValueError, TypeError) as error:
+        sys.exit(f"FAIL power ratio: cannot read {workload} power from {path}: {error!r}")
+    cells[workload] = total - macro
+    layouts.append(layout)
+    print(f"{workload:<9} {total:>9.3f} {macro:>9.3f} {cells[workload]:>9.3f}  {path}")
+
+if any(layout != layouts[0] for layout in layouts):
+    sys.exit("FAIL power ratio: the three reports come from different layouts")
+if cells["full"] <= 0:
+    sys.exit("FAIL power ratio: full-load standard-cell power is not positive")
+
+failed = False
+for workload, limit in LIMITS.items():
+    ratio = 100.0 * cells[workload] / cells["full"]
+    failed |= ratio > limit
+    print(f"{'FAIL' if ratio > limit else 'PASS'} power ratio {workload}: "
+          f"standard-cell power {ratio:.1f}% of full load (at most {limit:.0f}%)")
+sys.exit(1 if failed else 0)
