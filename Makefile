@@ -185,3 +185,147 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/synth $(FLOW_BUILD) $(STAMPS) $(EQ_BUILD) $(BUILD)/signoff-early $(VIEWS)
+
+# OWN CHECKS
+# The targets that sign-off does not measure. They judge the final layout
+# where it exists and the placed one before it, and each prints a PASS or
+# FAIL line with its figure. The simulations need SIMULATE and RANDOM_START
+# from tools/tools.mk.
+.PHONY: checks check-cg check-vt check-power power-estimate check-enables check-scan check-xprop check-cases
+
+CHECKS        := $(BUILD)/checks
+CHECK_STAGE   ?= $(if $(wildcard $(RESULTS)/6_final.odb),6_final,3_place)
+CHECK_DB      ?= $(RESULTS)/$(CHECK_STAGE).odb
+CHECK_NETLIST ?= $(RESULTS)/$(CHECK_STAGE).v
+CHECK_SPEF    ?= $(RESULTS)/6_final.spef
+
+NEED_SIMULATOR = @test -n '$(SIMULATE)' || { echo "FAIL SIMULATE is not defined in tools/tools.mk"; exit 1; }
+
+# $(call file_list,list,files): one source a line, for the simulator's -f
+file_list = @mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
+
+checks: check-cg check-vt check-power check-enables check-scan check-xprop
+
+# CLOCK GATING AND VT MIX
+check-cg:
+	$(call LAYOUT_SCRIPT,scripts/clock_gating.tcl,DATABASE=$(CHECK_DB))
+
+check-vt:
+	$(call LAYOUT_SCRIPT,scripts/vt_mix.tcl,DATABASE=$(CHECK_DB))
+
+# SIMULATION SOURCES
+# The kit models only the RVT cells, so the LVT and SLVT ones are written
+# from them into the build.
+CELL_MODELS   := $(CHECKS)/cells/asap7sc7p5t.v
+MACRO_MODELS  := models/vqd_fault_pkg.sv models/fakeram7_256x32.sv models/fakeram7_128x64.sv models/fakeregfile_128x64.sv
+BENCH_FILES   ?= $(filter-out $(MACRO_MODELS),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+RTL_SOURCES    = $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES)
+NETLIST_MODELS = $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST)
+
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
+
+# MACRO ENABLES
+# The bench's full-load and single-stage runs on the RTL with the macro
+# models, whose counts are held to the lookups of each case.
+$(CHECKS)/rtl/%.log: $(RTL_SOURCES) $(wildcard tests/cases/*.hex)
+	$(NEED_SIMULATOR)
+	$(call file_list,$(CHECKS)/rtl/files.f,$(RTL_SOURCES))
+	$(call SIMULATE,$(CHECKS)/rtl/files.f,gurkha_vqd_tb,+test=$*) > $@.run 2>&1 || { tail -5 $@.run; exit 1; }
+	mv $@.run $@
+
+check-enables: $(CHECKS)/rtl/workload.log $(CHECKS)/rtl/partial.log
+	python3 scripts/macro_enables.py --run workload $(CHECKS)/rtl/workload.log tests/cases/workload.desc.hex \
+	    --run partial $(CHECKS)/rtl/partial.log tests/cases/partial.desc.hex
+
+# POWER RATIOS
+# Sign-off's power check runs once for each workload, which the
+# configuration takes from its [vars], and the ratios come from its figures.
+$(BUILD)/power-%/report.json: $(RESULTS)/6_final.gds
+	$(SIGNOFF) --only power -D workload=test=$* --out $(BUILD)/power-$*
+
+check-power: $(BUILD)/power-workload/report.json $(BUILD)/power-idle/report.json $(BUILD)/power-partial/report.json
+	python3 scripts/power_ratio.py $^
+
+# POWER ESTIMATE
+# The same ratios without sign-off. Each workload runs twice on the netlist
+# from a random start: the bench alone gives the window, then the dump
+# harness writes the activity inside it. Power is taken at the typical corner
+# with the layout's parasitics.
+.PRECIOUS: $(CHECKS)/gate/bench-%.log
+
+TYPICAL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA SIMPLE INVBUF SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))) $(MACRO_LIBS)
+
+$(CHECKS)/gate/bench-%.log: $(NETLIST_MODELS) $(BENCH_FILES)
+	$(NEED_SIMULATOR)
+	$(call file_list,$(CHECKS)/gate/bench.f,$(NETLIST_MODELS) $(BENCH_FILES))
+	$(call SIMULATE,$(CHECKS)/gate/bench.f,gurkha_vqd_tb,$(call RANDOM_START,1,gurkha_vqd) +test=$*) > $@.run 2>&1 || { tail -5 $@.run; exit 1; }
+	mv $@.run $@
+
+$(CHECKS)/gate/%.vcd: $(CHECKS)/gate/bench-%.log tb/power/vqd_power_dump.sv
+	$(call file_list,$(CHECKS)/gate/dump.f,$(NETLIST_MODELS) $(BENCH_FILES) tb/power/vqd_power_dump.sv)
+	$(call SIMULATE,$(CHECKS)/gate/dump.f,vqd_power_dump,$(call RANDOM_START,1,gurkha_vqd) +test=$* \
+	    +dump_from_ns=$$(python3 scripts/figure.py $< window_start_ns) +dump_to_ns=$$(python3 scripts/figure.py $< window_end_ns) \
+	    +dump_file=$@) > $(CHECKS)/gate/dump-$*.log 2>&1
+	grep '^power dump: [0-9]' $(CHECKS)/gate/dump-$*.log
+
+$(CHECKS)/power-%.log: $(CHECKS)/gate/%.vcd scripts/power.tcl
+	$(call LAYOUT_SCRIPT,scripts/power.tcl,LIBERTY="$(TYPICAL_LIBS)" DATABASE=$(CHECK_DB) SDC=constraints/func.sdc \
+	    SPEF=$(CHECK_SPEF) VCD=$< SCOPE=vqd_power_dump/bench/dut) > $@.run 2>&1 || { tail -5 $@.run; exit 1; }
+	mv $@.run $@
+
+power-estimate: $(CHECKS)/power-workload.log $(CHECKS)/power-idle.log $(CHECKS)/power-partial.log
+	python3 scripts/power_ratio.py $^
+
+# SCAN SHIFT
+# The chains are traced on the database, then every chain shifts a random
+# pattern in the netlist at the 5 ns shift period.
+$(CHECKS)/scan/chains.txt: $(CHECK_DB) scripts/scan_shift/chains.tcl
+	@mkdir -p $(@D)
+	$(call LAYOUT_SCRIPT,scripts/scan_shift/chains.tcl,DATABASE=$(CHECK_DB) CHAINS=$@) > $(CHECKS)/scan/chains.log 2>&1 \
+	    || { grep -v '^chain' $(CHECKS)/scan/chains.log | tail -8; exit 1; }
+	tail -1 $(CHECKS)/scan/chains.log
+
+check-scan: $(CHECKS)/scan/chains.txt $(NETLIST_MODELS) scripts/scan_shift/vqd_scan_shift_tb.sv
+	$(NEED_SIMULATOR)
+	$(call file_list,$(CHECKS)/scan/files.f,$(NETLIST_MODELS) scripts/scan_shift/vqd_scan_shift_tb.sv)
+	$(call SIMULATE,$(CHECKS)/scan/files.f,vqd_scan_shift_tb,+chains=$<) > $(CHECKS)/scan/shift.log 2>&1 \
+	    || { grep -v '^MACRO\|ifnone' $(CHECKS)/scan/shift.log | tail -20; exit 1; }
+	grep '^chain\|^PASS scan shift' $(CHECKS)/scan/shift.log
+
+# RESET FROM UNKNOWN
+check-xprop: $(NETLIST_MODELS) scripts/xprop_reset/vqd_xprop_reset_tb.sv
+	$(NEED_SIMULATOR)
+	$(call file_list,$(CHECKS)/xprop/files.f,$(NETLIST_MODELS) scripts/xprop_reset/vqd_xprop_reset_tb.sv)
+	$(call SIMULATE,$(CHECKS)/xprop/files.f,vqd_xprop_reset_tb,) > $(CHECKS)/xprop/reset.log 2>&1 \
+	    || { grep -v '^MACRO\|ifnone' $(CHECKS)/xprop/reset.log | tail -20; exit 1; }
+	grep '^PASS xprop' $(CHECKS)/xprop/reset.log
+
+# BAD INPUTS
+# Each check must fail on its own bad input from tests/cases/, built from
+# the checked database where it is a layout.
+CASES := $(CHECKS)/cases
+
+# $(call expect_fail,command,log,text): the command must fail and print the text
+expect_fail = if $(1) > $(2) 2>&1; then echo "FAIL a bad input passed, see $(2)"; exit 1; fi; grep -m1 '$(3)' $(2)
+
+check-cases: $(CELL_MODELS)
+	@mkdir -p $(CASES)
+	$(call LAYOUT_SCRIPT,tests/cases/clock_gating/ungated_gather.tcl,DATABASE=$(CHECK_DB) OUTPUT=$(CASES)/ungated_gather) > $(CASES)/build.log 2>&1
+	@$(call expect_fail,$(call LAYOUT_SCRIPT,scripts/clock_gating.tcl,DATABASE=$(CASES)/ungated_gather.odb),$(CASES)/clock_gating.log,^FAIL clock gating)
+	$(call LAYOUT_SCRIPT,tests/cases/vt_mix/slvt_swap.tcl,DATABASE=$(CHECK_DB) OUTPUT=$(CASES)/slvt_swap) >> $(CASES)/build.log 2>&1
+	@$(call expect_fail,$(call LAYOUT_SCRIPT,scripts/vt_mix.tcl,DATABASE=$(CASES)/slvt_swap.odb),$(CASES)/vt_mix.log,^FAIL vt mix)
+	@$(call expect_fail,python3 scripts/macro_enables.py --run partial tests/cases/macro_enables/partial_residual_on.log \
+	    tests/cases/partial.desc.hex,$(CASES)/macro_enables.log,^FAIL macro enables)
+	@$(call expect_fail,python3 scripts/power_ratio.py $(addprefix tests/cases/power_ratio/,full.log idle.log partial.log),\
+	    $(CASES)/power_ratio.log,^FAIL power ratio)
+	$(NEED_SIMULATOR)
+	$(call LAYOUT_SCRIPT,tests/cases/scan_shift/flop_se_low.tcl,DATABASE=$(CHECK_DB) OUTPUT=$(CASES)/flop_se_low) >> $(CASES)/build.log 2>&1
+	$(call LAYOUT_SCRIPT,scripts/scan_shift/chains.tcl,DATABASE=$(CASES)/flop_se_low.odb CHAINS=$(CASES)/flop_se_low.chains) >> $(CASES)/build.log 2>&1
+	$(call file_list,$(CASES)/scan.f,$(CELL_MODELS) $(MACRO_MODELS) $(CASES)/flop_se_low.v scripts/scan_shift/vqd_scan_shift_tb.sv)
+	@$(call expect_fail,$(call SIMULATE,$(CASES)/scan.f,vqd_scan_shift_tb,+chains=$(CASES)/flop_se_low.chains),$(CASES)/scan_shift.log,FAIL scan shift)
+	$(call LAYOUT_SCRIPT,tests/cases/xprop_reset/out_valid_held.tcl,DATABASE=$(CHECK_DB) OUTPUT=$(CASES)/out_valid_held) >> $(CASES)/build.log 2>&1
+	$(call file_list,$(CASES)/xprop.f,$(CELL_MODELS) $(MACRO_MODELS) $(CASES)/out_valid_held.v scripts/xprop_reset/vqd_xprop_reset_tb.sv)
+	@$(call expect_fail,$(call SIMULATE,$(CASES)/xprop.f,vqd_xprop_reset_tb,),$(CASES)/xprop_reset.log,^out_valid unknown)
+	@echo "PASS check cases: every check failed on its bad input"
