@@ -340,13 +340,18 @@ domain only. Neither reset clears the contents of the twelve memories.
        counters and snapshot, ``FRAME_ERR``, BIST state
      - ``s_axis_tready`` 0, ``out_valid`` 0, ``out_last`` 0,
        ``bist_done`` 0, ``bist_pass`` 0. Control accesses to core registers
-       and windows complete with SLVERR; an access outstanding in the core
-       domain when the reset starts completes at once with SLVERR.
+       and windows complete with SLVERR. An access outstanding in the core
+       domain when the reset starts completes at once with SLVERR, which
+       then means that it is not known to have completed: a register effect
+       is cleared by the reset, but a load whose memory write was already
+       issued may have written its word.
    * - ``cfg_rst_n``
      - 8 cfg_clk cycles (16 core_clk cycles)
      - the AXI4-Lite slave, the ``DESC_*`` registers and the low half held
        by the sign window. A core-domain operation that was waiting for its
-       memory (a load) is cancelled, and its response is not given.
+       memory (a load) is cancelled, and its response is not given. A load
+       already granted its memory cycle may still write its word, and its
+       completion is dropped.
      - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
        ``s_axil_bvalid`` and ``s_axil_rvalid`` 0
 
