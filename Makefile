@@ -166,6 +166,10 @@ $(VIEWS)/gurkha_vqd.png: $(RESULTS)/3_place.odb scripts/layout_picture.tcl
 views: $(VIEWS)/gurkha_vqd.lef $(VIEWS)/gurkha_vqd.png
 
 # MODEL
+# The gather and control-crossing models, outside CI.
+.PHONY: model
+model:
+	model/murphi/run.sh
 
 # SIMULATION
 
