@@ -141,6 +141,18 @@ def build_cases(rng):
 
     # BIST started between the two beats of a block
     cases["bist_cut"] = ([(0, two(0, 1, 40, -3, 4), with_tlast(random_beats(rng, 24)))], False)
+
+    # counters read exactly while intake waits on a block's first beat
+    cases["counts"] = ([(1, two(0, 1, 140, -2, 6), with_tlast(random_beats(rng, 120)))], False)
+
+    # bist_run while a load waits behind an all-index-0 stream, then the
+    # loaded codebook read back from the zeroed memories
+    cases["bist_load"] = ([(0, two(0, 1, 70, -3, 4), with_tlast(index_zero_beats(rng, 200)))], True)
+    cases["bist_load_zero"] = ([(0, one(3, 1, 3), with_tlast(index_zero_beats(rng, 6)))], True)
+
+    # entry 9 of first-stage codebook 3 after loads refused in core resets
+    rc_f = place_indices(rng, random_beats(rng, 12), [((k, k % 8), 9) for k in range(12)])
+    cases["rc_f"] = ([(0, one(3, -1, 4), with_tlast(rc_f))], False)
     return cases
 
 

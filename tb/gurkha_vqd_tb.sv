@@ -163,7 +163,7 @@ module gurkha_vqd_tb;
   );
 
   // FAILURES
-  string inject    = "";        // a wrong expectation on purpose: data, last or bound
+  string inject    = "";        // names one expectation to get wrong on purpose
   string test_name = "";
   int    failures  = 0;
 
@@ -182,6 +182,11 @@ module gurkha_vqd_tb;
   task automatic cycles(input int count);
     repeat (count) @(negedge core_clk);
   endtask
+
+  // 1 when +inject names this check, so that its expectation is made wrong
+  function automatic int wrong(input string name);
+    return inject == name ? 1 : 0;
+  endfunction
 
   // RESET WINDOWS
   // Counted in edges of each port's clock: outputs are cleared at edge 3
@@ -345,6 +350,14 @@ module gurkha_vqd_tb;
     control.read_value(STATUS_ADDR, data);
     check((data & mask) === want, $sformatf("%s: STATUS 0x%03h, expected 0x%03h under mask 0x%03h",
                                             what, data, want, mask));
+  endtask
+
+  // Counter wrap at 2^32 is not reached by any run and stays unchecked.
+  task automatic check_counts(input int beats_in, input int beats_out, input int stalls, input string what);
+    control.write_check(CONTROL_ADDR, SNAPSHOT, OKAY, {"SNAPSHOT ", what});
+    control.read_check(IN_ADDR, beats_in + wrong("counts"), OKAY, {"CNT_BEATS_IN ", what});
+    control.read_check(OUT_ADDR, beats_out + wrong("counts"), OKAY, {"CNT_BEATS_OUT ", what});
+    control.read_check(STALL_ADDR, stalls + wrong("counts"), OKAY, {"CNT_OUT_STALL ", what});
   endtask
 
   // LOADS
@@ -601,6 +614,7 @@ module gurkha_vqd_tb;
 
   // WORKLOAD: uniformly random two-stage codes at full offer
   task automatic test_workload();
+    logic [31:0] data;
     int from;
     int to;
     prepare("workload");
@@ -609,6 +623,12 @@ module gurkha_vqd_tb;
     to   = case_out - 256;
     $display("FIGURE sustained_wpc %0.2f", rate(from, to));
     print_window(from, to);
+
+    // counters past 2,048 beats
+    check_counts(case_in, case_out, 0, "after the workload");
+    control.read_value(WAIT_ADDR, data);
+    check((data > 0 && data < cycle) ^ wrong("counts"),
+          $sformatf("CNT_BANK_WAIT %0d after a random workload of %0d cycles", data, cycle));
   endtask
 
   // PARTIAL: single-stage, one beat every four cycles
@@ -640,10 +660,17 @@ module gurkha_vqd_tb;
     $display("FIGURE window_start_ns %0.1f", start * period_ns);
     $display("FIGURE window_end_ns %0.1f", cycle * period_ns);
     read_status_masked(32'h1FF, 32'h003, "both sets still armed");
+
+    // a stall of more than 2,048 cycles on the first output beat
+    sink.ready_mode = sink.HELD_LOW;
     sink.expect_beats(0, case_out);
     source.start(0, case_in);
+    cycles(2100 + $urandom_range(50));
+    sink.ready_mode = sink.ALWAYS_READY;
     wait_done("idle_check");
     read_status_masked(32'h1FF, 32'h000, "both sets free");
+    $display("idle: %0d stall cycles", sink.stalls);
+    check_counts(case_in, case_out, sink.stalls, "after a long stall");
   endtask
 
   // BACKPRESSURE: random gaps in, random ready out, long stalls between
@@ -672,6 +699,8 @@ module gurkha_vqd_tb;
         end
       end
     join
+    $display("backpressure: %0d stall cycles", sink.stalls);
+    check_counts(case_in, case_out, sink.stalls, "after back-pressure");
   endtask
 
   // SWITCH: tensor switches under long back-pressure, loads and arming
@@ -740,6 +769,8 @@ module gurkha_vqd_tb;
     end
     wait_done("switch");
     read_status_masked(32'h1FF, 32'h000, "both sets free after the switches");
+    $display("switch: %0d stall cycles", sink.stalls);
+    check_counts(case_in, case_out, sink.stalls, "after the switches");
   endtask
 
   // CONTROL: registers, errors, counters, frame error, loads beside streams
@@ -851,6 +882,9 @@ module gurkha_vqd_tb;
     int          loads;
     int          bound;
     longint      slowest;
+    int          stalls;
+    int          stops [3] = '{37, 75, 101};
+    longint      index0_clear;
 
     // registers, in both cfg_clk phases
     check_registers(1'b1);
@@ -904,7 +938,9 @@ module gurkha_vqd_tb;
     control.parity = 1'b0;
     sink.ready_mode = sink.ALWAYS_READY;
 
-    // two snapshots with an idle gap between them
+    // two snapshots with an idle gap between them; both writes start in the
+    // same cfg_clk phase with the core idle, so they take equally long and
+    // the count moves by exactly the cycles between their responses
     control.write_check(CONTROL_ADDR, SNAPSHOT, OKAY, "SNAPSHOT");
     clear_cycle = control.response_cycle;
     control.read_value(CYCLES_ADDR, data);
@@ -913,7 +949,7 @@ module gurkha_vqd_tb;
     control.write_check(CONTROL_ADDR, SNAPSHOT, OKAY, "SNAPSHOT");
     elapsed = control.response_cycle - clear_cycle;
     control.read_value(CYCLES_ADDR, data);
-    check(data - snapshot + 2 >= elapsed && data - snapshot <= elapsed + 2,
+    check(data - snapshot == elapsed + wrong("cycles"),
           $sformatf("CNT_CYCLES moved %0d between snapshots %0d cycles apart", data - snapshot, elapsed));
 
     // tlast on a first beat
@@ -954,6 +990,7 @@ module gurkha_vqd_tb;
 
     // loads into bank 0 while every request goes to bank 0
     control.write_check(CONTROL_ADDR, CLEAR_COUNTERS, OKAY, "CLEAR_COUNTERS");
+    index0_clear = control.response_cycle;
     open_case("index0");
     stream_case();
     while (source.accepted < 20) begin
@@ -983,6 +1020,47 @@ module gurkha_vqd_tb;
 
     // the entries loaded beside the streams decode
     run_case("cb3_check");
+
+    // a snapshot written with a clear keeps the counts from before it
+    control.write_check(CONTROL_ADDR, SNAPSHOT | CLEAR_COUNTERS, OKAY, "SNAPSHOT and CLEAR_COUNTERS");
+    clear_cycle = control.response_cycle;
+    control.read_check(IN_ADDR, 256 + case_in + wrong("snapshot_clear"), OKAY,
+                       "CNT_BEATS_IN from a SNAPSHOT written with CLEAR_COUNTERS");
+    control.read_check(OUT_ADDR, 256 + case_out + wrong("snapshot_clear"), OKAY,
+                       "CNT_BEATS_OUT from a SNAPSHOT written with CLEAR_COUNTERS");
+    elapsed = clear_cycle - index0_clear + 5 * wrong("snapshot_clear");
+    control.read_value(CYCLES_ADDR, data);
+    check(data + 2 >= elapsed && data <= elapsed + 2,
+          $sformatf("CNT_CYCLES %0d from a SNAPSHOT written with CLEAR_COUNTERS, bench counted %0d", data, elapsed));
+    control.write_check(CONTROL_ADDR, SNAPSHOT, OKAY, "SNAPSHOT after the clear");
+    elapsed = control.response_cycle - clear_cycle + 5 * wrong("snapshot_clear");
+    control.read_check(IN_ADDR, wrong("snapshot_clear"), OKAY, "CNT_BEATS_IN after SNAPSHOT and CLEAR_COUNTERS");
+    control.read_check(OUT_ADDR, wrong("snapshot_clear"), OKAY, "CNT_BEATS_OUT after SNAPSHOT and CLEAR_COUNTERS");
+    control.read_value(CYCLES_ADDR, data);
+    check(data + 2 >= elapsed && data <= elapsed + 2,
+          $sformatf("CNT_CYCLES %0d after SNAPSHOT and CLEAR_COUNTERS, bench counted %0d", data, elapsed));
+
+    // exact counts with intake held on the first beat of a block, so that
+    // the output has stopped one beat short
+    stalls = sink.stalls;
+    open_case("counts");
+    sink.ready_mode    = sink.RANDOM_READY;
+    sink.ready_percent = 60;
+    stream_case();
+    foreach (stops[i]) begin
+      source.stop_at = stops[i];
+      while (source.accepted < stops[i] || sink.taken < stops[i] - 1) begin
+        @(negedge core_clk);
+      end
+      cycles(30);
+      check(sink.taken == stops[i] - 1 + wrong("counts"),
+            $sformatf("%0d beats out for %0d in", sink.taken, stops[i]));
+      check_counts(stops[i], stops[i] - 1, sink.stalls - stalls, $sformatf("after %0d beats in", stops[i]));
+    end
+    source.stop_at = case_in;
+    wait_done("counts");
+    check_counts(case_in, case_out, sink.stalls - stalls, "after the counts case");
+    sink.ready_mode = sink.ALWAYS_READY;
   endtask
 
   // BIST: pass, planted fault, drain rule, zeroed memories
@@ -990,6 +1068,23 @@ module gurkha_vqd_tb;
   // flattening in a netlist.
   string fault_where = "u_sign1";   // sign memory of set 1
   int    fault_bit   = 11;          // its fail bit
+
+  // one fault in each kind of macro: path, word, bit of the word, fail bit
+  string kind_where [5] = '{"u_fifo_low", "u_fifo_high", "g_stage[0].g_bank[1]", "g_stage[1].g_bank[3]", "u_sign0"};
+  int    kind_word  [5] = '{77, 0, 200, 3, 100};
+  int    kind_bit   [5] = '{40, 5, 17, 31, 63};
+  int    kind_fail  [5] = '{0, 1, 3, 9, 10};
+
+  // bist_run is asynchronous, so it rises away from the clock edges
+  task automatic pin_start();
+    check((bist_run === 1'b0) ^ wrong("pin"), "bist_run already high before a start by the pin");
+    #(period_ns * 0.3);
+    bist_run = 1'b1;
+    for (int k = 0; k < 10 && bist_done !== 1'b0; k++) begin
+      @(negedge core_clk);
+    end
+    check((bist_done === 1'b0) ^ wrong("pin"), "bist_done still high 10 cycles after bist_run rose");
+  endtask
 
   task automatic wait_bist(output longint took, input longint since);
     while (bist_done !== 1'b1) begin
@@ -1005,6 +1100,7 @@ module gurkha_vqd_tb;
   task automatic test_bist();
     logic [31:0] data;
     logic [1:0]  resp;
+    int          requests;
     longint      first_run;
     longint      second_run;
     longint      since;
@@ -1046,11 +1142,53 @@ module gurkha_vqd_tb;
     cycles(40);
     check(bist_done === 1'b1, "bist_done fell before the next start");
 
-    // memories reloaded, a tensor decodes
+    // a fault in each kind of macro, started by the register and by the pin
+    // alone in turn
+    foreach (kind_where[i]) begin
+      vqd_fault_pkg::plant_stuck(kind_where[i], kind_word[i], kind_bit[i], i[0]);
+      if (i % 2 == 0) begin
+        control.write_check(BIST_ADDR, 1, OKAY, {"BIST.START with a fault in ", kind_where[i]});
+        since = control.response_cycle;
+      end else begin
+        since = cycle;
+        pin_start();
+        read_status_masked(32'h0E0, 32'h020 ^ (wrong("pin") << 5), "BIST_BUSY after a start by bist_run alone");
+      end
+      wait_bist(second_run, since);
+      check((bist_pass === 1'b0) ^ wrong("fail_bit"), {"bist_pass high with a fault in ", kind_where[i]});
+      control.read_check(BIST_ADDR, 32'h2 | (32'h1 << (16 + kind_fail[i] + wrong("fail_bit"))), OKAY,
+                         {"BIST fail bit of a fault in ", kind_where[i]});
+      vqd_fault_pkg::clear_stuck();
+      if (bist_run) begin
+        // a held pin starts nothing more, and neither does its falling edge
+        cycles(100);
+        check((bist_done === 1'b1) ^ wrong("pin"), "bist_done fell while bist_run stayed high");
+        bist_run = 1'b0;
+        cycles(20);
+        check((bist_done === 1'b1) ^ wrong("pin"), "bist_done fell after bist_run fell");
+        control.read_check(BIST_ADDR, (32'h2 | (32'h1 << (16 + kind_fail[i]))) ^ wrong("pin"), OKAY,
+                           "BIST after bist_run fell");
+      end
+    end
+
+    // memories reloaded, a tensor decodes and moves the pointer to set 1
     prepare("bist_after");
+    run_case("bist_after");
+
+    // a test started by the pin alone keeps the pointer at set 1
+    read_status_masked(32'h01F, 32'h010 ^ (wrong("set_ptr") << 4), "pointer at set 1 before the test");
+    since = cycle;
+    pin_start();
+    wait_bist(second_run, since);
+    bist_run = 1'b0;
+    forget_memories();
+    check((bist_pass === 1'b1) ^ wrong("set_ptr"), "bist_pass low after a test started by bist_run alone");
+    control.read_check(BIST_ADDR, 32'h6 ^ wrong("set_ptr"), OKAY, "BIST after a test started by bist_run alone");
+    read_status_masked(32'h1FF, 32'h0D0 ^ (wrong("set_ptr") << 4), "pointer kept at set 1 through the test");
+
+    // bist_drain uses set 1, which must be next
     prepare("bist_drain");
     prepare("bist_next");
-    run_case("bist_after");
 
     // BIST started with a tensor in flight: it drains first, intake stops
     open_case("bist_drain");
@@ -1116,6 +1254,49 @@ module gurkha_vqd_tb;
                                            source.accepted));
     read_status_masked(32'h0FF, 32'h0C0, "both sets free after BIST");
     source.stop();
+
+    // bist_run while a codebook load waits for bank 0 behind an all-index-0
+    // stream. The load was taken before the start, so it completes, and the
+    // test that follows the drain clears its word again.
+    open_case("bist_load");
+    sink.expect_beats(0, case_out);
+    arm_tensor(0);
+    source.start(0, case_in);
+    while (source.accepted < 40) begin
+      @(negedge core_clk);
+    end
+    requests = control.requests;
+    since    = cycle;
+    fork
+      begin
+        load_entry(0, 3, 0, 1'b0, wrong("bist_load") ? SLVERR : OKAY,
+                   "load waiting for its bank at a bist_run start");
+        check((bist_done === 1'b0) ^ wrong("bist_load"), "the test ended before the waiting load responded");
+      end
+      begin
+        while (control.requests == requests) begin
+          @(negedge core_clk);
+        end
+        cycles(4);
+        since = cycle;
+        pin_start();
+      end
+    join
+    wait_bist(second_run, since);
+    bist_run = 1'b0;
+    forget_memories();
+    check((bist_pass === 1'b1) ^ wrong("bist_load"), "bist_pass low after a test that met a waiting load");
+    control.read_check(BIST_ADDR, 32'h6 ^ wrong("bist_load"), OKAY, "BIST after a test that met a waiting load");
+    check(source.accepted % 2 == wrong("bist_load"), $sformatf("intake stopped after %0d beats, inside a block",
+                                                               source.accepted));
+    check(sink.taken == source.accepted + wrong("bist_load"), $sformatf("%0d beats in before the test, %0d out",
+                                                                        source.accepted, sink.taken));
+    read_status_masked(32'h1FF, 32'h0C0 ^ (wrong("bist_load") << 4), "both sets free and the pointer kept at set 0");
+    source.stop();
+    $display("bist: intake stopped after %0d beats of bist_load", source.accepted);
+
+    // the loaded word reads 0 after the test
+    run_case("bist_load_zero");
   endtask
 
   // RESET_CORE: core reset alone, mid-tensor and mid-load
@@ -1124,6 +1305,13 @@ module gurkha_vqd_tb;
     logic [1:0]  resp;
     int          target;
     int          requests;
+    longint      reset_cycle;
+    int          taken;
+    string       access;
+    int          first_refused = 100;
+    int          last_refused  = -100;
+    bit          garbage;
+    bit          is_read;
 
     prepare("rc_a");
     prepare("rc_b");
@@ -1203,6 +1391,63 @@ module gurkha_vqd_tb;
     core_rst_n = 1'b1;
     cycles(1);
     run_case("rc_e");
+
+    // accesses across core resets of minimum length, started from 5 cycles
+    // before the reset to 8 cycles into it, in both cfg_clk phases. The core
+    // logic is in reset from edge 3 of the reset to edge 4 after it, so an
+    // access whose address is taken at edges 3 to 11 of an 8-cycle reset must
+    // be refused; at other edges it may be served or refused. A refused read
+    // returns 0.
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int k = -5; k <= 8; k++) begin
+        while (cfg_phase != phase[0]) begin
+          @(negedge core_clk);
+        end
+        garbage = k >= 2 && k <= 4;
+        is_read = !garbage && k % 2 == 0;
+        fork
+          begin
+            cycles(k < 0 ? -k : 0);
+            reset_cycle = cycle;
+            core_reset(8);
+          end
+          begin
+            cycles(k > 0 ? k : 0);
+            next_access_now();
+            if (garbage) begin
+              control.write(codebook_addr(0, 3, 9), ~codebook_word(0, 3, 9), 4'hF, resp);
+            end else if (is_read) begin
+              control.read(STATUS_ADDR, data, resp);
+            end else begin
+              control.write(desc_addr(0, ARM), 1, 4'hF, resp);
+            end
+          end
+        join
+        taken  = int'(control.request_cycle - reset_cycle);
+        access = $sformatf("access started %0d cycles from an 8-cycle core reset, taken at edge %0d", k, taken);
+        if (resp === SLVERR) begin
+          first_refused = taken < first_refused ? taken : first_refused;
+          last_refused  = taken > last_refused ? taken : last_refused;
+        end
+        if (taken >= 3 && taken <= 11) begin
+          check((resp === SLVERR) ^ wrong("reset_access"), {access, $sformatf(": response %0d", resp)});
+        end else begin
+          check((resp === OKAY || resp === SLVERR) ^ wrong("reset_access"),
+                {access, $sformatf(": response %0d", resp)});
+        end
+        check((!garbage || resp === SLVERR) ^ wrong("reset_access"), {access, ": a codebook load was not refused"});
+        check((!is_read || resp !== SLVERR || data === 0) ^ wrong("reset_access"),
+              {access, $sformatf(": a refused read returned 0x%08h", data)});
+        control.parity = 1'b0;
+        cycles(12);
+      end
+    end
+    $display("reset_core: accesses taken at edges %0d to %0d of an 8-cycle reset were refused", first_refused,
+             last_refused);
+    read_status_masked(32'h01F, wrong("reset_access"), "sets free after the resets of minimum length");
+
+    // the refused loads left entry 9 of codebook 3 as it was
+    run_case("rc_f");
   endtask
 
   // RESET_CFG: cfg reset alone in mid-tensor and across control transfers
