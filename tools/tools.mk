@@ -25,3 +25,10 @@ REFERENCE = $(GATESYN) ref --top gurkha_vqd --remove-port scan_out $(3) -o $(1) 
 # $(call PROVE,job file), with the job written by EQUIVALENCE_JOB
 EQUIVALENCE_JOB = tools/equivalence_job.sh
 PROVE = $(EQCHECK) --config $(1)
+
+# SIMULATION
+# $(call SIMULATE,file list,top,plusargs): compiles and runs at once, in four
+# states; netlists run with the cells' specify blocks off.
+SIMULATE = $(POPPY) sim -f $(1) --top $(2) --seed 1 -nospecify $(3)
+# $(call RANDOM_START,seed,module): that module starts from random values
+RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
