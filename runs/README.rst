@@ -3,9 +3,10 @@ Runs
 
 Each row is one run of the flow on the full design, at the commit named.
 Timing is in ps at the slow corner for setup and the fast corner for hold,
-with ideal clocks, placement estimates of the wires, scan flops and clock
-gates in the netlist, 5% derates (10% on the macros) and the clock
-uncertainty. The macros have typical views only, so every figure that
+with 5% derates (10% on the macros) and the clock uncertainty. Placed runs
+have ideal clocks and placement estimates of the wires; routed runs are
+sign-off's figures on extracted parasitics. Overflow is the global router's
+and DRC the detailed router's count. The macros have typical views only, so every figure that
 crosses them is an estimate. Area is the standard-cell area without taps.
 
 .. list-table::
@@ -81,7 +82,28 @@ crosses them is an estimate. Area is the standard-cell area without taps.
      - not routed
      - 8657.7
      -
+   * - route-1
+     - 1ddd58e
+     - GDS, whole sign-off
+     - 23.8
+     - 0.0
+     - 13.2
+     - 0
+     - 0
+     - 9471.8
+     - `route-1.rst`_
+   * - route-2
+     - 7912f61
+     - GDS, sign-off timing
+     - 18.9
+     - 0.0
+     - 16.0
+     - 0
+     - 0
+     - 9505.4
+     - `route-1.rst`_
 
 .. _placement-timing.rst: placement-timing.rst
 .. _power-grid.rst: power-grid.rst
 .. _floorplan-fault.rst: floorplan-fault.rst
+.. _route-1.rst: route-1.rst
