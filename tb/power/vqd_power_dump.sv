@@ -1,6 +1,9 @@
 // Power dump harness: runs the top-level testbench and writes the slice's activity in a window to a VCD.
 module vqd_power_dump;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   gurkha_vqd_tb bench ();
 
   // The marker changes at both ends of the window, so the dump spans
