@@ -12,8 +12,7 @@ The figures below come from the routed run of commit 1ddd58e, whose
 ``build/checks/snapshot`` so that the flow could run on meanwhile. The
 scripts, RTL and testbench are those of commit e98ff90. The make targets
 were run with ``CHECK_DB``, ``CHECK_NETLIST`` and ``CHECK_SPEF`` pointed at
-that copy and with the simulator's command given on the command line (see
-the last section).
+that copy.
 
 .. list-table::
    :header-rows: 1
@@ -247,9 +246,6 @@ What is open
 ------------
 
 - ``check-xprop`` fails, as above.
-- The simulation targets need two make variables in ``tools/tools.mk``,
-  ``SIMULATE`` (file list, top, arguments) and ``RANDOM_START`` (seed,
-  module). Until they are there those targets fail at once with a FAIL line.
 - ``check-power`` needs the configuration to take the power workload from
   ``[vars]``, with the window from the bench's figures.
 - The power figures are estimates, as `power-estimate.rst`_ says.
