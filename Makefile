@@ -27,7 +27,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-.PHONY: all ci signoff-ci synth floorplan place eqcheck early check-floorplan cts route final views clean
+.PHONY: all ci signoff signoff-ci synth floorplan place eqcheck early check-floorplan cts route final views clean
 all: place eqcheck early check-floorplan final views
 
 # SYNTHESIS
@@ -105,6 +105,11 @@ early: $(RESULTS)/3_place.odb
 
 signoff-ci:
 	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+
+# The whole sign-off on the final layout, then the project's own checks.
+signoff: final views
+	$(SIGNOFF)
+	$(MAKE) --no-print-directory checks
 
 # FLOORPLAN AND SCAN RULES
 check-floorplan: $(RESULTS)/3_place.odb
