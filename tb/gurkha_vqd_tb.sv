@@ -1637,6 +1637,8 @@ module gurkha_vqd_tb;
     sink.monitor_delay    = period_ns / 4.0;
 
     start_up();
+    sink.stalls     = 0;
+    sink.ready_mode = sink.ALWAYS_READY;
     case (test_name)
       "stream":       test_stream();
       "workload":     test_workload();

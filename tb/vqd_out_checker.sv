@@ -25,7 +25,7 @@ module vqd_out_checker #(
   string        label    = "";
 
   // SETTINGS
-  int     ready_mode    = ALWAYS_READY;
+  int     ready_mode    = HELD_LOW;   // until reset has acted, since out_valid is unknown before
   int     ready_percent = 100;
   bit     exempt        = 1'b1;     // handshake rules off (reset window)
   longint cycle         = 0;
