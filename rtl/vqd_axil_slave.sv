@@ -292,17 +292,23 @@ module vqd_axil_slave (
   end
 
   // RESPONSE REGISTERS
+  // Reset so that no control output is unknown after a cfg reset, although
+  // they are read only behind bvalid and rvalid.
   logic resp_clk;
 
   vqd_icg u_resp_icg (
     .clk  (cfg_clk),
-    .en   (respond),
+    .en   (respond | cfg_rst),
     .se   (scan_en),
     .gclk (resp_clk)
   );
 
   always_ff @(posedge resp_clk) begin
-    if (is_write) begin
+    if (cfg_rst) begin
+      s_axil_bresp <= 2'd0;
+      s_axil_rresp <= 2'd0;
+      s_axil_rdata <= 32'd0;
+    end else if (is_write) begin
       s_axil_bresp <= resp_code;
     end else begin
       s_axil_rresp <= resp_code;
