@@ -709,6 +709,7 @@ module gurkha_vqd_tb;
     logic [31:0] data;
     longint      start;
     int          low_run;
+    logic [31:0] counts [2][3];   // CNT_CYCLES, CNT_OUT_STALL, CNT_BANK_WAIT
     prepare("switch");
     load_entry(0, 2, 37, 1'b1, OKAY, "poison before the switch");
     load_sign(1, 0, 1'b1, OKAY, "poison before the switch");
@@ -759,6 +760,26 @@ module gurkha_vqd_tb;
     check(source.accepted > tensor_in[0], "the switch did not happen under back-pressure");
     $display("switch: %0d beats accepted when intake filled", source.accepted);
     read_status_masked(32'h01F, 32'h01C, "both sets active, pointer at set 1");
+
+    // with the output held and beats waiting in a full intake, the stall and
+    // bank-wait counts grow by exactly one a cycle between two snapshots
+    for (int k = 0; k < 2; k++) begin
+      control.write_check(CONTROL_ADDR, SNAPSHOT, OKAY, "SNAPSHOT in a held stall");
+      control.read_value(CYCLES_ADDR, counts[k][0]);
+      control.read_value(STALL_ADDR, counts[k][1]);
+      control.read_value(WAIT_ADDR, counts[k][2]);
+      if (k == 0) begin
+        cycles(37);
+      end
+    end
+    check((counts[1][0] - counts[0][0] > 37 && s_axis_tready === 1'b0 && sink.taken == 0) ^ wrong("counts"),
+          "the stall did not last through both snapshots");
+    check(counts[1][1] - counts[0][1] == counts[1][0] - counts[0][0] + wrong("counts"),
+          $sformatf("CNT_OUT_STALL moved %0d in %0d cycles of a held stall", counts[1][1] - counts[0][1],
+                    counts[1][0] - counts[0][0]));
+    check(counts[1][2] - counts[0][2] == counts[1][0] - counts[0][0] + wrong("counts"),
+          $sformatf("CNT_BANK_WAIT moved %0d in %0d cycles with beats waiting behind a full window",
+                    counts[1][2] - counts[0][2], counts[1][0] - counts[0][0]));
     cycles(100);
 
     sink.ready_mode    = sink.RANDOM_READY;
