@@ -7,6 +7,8 @@ THREADS ?= 8
 # SYNTHESIS
 # $(call SYNTHESIZE,netlist,stages folder,sdc,sources)
 SYNTHESIZE = $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4)
+# $(call SYNTH_SUMMARY,log): the cell count and the estimated slack
+SYNTH_SUMMARY = grep -E "FLOW-040|worst slack" $(1) || true
 
 # LAYOUT
 # The stock flow's stages run on the router's own binary. DFFHQx4 goes on the
