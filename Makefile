@@ -42,7 +42,7 @@ $(NETLIST): $(STAMPS)/synth
 	rm -rf $(BUILD)/synth/stages
 	$(call SYNTHESIZE,$@.tmp,$(BUILD)/synth/stages,constraints/flow.sdc,$(RTL_FILES)) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	mv $@.tmp $@
-	grep -E "FLOW-040|worst slack" $(BUILD)/synth/synth.log || true
+	$(call SYNTH_SUMMARY,$(BUILD)/synth/synth.log)
 
 synth: $(NETLIST)
 
