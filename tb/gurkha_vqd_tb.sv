@@ -259,6 +259,14 @@ module gurkha_vqd_tb;
       check(s_axil_arready === 1'b0, {"s_axil_arready not low at ", where});
       check(s_axil_bvalid === 1'b0, {"s_axil_bvalid not low at ", where});
       check(s_axil_rvalid === 1'b0, {"s_axil_rvalid not low at ", where});
+
+      // The note gives no value for the response fields while no response is
+      // offered. We take them as 0 once a cfg reset has ended, until the
+      // first response.
+      check(cfg_high == 0 || (s_axil_bresp === 2'd0 && s_axil_rresp === 2'd0 && s_axil_rdata === 32'd0)
+            ^ wrong("response_reset"),
+            $sformatf("response fields not 0 at %s: bresp %0d, rresp %0d, rdata 0x%08h", where, s_axil_bresp,
+                      s_axil_rresp, s_axil_rdata));
     end
   end
 
@@ -1517,6 +1525,17 @@ module gurkha_vqd_tb;
     prepare("rf_c");
     prepare("rf_d");
     load_codebook(0, 3);
+
+    // an error response of each kind followed by an access of the other
+    // kind, then a cfg reset that must clear both responses
+    control.write_check(ID_ADDR, 32'h1, SLVERR, "write to ID before a cfg reset");
+    control.read_check(desc_addr(1, SCALE), 32'h0, OKAY, "read after a refused write");
+    cfg_reset(16);
+    cycles(12);
+    control.read_check(CONTROL_ADDR, 32'h0, SLVERR, "read of CONTROL before a cfg reset");
+    control.write_check(desc_addr(1, SCALE), 32'h5, OKAY, "write after a refused read");
+    cfg_reset(16);
+    cycles(12);
 
     // both sets armed, cfg reset in mid-tensor
     open_case("rf_a");
