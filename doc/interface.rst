@@ -353,7 +353,8 @@ domain only. Neither reset clears the contents of the twelve memories.
        already granted its memory cycle may still write its word, and its
        completion is dropped.
      - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
-       ``s_axil_bvalid`` and ``s_axil_rvalid`` 0
+       ``s_axil_bvalid`` and ``s_axil_rvalid`` 0; ``s_axil_bresp``,
+       ``s_axil_rresp`` and ``s_axil_rdata`` read 0 until the next response
 
 A port's ready and valid outputs go low in the first cycle of the reset and
 rise again one cycle after the logic behind them leaves reset, so no transfer
