@@ -314,6 +314,10 @@ Conflicts between requests
        test ends both sets are free, ``SET_PTR`` is unchanged, and every
        codebook and sign memory word is 0, so codebooks and signs must be
        loaded again.
+   * - BIST start while a load taken earlier waits for its memory
+     - The load completes OKAY before the test begins, and the test then
+       writes its word to 0. A load that reaches the core domain after the
+       start is refused with SLVERR.
    * - ``bist_run`` and ``BIST.START`` together, or a start while BIST runs
      - One test runs. A start during a test is ignored.
    * - Any access to a core register or window during a core reset
