@@ -6,8 +6,12 @@ Timing is in ps at the slow corner for setup and the fast corner for hold,
 with 5% derates (10% on the macros) and the clock uncertainty. Placed runs
 have ideal clocks and placement estimates of the wires; routed runs are
 sign-off's figures on extracted parasitics. Overflow is the global router's
-and DRC the detailed router's count. The macros have typical views only, so every figure that
-crosses them is an estimate. Area is the standard-cell area without taps.
+and DRC the detailed router's count. The macros have typical views only, so
+every figure that crosses them is an estimate. Area is the standard-cell area
+without taps.
+
+``signoff.csv`` holds the main figures of the last whole sign-off run, as
+``signoff run --record`` wrote them; route-3 is that run.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +106,16 @@ crosses them is an estimate. Area is the standard-cell area without taps.
      - 0
      - 9505.4
      - `route-1.rst`_
+   * - route-3
+     - 50dccaf
+     - GDS, whole sign-off
+     - 21.5
+     - 0.0
+     - 15.4
+     - 0
+     - 0
+     - 9546.3
+     -
 
 .. _placement-timing.rst: placement-timing.rst
 .. _power-grid.rst: power-grid.rst
