@@ -200,7 +200,7 @@ clean:
 # where it exists and the placed one before it, and each prints a PASS or
 # FAIL line with its figure. The simulations need SIMULATE and RANDOM_START
 # from tools/tools.mk.
-.PHONY: checks check-cg check-vt check-power power-estimate check-enables check-scan check-xprop check-cases
+.PHONY: checks check-cg check-vt check-power power-estimate check-enables check-scan check-xprop check-abstract check-cases
 
 CHECKS        := $(BUILD)/checks
 CHECK_STAGE   ?= $(if $(wildcard $(RESULTS)/6_final.odb),6_final,3_place)
@@ -213,7 +213,7 @@ NEED_SIMULATOR = @test -n '$(SIMULATE)' || { echo "FAIL SIMULATE is not defined 
 # $(call file_list,list,files): one source a line, for the simulator's -f
 file_list = @mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
 
-checks: check-cg check-vt check-power check-enables check-scan check-xprop
+checks: check-cg check-vt check-power check-enables check-scan check-xprop check-abstract
 
 # CLOCK GATING AND VT MIX
 check-cg:
@@ -311,9 +311,21 @@ check-xprop: $(NETLIST_MODELS) scripts/xprop_reset/vqd_xprop_reset_tb.sv
 	    || { grep -v '^MACRO\|ifnone' $(CHECKS)/xprop/reset.log | tail -20; exit 1; }
 	grep '^PASS xprop' $(CHECKS)/xprop/reset.log
 
+# ABSTRACT CROSSING
+# A small top routes bus wires on M7 alone over the LEF abstract, on the
+# first, a middle and the last reserved track above the block.
+ABSTRACT_CHECK := $(BUILD)/abstract-check
+
+check-abstract:
+	@mkdir -p $(ABSTRACT_CHECK)
+	$(call LAYOUT_SCRIPT,scripts/abstract_crossing.tcl,ABSTRACT=$(VIEWS)/gurkha_vqd.lef WORK_DIR=$(ABSTRACT_CHECK)/views) \
+	    > $(ABSTRACT_CHECK)/views.log 2>&1 || { grep -v '^\[INFO' $(ABSTRACT_CHECK)/views.log | tail -8; exit 1; }
+	grep '^bus_\|^Block at\|^PASS abstract' $(ABSTRACT_CHECK)/views.log
+
 # BAD INPUTS
 # Each check must fail on its own bad input from tests/cases/, built from
-# the checked database where it is a layout.
+# the checked database where it is a layout and from the hand-off abstract
+# for the abstract crossing.
 CASES := $(CHECKS)/cases
 
 # $(call expect_fail,command,log,text): the command must fail and print the text
@@ -329,6 +341,10 @@ check-cases: $(CELL_MODELS)
 	    tests/cases/partial.desc.hex,$(CASES)/macro_enables.log,^FAIL macro enables)
 	@$(call expect_fail,python3 scripts/power_ratio.py $(addprefix tests/cases/power_ratio/,full.log idle.log partial.log),\
 	    $(CASES)/power_ratio.log,^FAIL power ratio)
+	@mkdir -p $(ABSTRACT_CHECK)
+	$(call LAYOUT_SCRIPT,tests/cases/abstract_crossing/m7_blocked.tcl,ABSTRACT=$(VIEWS)/gurkha_vqd.lef OUTPUT=$(ABSTRACT_CHECK)/m7_blocked.lef) >> $(CASES)/build.log 2>&1
+	@$(call expect_fail,$(call LAYOUT_SCRIPT,scripts/abstract_crossing.tcl,ABSTRACT=$(ABSTRACT_CHECK)/m7_blocked.lef WORK_DIR=$(ABSTRACT_CHECK)/m7_blocked),\
+	    $(CASES)/abstract_crossing.log,^FAIL abstract crossing)
 	$(NEED_SIMULATOR)
 	$(call LAYOUT_SCRIPT,tests/cases/scan_shift/flop_se_low.tcl,DATABASE=$(CHECK_DB) OUTPUT=$(CASES)/flop_se_low) >> $(CASES)/build.log 2>&1
 	$(call LAYOUT_SCRIPT,scripts/scan_shift/chains.tcl,DATABASE=$(CASES)/flop_se_low.odb CHAINS=$(CASES)/flop_se_low.chains) >> $(CASES)/build.log 2>&1
