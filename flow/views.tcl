@@ -63,6 +63,28 @@ for {set index 0} {$index < [llength $track_xs]} {incr index 3} {
 lappend rects [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {double($left) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
     [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 
+# The blocked stretches between openings are two tracks wide, and as wide
+# metal they would claim the wide spacing from the top's wire. The rule width
+# gives them the width of the block's own M7 wires, which must all be of
+# minimum width for that to hold.
+set rule_width [expr {double([$m7 getWidth]) / $dbu}]
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+set wide 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M7" && min([$shape getDX], [$shape getDY]) > [$m7 getWidth]} {
+            incr wide
+        }
+    }
+}
+if {$wide > 0} {
+    utl::error FLW 906 "$wide M7 wire shapes are wider than the rule width of the abstract"
+}
+
 set file [open $::env(VIEWS)/gurkha_vqd.abstract.lef]
 set lines [split [read $file] \n]
 close $file
@@ -72,8 +94,12 @@ set layer ""
 foreach line $lines {
     if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
     if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-        lappend output $line
-        if {$layer eq "M7"} { lappend output {*}$rects }
+        if {$layer eq "M7"} {
+            lappend output "    LAYER M7 DESIGNRULEWIDTH $rule_width ;"
+            lappend output {*}$rects
+        } else {
+            lappend output $line
+        }
         continue
     }
     if {$in_obs && $layer eq "M7" && [regexp {^\s*RECT} $line]} continue
