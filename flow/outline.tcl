@@ -25,19 +25,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-set utilization 0.48
-set aspect 1.2
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-
-# Width is a whole number of sites and height a whole number of rows.
-set site_width 0.054
+# FROZEN OUTLINE
+# Fixed at RTL freeze from the scan-mapped area of that netlist at 48% and
+# 1.2:1. The die is 931 periods of the reserved M7 tracks (3 x 0.064 um)
+# wide, so that copies placed side by side keep the top's reserved tracks on
+# their own. The extra 0.066 um goes to the east margin.
 set row_height 0.270
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
-
-# The margin is four rows, enough for the pins and the grid's ends.
 set margin [expr {4 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
+set core_width 176.526
+set core_height 147.150
+set die_width 178.752
 set die_height [expr {$core_height + 2 * $margin}]
 
 puts [format "Outline: cells %.1f um2, scan swap of %d flops %+.1f um2, macros %.1f um2" \
@@ -50,3 +47,8 @@ puts [format "Outline: core %.3f x %.3f um (%.1f um2) at %.1f%%, die %.3f x %.3f
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
     [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+set utilization [expr {($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($utilization - 0.48) > 0.005} {
+    utl::warn FLW 905 [format "The netlist fills %.1f%% of the frozen core, not 48%%" [expr {100 * $utilization}]]
+}
