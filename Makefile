@@ -104,7 +104,7 @@ early: $(RESULTS)/3_place.odb
 	$(SIGNOFF) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff-early
 
 signoff-ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 
 # The whole sign-off on the final layout, then the project's own checks.
 signoff: final views
@@ -169,6 +169,11 @@ $(VIEWS)/gurkha_vqd.png: $(RESULTS)/3_place.odb scripts/layout_picture.tcl
 	DEF=$(RESULTS)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(LOGS)/7_picture.log 2>&1
 
 views: $(VIEWS)/gurkha_vqd.lef $(VIEWS)/gurkha_vqd.png
+
+# The README's picture is committed: the same view, 640 pixels wide.
+.PHONY: picture
+picture: $(VIEWS)/gurkha_vqd.png
+	convert $< -resize 640x -colors 64 doc/layout.png
 
 # MODEL
 # The gather and control-crossing models, outside CI.
