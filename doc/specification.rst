@@ -370,13 +370,76 @@ to within one flop, with no chain ending on a synchronizer's first stage. The
 scan flops give QN only, so the chains invert. ``scan_en`` gets a buffer
 tree.
 
+Size and outline
+----------------
+
+The plan estimated about 50,500 cells and 14,500 registers. Synthesis of
+the frozen RTL, at the planned window of 8 beats, gives 47,948
+cells and 11,973 registers, and detailed placement gives 52,252 standard
+cells without the 4,443 tap cells. Every window depth adds cells and only a
+little throughput.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``REORDER_BEATS``
+     - Cells after synthesis
+     - Registers
+     - Sustained (weights a cycle)
+   * - 8
+     - 47,948
+     - 11,973
+     - 26.14
+   * - 10
+     - 50,744
+     - 12,723
+     - 27.08
+   * - 12
+     - 52,951
+     - 13,391
+     - 27.25
+
+We keep 8 beats, which is nearest to 50,000 placed cells and still leaves 2.1
+weights a cycle above the sustained target. At that setting the block is
+4.5% over the estimate, so the planned size is 52,250 placed standard cells.
+The figures and the method are in the run record of the window size.
+
+The outline follows from the scan-mapped area of the frozen RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells after synthesis
+     - 7,497.2 um2
+   * - scan swap of 11,973 flops
+     - +872.8 um2
+   * - macros
+     - 4,093.1 um2
+   * - core at 48% and 1.2:1
+     - 176.526 x 147.150 um (25,975.8 um2)
+   * - die, with margins of four rows
+     - 178.752 x 149.310 um
+
+The core width is a whole number of sites and its height a whole number of
+rows. The die is 931 periods of the reserved M7 tracks (0.192 um) wide, so
+copies placed side by side at the die's width keep the top's reserved tracks
+on the same grid. The east margin takes the extra 0.066 um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit 7761686, the last change to ``rtl/``, and the
+outline above is fixed with it. A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded with that reason.
+
 Floorplan
 ---------
 
 The floorplan follows the data flow from west to east. The outline is a
 rectangle at 1.2:1 (width to height), sized so that the standard-cell area
-after the scan swap plus the macro area is 48% of the core. The outline is
-fixed at RTL freeze from the measured scan-mapped area.
+after the scan swap plus the macro area is 48% of the core, as derived above.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +467,9 @@ fixed at RTL freeze from the measured scan-mapped area.
      - control, BIST, clock and reset, with their pins
 
 Macros keep 5 um halos, and channels between macros that carry no planned
-logic get soft blockages. Signal routing uses M1 to M7. Every third M7 track
+logic get soft blockages. In this floorplan the backs of the bank pairs meet
+at their halos, so no such channel is left and the floorplan script creates
+no blockage. Signal routing uses M1 to M7. Every third M7 track
 is kept free for the engine result buses that cross the block: the
 floorplan draws obstructions on those tracks while the block is routed. The
 LEF abstract shows the opposite, with the reserved tracks open and the other
