@@ -23,6 +23,16 @@ blocks the other two thirds of M7 and leaves the reserved tracks open, so
 the top's router can use them and nothing else on M7. M8 and M9 carry the
 block's power mesh.
 
+The block's M7 tracks lie at x = 0.016 + 0.064k um from its west edge, and
+the reserved ones are those with k a multiple of 3. The die is 178.752 um
+wide, a whole number of 0.192 um periods, so copies placed side by side at
+that pitch keep one grid of reserved tracks. The top's M7 grid must have
+the same pitch and put a reserved track at 0.016 um from each copy's west
+edge. The openings carry the minimum-width rule, and the block's own M7
+wires are all of minimum width. ``make check-abstract`` routes three bus
+wires across one copy of the abstract on M7 alone and fails unless each
+runs straight over the whole block with no violation.
+
 Power
 -----
 
@@ -84,4 +94,5 @@ Hand-off views
 
 ``make views`` writes the routed GDS, the LEF abstract, Liberty timing views
 for SS and FF (each written in a session with one corner loaded), the routed
-netlist, SPEF for each corner and the SDC of each mode.
+netlist, the SPEF and the functional SDC. The macros are empty cells in the
+GDS, since the kit's SRAMs come without a layout.
