@@ -5,16 +5,16 @@ gurkha_vqd,bench_partial_wpc,16
 gurkha_vqd,bench_sustained_wpc,26.14
 gurkha_vqd,bench_window_end_ns,15091
 gurkha_vqd,bench_window_start_ns,13211
-gurkha_vqd,cell_area_um2,9546.25
+gurkha_vqd,cell_area_um2,9466.47
 gurkha_vqd,core_area_um2,25975.8
-gurkha_vqd,die_area_um2,26679.6
+gurkha_vqd,die_area_um2,26689.5
 gurkha_vqd,excepted_endpoints,18
 gurkha_vqd,exceptions,6
-gurkha_vqd,hold_slack_ns,0.015387
+gurkha_vqd,hold_slack_ns,0.012416
 gurkha_vqd,max_delays_ns,6
 gurkha_vqd,period_ns,1
-gurkha_vqd,power_mw,38.5258
-gurkha_vqd,setup_slack_ns,0.021485
+gurkha_vqd,power_mw,38.432
+gurkha_vqd,setup_slack_ns,0.017731
 gurkha_vqd,synth_cells,47936
 gurkha_vqd,timed_endpoints,76083
-gurkha_vqd,wire_length_um,385208
+gurkha_vqd,wire_length_um,383442
