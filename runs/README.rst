@@ -11,7 +11,7 @@ every figure that crosses them is an estimate. Area is the standard-cell area
 without taps.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, as
-``signoff run --record`` wrote them; route-3 is that run.
+``signoff run --record`` wrote them; route-4 is that run.
 
 .. list-table::
    :header-rows: 1
@@ -115,9 +115,31 @@ without taps.
      - 0
      - 0
      - 9546.3
-     -
+     - `route-4.rst`_
+   * - window
+     - e8b2456
+     - synthesis and bench
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - not placed
+     - `window-size.rst`_
+   * - route-4
+     - ad2a568
+     - GDS, whole sign-off
+     - 17.7
+     - 0.0
+     - 12.4
+     - 0
+     - 0
+     - 9466.5
+     - `route-4.rst`_
 
 .. _placement-timing.rst: placement-timing.rst
 .. _power-grid.rst: power-grid.rst
 .. _floorplan-fault.rst: floorplan-fault.rst
 .. _route-1.rst: route-1.rst
+.. _route-4.rst: route-4.rst
+.. _window-size.rst: window-size.rst

@@ -1,0 +1,112 @@
+Frozen outline
+==============
+
+Route-4 is the first layout on the frozen outline, and the first whole
+sign-off run with nothing pending. The flow settings are those of commit
+e8b2456 and the RTL that of 7761686. Sign-off ran on commit ad2a568.
+
+Cause
+-----
+
+A new check of the LEF abstract (``make check-abstract``) routes three bus
+wires across one copy of the abstract on M7 alone. On the route-3 abstract it
+failed. The M7 obstructions between two reserved tracks are merged into
+rectangles 0.096 um wide, and the technology's wide-metal spacing of
+0.072 um then applies to them. Each opening leaves only 0.032 um beside a
+top wire, so the global router had no M7 room over the block and the
+detailed router left 5 spacing violations:
+
+::
+
+    FAIL abstract crossing: global route stopped with GRT-0116, 5 violations in build/abstract-check/views/drc.rpt
+
+The same check showed a second fault. The block's reserved tracks lie at
+x = 0.016 + 0.192k um from its west edge, but the die was 178.686 um wide,
+which is not a multiple of 0.192 um, so copies placed side by side would not
+keep one grid of reserved tracks.
+
+Fix
+---
+
+- The abstract's M7 obstruction layer carries ``DESIGNRULEWIDTH`` at the M7
+  minimum width (9fdf111). The view script stops if any of the block's own M7
+  wires is wider, which none is.
+- The outline is frozen (e8b2456) at the core that the scan-mapped area and
+  the macros give at 48% and 1.2:1, 176.526 x 147.150 um, and the die is
+  widened by 0.066 um on the east to 178.752 um, 931 periods of the reserved
+  tracks.
+
+After the fix the check passes on the route-4 abstract:
+
+::
+
+    bus_0 at x 5.008 um: M7 from the south pin up to 159.310 um, 0 shapes off the track, crosses
+    bus_1 at x 94.288 um: M7 from the south pin up to 159.310 um, 0 shapes off the track, crosses
+    bus_2 at x 183.568 um: M7 from the south pin up to 159.310 um, 0 shapes off the track, crosses
+    PASS abstract crossing: 3 bus wires cross the block on reserved M7 tracks
+
+Results
+-------
+
+Global routing ended with no overflow after three extra iterations, M2 to M7
+at 21% of their tracks and M7 at 6%. Detailed routing left no violation.
+
+::
+
+    PASS  slack        54 of 54 items passed, 259 s
+    PASS  ir           2 of 2 items passed, 627 s
+    PASS  gatesim      24 of 24 items passed, 766 s
+    PASS  drc          3 of 3 items passed, 785 s
+    PASS  mutants      2 of 2 items passed, 877 s
+    SIGNOFF PASS gurkha_vqd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route-3
+     - Route-4
+   * - die (um)
+     - 178.686 x 149.310
+     - 178.752 x 149.310
+   * - setup WNS at SS, func and bist (ps)
+     - +21.5
+     - +17.7
+   * - setup WNS at SS, shift (ns)
+     - +1.94
+     - +1.97
+   * - hold WNS at FF (ps)
+     - +15.4
+     - +12.4
+   * - standard-cell area (um2)
+     - 9,546.3
+     - 9,466.5
+   * - placed cells, taps and fill included
+     - 62,136
+     - 62,651
+   * - wire length (um)
+     - 385,208
+     - 383,442
+   * - static drop at full load
+     - 0.64%
+     - 0.64%
+   * - power in the workload (mW)
+     - 38.53
+     - 38.43
+   * - clock latency, skew (ps)
+     - not recorded
+     - 340, 37.8
+   * - verdict
+     - FAIL, two stale pending rows
+     - PASS
+
+What is not covered
+-------------------
+
+- The three macros have typical-only timing views, so every path through
+  them, and their power, is an estimate.
+- The antenna check is not applicable, because the kit has no antenna rules.
+- The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device.
+- The abstract check routes across one copy, not across two copies side by
+  side.
