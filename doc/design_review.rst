@@ -5,9 +5,11 @@ The plan was reviewed before design work, from the requirements and the plan
 alone, and a second set of cases was raised later from the same two
 documents. Each finding below has its failing case, its severity, the fix that
 the specification now carries (or the reason for none), and the test or run
-that covers it. The status column says what has been run; "planned" means the
-covering test exists in the plan of this document but has not yet been run on
-the design.
+that covers it. The status column gives the run in which the covering test
+last passed. Route-4 is the whole sign-off run on commit ad2a568, whose bench
+and gate-level runs include every bench run named below. The models ran with
+``make model`` on commit 58d1fbd, where all 39 checks gave their expected
+result.
 
 First review
 ------------
@@ -32,14 +34,14 @@ First review
        registers and return muxes.
      - floorplan check (macro orientation, pin edge toward a channel); placed
        timing of the bank return path
-     - see README
+     - passes in route-4: floorplan check, and setup +17.7 ps at SS
    * - R2
      - Sizing the core at 48% from the synthesized netlist leaves out about
        1,060 um2 of scan flops, so placement starts at about 52%.
      - high
      - The core is sized from the scan-mapped cell area plus the macros.
      - floorplan check (utilization on the placed, scan-swapped design)
-     - see README
+     - passes in route-4: 48.0% on the scan-swapped floorplan
    * - R3
      - With the FIFO full behind back-pressure about 148 beats of tensor A are
        in flight when its tlast is accepted. Rewriting set 0 then corrupts A's
@@ -49,7 +51,8 @@ First review
        ``out_last`` is taken; writes to its sign memory or codebooks and
        re-arming it are refused with SLVERR.
      - bench run ``test=switch``
-     - see README
+     - passes in route-4: 147 beats in flight at the switch, every load into
+       the busy set refused
    * - R4
      - A core reset alone returned the set pointer to 0 while the control side
        still showed set 1 in use; a cfg reset alone cleared the descriptors
@@ -58,7 +61,7 @@ First review
      - Set pointer, flags and shadows live in the core domain; a core reset
        frees both sets; a cfg reset leaves them alone.
      - bench runs ``test=reset_core`` and ``test=reset_cfg``
-     - see README
+     - passes in route-4
    * - R5
      - The synchronized reset clears the ready register at edge k, but the
        ready shown before edge k lets a beat transfer at edge k, which the
@@ -68,7 +71,7 @@ First review
        one cycle ahead of the logic, and released one cycle after it.
      - bench assertions in ``test=reset_core``, ``test=reset_cfg`` and
        ``test=reset_both``
-     - see README
+     - passes in route-4
    * - R6
      - A core-side pulse raised at edge 2n and dropped at 2n+1 is missed by
        the cfg side; a cfg request held over two core edges acts twice.
@@ -78,7 +81,7 @@ First review
        core domain behind a snapshot.
      - bench run ``test=control`` (accesses in both phases, counters against
        beats); crossing model in the gather rules note
-     - see README
+     - passes in route-4 and in the crossing model
    * - R7
      - In a conflict-free stream every bank queue is always busy, so a load
        that waits for an empty queue waits until the tensor ends.
@@ -87,7 +90,7 @@ First review
        the queue head (see S5).
      - bench run ``test=control`` (load during a conflict-free stream, with
        its bound)
-     - see README
+     - passes in route-4: slowest load 26 cycles, bound 34
    * - R8
      - The latency table left out the bank address register, and a
        single-stage stream offered every cycle fills the FIFO and reports
@@ -96,7 +99,7 @@ First review
      - The table counts the address register (17 cycles, 19 through the
        macros), and latency is measured at the block's own rate.
      - goal ``bench_latency_cycles``; single-stage check in ``test=stream``
-     - see README
+     - passes in route-4: 17 cycles
    * - R9
      - With gates only at the unit root and per lane group, decode, Hadamard
        and BF16 clock every cycle at partial load, which puts the ratio near
@@ -106,7 +109,9 @@ First review
        single-stage beats split so the residual half stays gated.
      - power estimate of the three workloads on the first placed netlist
        (runs/)
-     - see README
+     - passes: idle 3.9% and partial 47.0% on the route-1 layout, estimated
+       there and not on the placed netlist because the routed one existed
+       first; sign-off's figures for route-4 are in the README
    * - R10
      - ``cfg_phase`` drove the cfg_clk gate straight from the port, about
        250 ps ahead of the port registers' mean arrival.
@@ -115,7 +120,7 @@ First review
        gate.
      - sign-off clocks and slack on the ``cfg_phase`` port and the crossing
        paths
-     - see README
+     - passes in route-4: port skew 18 ps
    * - R11
      - With every third M7 track reserved only minimum-width M7 wires fit, so
        no M7 strap layer can be built, and M8 and M6 both run horizontally.
@@ -124,7 +129,7 @@ First review
        free M7 tracks; M5 and M6 density derived from the drop budget.
      - floorplan check (routing layers, reserved tracks); static drop at the
        bump sites
-     - see README
+     - passes in route-4: drop 0.64% at full load, limit 2.4%
 
 Second review
 -------------
@@ -147,7 +152,7 @@ Second review
      - Arming copies the descriptor into the set's core-domain shadow, and
        arming is refused while the set is in use.
      - bench run ``test=reset_cfg`` (set armed before the reset)
-     - see README
+     - fixed, passes in route-4
    * - S2
      - A LEF abstract that keeps the routing obstructions on the reserved M7
        tracks blocks exactly the tracks the engine buses need, over all 16
@@ -158,7 +163,8 @@ Second review
        M7.
      - abstract check with a bus wire routed across the abstract (with the
        hand-off views)
-     - planned
+     - fixed in route-4: the abstract check failed on route-3's abstract with
+       5 spacing violations and passes on route-4's
    * - S3
      - Flops behind a closed clock gate get no edge during reset, so a
        Hadamard beat-phase flag left at 1 survives the reset and misaligns
@@ -168,7 +174,7 @@ Second review
        gate, and the minimum reset length counts the gate opening.
      - bench runs ``test=reset_core`` and ``test=reset_both`` (reset with the
        pipeline paused mid-block)
-     - see README
+     - fixed, passes in route-4
    * - S4
      - A core reset during a codebook load left the control port without a
        response; a cfg reset left a completion that the next access took as
@@ -179,7 +185,7 @@ Second review
        request and clears its completion.
      - crossing model in the gather rules note; bench runs
        ``test=reset_core`` and ``test=reset_cfg``
-     - see README
+     - fixed, passes in route-4 and in the crossing model
    * - S5
      - Holding dispatch for one cycle does not empty a bank queue when every
        index is 0, so a load into bank 0 waits until the stream pauses.
@@ -188,4 +194,5 @@ Second review
        the queue head, and the queue holds for that cycle.
      - gather model; bench run ``test=control`` (load during an all-zero
        index stream, with its bound)
-     - see README
+     - fixed, passes in route-4 (slowest load 26 cycles, bound 34) and in the
+       gather model
