@@ -20,52 +20,83 @@ set m7 [$tech findLayer M7]
 set master [$db findMaster gurkha_vqd]
 if {$master eq "NULL"} { fail "no gurkha_vqd macro in $abstract" }
 
-# TOP AROUND ONE COPY
-# The block is placed a whole number of reserved pitches (three M7 tracks)
-# from the west edge, as every copy must be at the top, so its first M7
-# track is one of the top's reserved tracks.
+# TOP AROUND TWO COPIES
+# The copies abut at the block's own width, the placement pitch in the chip.
+# The west copy is placed a whole number of reserved pitches (three M7
+# tracks) from the top's west edge, so its first M7 track is reserved.
 set pitch [$m7 getPitch]
-set margin_x [expr {26 * 3 * $pitch}]
+set reserved_pitch [expr {3 * $pitch}]
+set margin_x [expr {26 * $reserved_pitch}]
 set margin_y [expr {5 * $dbu}]
 set block_width [$master getWidth]
 set block_height [$master getHeight]
 
 set chip [odb::dbChip_create $db]
 set top [odb::dbBlock_create $chip abstract_top]
-$top setDieArea [odb::Rect 0 0 [expr {$block_width + 2 * $margin_x}] [expr {$block_height + 2 * $margin_y}]]
+$top setDieArea [odb::Rect 0 0 [expr {2 * $block_width + 2 * $margin_x}] [expr {$block_height + 2 * $margin_y}]]
 set die [$top getDieArea]
 
-set inst [odb::dbInst_create $top $master slice]
-$inst setLocation $margin_x $margin_y
-$inst setPlacementStatus FIRM
-set outline [$inst getBBox]
+set copies {slice_0 slice_1}
+set x $margin_x
+foreach name $copies {
+    set inst [odb::dbInst_create $top $master $name]
+    $inst setLocation $x $margin_y
+    $inst setPlacementStatus FIRM
+    set outline($name) [$inst getBBox]
+    incr x $block_width
+}
 
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 
-# BUS NETS
-# The top's reserved tracks are every third M7 track from its own west
-# edge. The first, a middle and the last of those over the block each get
-# a net with one pin on the north edge and one on the south edge.
+# ONE RESERVED GRID
+# The top's reserved tracks are every third M7 track from its west edge.
+# The block lays its own tracks by the same rule from its own west edge, so
+# over each copy the top's reserved tracks must be exactly the block's.
+set faults {}
 set half_width [expr {[$m7 getWidth] / 2}]
-set over_block {}
 set track_xs [[$top findTrackGrid $m7] getGridX]
-for {set index 0} {$index < [llength $track_xs]} {incr index 3} {
-    set x [lindex $track_xs $index]
-    if {$x - $half_width >= [$outline xMin] && $x + $half_width <= [$outline xMax]} { lappend over_block $x }
+set track_offset [expr {[lindex $track_xs 0] - [$die xMin]}]
+foreach name $copies {
+    set box $outline($name)
+    set reserved($name) {}
+    for {set index 0} {$index < [llength $track_xs]} {incr index 3} {
+        set x [lindex $track_xs $index]
+        if {$x - $half_width >= [$box xMin] && $x + $half_width <= [$box xMax]} { lappend reserved($name) $x }
+    }
+    set own($name) {}
+    for {set x [expr {[$box xMin] + $track_offset}]} {$x + $half_width <= [$box xMax]} {incr x $reserved_pitch} {
+        lappend own($name) $x
+    }
+    if {[llength $reserved($name)] < 3} { fail "only [llength $reserved($name)] reserved tracks over $name" }
+    if {$reserved($name) ne $own($name)} {
+        lappend faults [format "reserved tracks over %s start at %.3f um, its own at %.3f um" $name \
+            [expr {double([lindex $reserved($name) 0]) / $dbu}] [expr {double([lindex $own($name) 0]) / $dbu}]]
+    }
 }
-if {[llength $over_block] < 3} { fail "only [llength $over_block] reserved tracks over the block" }
-set bus_xs [list [lindex $over_block 0] [lindex $over_block [expr {[llength $over_block] / 2}]] [lindex $over_block end]]
+set seam_west [lindex $own(slice_0) end]
+set seam_east [lindex $own(slice_1) 0]
+if {$seam_east - $seam_west != $reserved_pitch} {
+    lappend faults [format "the copies' own reserved tracks are %.3f um apart at the seam" [expr {double($seam_east - $seam_west) / $dbu}]]
+}
 
+# BUS NETS
+# The first, the middle and the last reserved track over each copy get a
+# net with one pin on the north edge and one on the south edge. The last
+# of the west copy and the first of the east copy lie next to the seam.
 set pin_depth [expr {4 * $pitch}]
-foreach x $bus_xs {
-    set net [odb::dbNet_create $top bus_[llength [$top getNets]]]
-    foreach {side io y_min y_max} [list north INPUT [expr {[$die yMax] - $pin_depth}] [$die yMax] \
-                                        south OUTPUT [$die yMin] [expr {[$die yMin] + $pin_depth}]] {
-        set bterm [odb::dbBTerm_create $net [$net getName]_$side]
-        $bterm setIoType $io
-        set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin $m7 [expr {$x - $half_width}] $y_min [expr {$x + $half_width}] $y_max
-        $bpin setPlacementStatus FIRM
+foreach name $copies {
+    set xs $reserved($name)
+    foreach x [list [lindex $xs 0] [lindex $xs [expr {[llength $xs] / 2}]] [lindex $xs end]] {
+        set net [odb::dbNet_create $top bus_[llength [$top getNets]]]
+        set copy_of($x) $name
+        foreach {side io y_min y_max} [list north INPUT [expr {[$die yMax] - $pin_depth}] [$die yMax] \
+                                            south OUTPUT [$die yMin] [expr {[$die yMin] + $pin_depth}]] {
+            set bterm [odb::dbBTerm_create $net [$net getName]_$side]
+            $bterm setIoType $io
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $m7 [expr {$x - $half_width}] $y_min [expr {$x + $half_width}] $y_max
+            $bpin setPlacementStatus FIRM
+        }
     }
 }
 
@@ -75,7 +106,6 @@ foreach x $bus_xs {
 # with congestion allowed so that the detailed router still reports on the
 # wires.
 file mkdir $work_dir
-set faults {}
 set_routing_layers -signal M7-M8
 set_global_routing_layer_adjustment M8 1.0
 if {[catch {global_route} message]} {
@@ -118,16 +148,23 @@ foreach net [$top getNets] {
     }
     set ok [expr {$wire ne "NULL" && $stray == 0 && $reach >= [$die yMax] - $pin_depth}]
     incr crossed $ok
-    puts [format "%s at x %.3f um: M7 from the south pin up to %.3f um, %d shapes off the track, %s" [$net getName] \
-        [expr {double($x) / $dbu}] [expr {double($reach) / $dbu}] $stray \
+    puts [format "%s over %s at x %.3f um: M7 from the south pin up to %.3f um, %d shapes off the track, %s" [$net getName] \
+        $copy_of($x) [expr {double($x) / $dbu}] [expr {double($reach) / $dbu}] $stray \
         [expr {$ok ? "crosses" : "open"}]]
 }
 
 set nets [llength [$top getNets]]
-puts [format "Block at %.3f %.3f um, %.3f by %.3f um, %d reserved tracks over it" \
-    [expr {double([$outline xMin]) / $dbu}] [expr {double([$outline yMin]) / $dbu}] \
-    [expr {double($block_width) / $dbu}] [expr {double($block_height) / $dbu}] [llength $over_block]]
-if {$crossed != $nets} { lappend faults "$crossed of $nets bus wires cross the block" }
+foreach name $copies {
+    set box $outline($name)
+    puts [format "Block %s at %.3f %.3f um, %.3f by %.3f um, %d reserved tracks over it from %.3f um" $name \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double($block_width) / $dbu}] [expr {double($block_height) / $dbu}] \
+        [llength $reserved($name)] [expr {double([lindex $reserved($name) 0]) / $dbu}]]
+}
+puts [format "Seam at %.3f um: own reserved tracks at %.3f and %.3f um, %.3f um apart" \
+    [expr {double([$outline(slice_1) xMin]) / $dbu}] [expr {double($seam_west) / $dbu}] \
+    [expr {double($seam_east) / $dbu}] [expr {double($seam_east - $seam_west) / $dbu}]]
+if {$crossed != $nets} { lappend faults "$crossed of $nets bus wires cross the two copies" }
 if {$violations != 0} { lappend faults "$violations violations in $work_dir/drc.rpt" }
 if {[llength $faults]} { fail [join $faults ", "] }
-puts "PASS abstract crossing: $nets bus wires cross the block on reserved M7 tracks"
+puts "PASS abstract crossing: $nets bus wires cross two abutted copies on reserved M7 tracks"
