@@ -29,9 +29,28 @@ wide, a whole number of 0.192 um periods, so copies placed side by side at
 that pitch keep one grid of reserved tracks. The top's M7 grid must have
 the same pitch and put a reserved track at 0.016 um from each copy's west
 edge. The openings carry the minimum-width rule, and the block's own M7
-wires are all of minimum width. ``make check-abstract`` routes three bus
-wires across one copy of the abstract on M7 alone and fails unless each
-runs straight over the whole block with no violation.
+wires are all of minimum width.
+
+``make check-abstract`` places two copies of the abstract side by side at
+the width given by its ``SIZE``, and checks that the top's reserved tracks
+over each copy are exactly the block's own. It then routes bus wires on M7
+alone over the first, middle and last reserved track of each copy, and
+fails unless every wire runs straight over its copy with no violation.
+
+On the route-4 abstract the check fails with 4 violations at the seam,
+although all six wires cross on their tracks:
+
+- The abstract's last M7 obstruction runs to the block's east edge, so the
+  east copy's first reserved wire touches it. The block's own M7 metal in
+  the route-4 layout ends at 178.656 um, so the view script can end that
+  obstruction at 178.720 um, where the opening for the next copy's first
+  reserved track begins. With that change in a copy of the abstract the M7
+  short is gone.
+- Three east-edge output pins (``out_valid``, ``out_ready``, ``out_last``)
+  lie at the same heights as the west-edge pins ``s_axis_tvalid``,
+  ``s_axis_tready`` and ``s_axis_tlast``, so abutted copies short them on
+  M4. Copies can abut only if the pins are moved or the engine sits between
+  them.
 
 Power
 -----
