@@ -317,16 +317,16 @@ check-xprop: $(NETLIST_MODELS) scripts/xprop_reset/vqd_xprop_reset_tb.sv
 	grep '^PASS xprop' $(CHECKS)/xprop/reset.log
 
 # ABSTRACT CROSSING
-# A small top places two copies of the LEF abstract side by side at the
-# block's width and routes bus wires on M7 alone over both, on the first, a
-# middle and the last reserved track above each copy.
+# A small top stacks two copies of the LEF abstract in a column and routes
+# bus wires on M7 alone across both, on the first, a middle and the last
+# reserved track over them and on the nearest reserved tracks beside them.
 ABSTRACT_CHECK := $(BUILD)/abstract-check
 
 check-abstract:
 	@mkdir -p $(ABSTRACT_CHECK)
 	$(call LAYOUT_SCRIPT,scripts/abstract_crossing.tcl,ABSTRACT=$(VIEWS)/gurkha_vqd.lef WORK_DIR=$(ABSTRACT_CHECK)/views) \
 	    > $(ABSTRACT_CHECK)/views.log 2>&1 || { grep -v '^\[INFO' $(ABSTRACT_CHECK)/views.log | tail -8; exit 1; }
-	grep '^bus_\|^Block \|^Seam \|^PASS abstract' $(ABSTRACT_CHECK)/views.log
+	grep '^bus_\|^Block \|^PASS abstract' $(ABSTRACT_CHECK)/views.log
 
 # BAD INPUTS
 # Each check must fail on its own bad input from tests/cases/, built from
@@ -353,7 +353,10 @@ check-cases: $(CELL_MODELS)
 	    $(CASES)/abstract_crossing.log,^FAIL abstract crossing)
 	$(call LAYOUT_SCRIPT,tests/cases/abstract_crossing/pitch_off.tcl,ABSTRACT=$(VIEWS)/gurkha_vqd.lef OUTPUT=$(ABSTRACT_CHECK)/pitch_off.lef) >> $(CASES)/build.log 2>&1
 	@$(call expect_fail,$(call LAYOUT_SCRIPT,scripts/abstract_crossing.tcl,ABSTRACT=$(ABSTRACT_CHECK)/pitch_off.lef WORK_DIR=$(ABSTRACT_CHECK)/pitch_off),\
-	    $(CASES)/abstract_pitch.log,^FAIL abstract crossing: reserved tracks over slice_1 start)
+	    $(CASES)/abstract_pitch.log,^FAIL abstract crossing: the abstract is 178.816 um wide)
+	$(call LAYOUT_SCRIPT,tests/cases/abstract_crossing/east_edge.tcl,ABSTRACT=$(VIEWS)/gurkha_vqd.lef OUTPUT=$(ABSTRACT_CHECK)/east_edge.lef) >> $(CASES)/build.log 2>&1
+	@$(call expect_fail,$(call LAYOUT_SCRIPT,scripts/abstract_crossing.tcl,ABSTRACT=$(ABSTRACT_CHECK)/east_edge.lef WORK_DIR=$(ABSTRACT_CHECK)/east_edge),\
+	    $(CASES)/abstract_east.log,^FAIL abstract crossing: .*violations)
 	$(NEED_SIMULATOR)
 	$(call LAYOUT_SCRIPT,tests/cases/scan_shift/flop_se_low.tcl,DATABASE=$(CHECK_DB) OUTPUT=$(CASES)/flop_se_low) >> $(CASES)/build.log 2>&1
 	$(call LAYOUT_SCRIPT,scripts/scan_shift/chains.tcl,DATABASE=$(CASES)/flop_se_low.odb CHAINS=$(CASES)/flop_se_low.chains) >> $(CASES)/build.log 2>&1

@@ -24,33 +24,27 @@ the top's router can use them and nothing else on M7. M8 and M9 carry the
 block's power mesh.
 
 The block's M7 tracks lie at x = 0.016 + 0.064k um from its west edge, and
-the reserved ones are those with k a multiple of 3. The die is 178.752 um
-wide, a whole number of 0.192 um periods, so copies placed side by side at
-that pitch keep one grid of reserved tracks. The top's M7 grid must have
-the same pitch and put a reserved track at 0.016 um from each copy's west
-edge. The openings carry the minimum-width rule, and the block's own M7
-wires are all of minimum width.
+the reserved ones are those with k a multiple of 3. The top's M7 grid must
+have the same pitch and put a reserved track at 0.016 um from each copy's
+west edge, so each copy's x origin must lie on the top's 0.192 um reserved
+period. The die is 178.752 um wide, a whole number of those periods, so the
+reserved grid runs on in the same phase over the engine that abuts the east
+edge. The openings carry the minimum-width rule, the block's own M7 wires are
+all of minimum width, and the last M7 obstruction ends with the block's last
+M7 track, 0.032 um inside the east edge.
 
-``make check-abstract`` places two copies of the abstract side by side at
-the width given by its ``SIZE``, and checks that the top's reserved tracks
-over each copy are exactly the block's own. It then routes bus wires on M7
-alone over the first, middle and last reserved track of each copy, and
-fails unless every wire runs straight over its copy with no violation.
+``make check-abstract`` stacks two copies of the abstract in a column and
+routes bus wires on M7 alone across both: on the first, a middle and the
+last reserved track over them and on the nearest reserved track west and
+east of them. It fails unless every wire runs straight from edge to edge
+with no violation, or if the abstract is not a whole number of reserved
+periods wide.
 
-On the route-4 abstract the check fails with 4 violations at the seam,
-although all six wires cross on their tracks:
-
-- The abstract's last M7 obstruction runs to the block's east edge, so the
-  east copy's first reserved wire touches it. The block's own M7 metal in
-  the route-4 layout ends at 178.656 um, so the view script can end that
-  obstruction at 178.720 um, where the opening for the next copy's first
-  reserved track begins. With that change in a copy of the abstract the M7
-  short is gone.
-- Three east-edge output pins (``out_valid``, ``out_ready``, ``out_last``)
-  lie at the same heights as the west-edge pins ``s_axis_tvalid``,
-  ``s_axis_tready`` and ``s_axis_tlast``, so abutted copies short them on
-  M4. Copies can abut only if the pins are moved or the engine sits between
-  them.
+Copies can't abut side by side. The outputs ``out_valid``, ``out_ready`` and
+``out_last`` on the east edge lie at the same heights as ``s_axis_tvalid``,
+``s_axis_tready`` and ``s_axis_tlast`` on the west edge, and would short on
+M4. Each slice's engine stands against its east edge, so this is not a
+placement the accelerator uses.
 
 Power
 -----

@@ -424,8 +424,8 @@ The outline follows from the scan-mapped area of the frozen RTL:
 
 The core width is a whole number of sites and its height a whole number of
 rows. The die is 931 periods of the reserved M7 tracks (0.192 um) wide, so
-copies placed side by side at the die's width keep the top's reserved tracks
-on the same grid. The east margin takes the extra 0.066 um.
+the top's reserved grid runs on in the same phase over the engine east of
+the block. The east margin takes the extra 0.066 um.
 
 RTL freeze
 ~~~~~~~~~~

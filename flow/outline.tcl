@@ -28,8 +28,8 @@ foreach inst [$block getInsts] {
 # FROZEN OUTLINE
 # Fixed at RTL freeze from the scan-mapped area of that netlist at 48% and
 # 1.2:1. The die is 931 periods of the reserved M7 tracks (3 x 0.064 um)
-# wide, so that copies placed side by side keep the top's reserved tracks on
-# their own. The extra 0.066 um goes to the east margin.
+# wide, so the top's reserved grid runs on in phase past the east edge. The
+# extra 0.066 um goes to the east margin.
 set row_height 0.270
 set margin [expr {4 * $row_height}]
 set core_width 176.526

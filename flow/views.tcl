@@ -60,8 +60,15 @@ for {set index 0} {$index < [llength $track_xs]} {incr index 3} {
     }
     set left [expr {$x + $half_opening}]
 }
-lappend rects [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {double($left) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
-    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+
+# The last stretch ends with the block's last M7 track, not at the die's
+# edge, so that a top wire on the next reserved track past the east edge
+# keeps its spacing.
+set right [expr {[lindex $track_xs end] + [$m7 getWidth] / 2}]
+if {$right > $left} {
+    lappend rects [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {double($left) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+        [expr {double($right) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+}
 
 # The blocked stretches between openings are two tracks wide, and as wide
 # metal they would claim the wide spacing from the top's wire. The rule width

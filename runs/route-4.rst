@@ -108,5 +108,7 @@ What is not covered
 - The antenna check is not applicable, because the kit has no antenna rules.
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device.
-- The abstract check routes across one copy, not across two copies side by
-  side.
+- The abstract check was at first run on one copy of the abstract. Run
+  later on two copies in a column, it found that the last M7 obstruction
+  reached the east edge and blocked the top's next reserved track. The view
+  script now ends it with the block's last track; the layout is unchanged.

@@ -21,9 +21,10 @@ set master [$db findMaster gurkha_vqd]
 if {$master eq "NULL"} { fail "no gurkha_vqd macro in $abstract" }
 
 # TOP AROUND TWO COPIES
-# The copies abut at the block's own width, the placement pitch in the chip.
-# The west copy is placed a whole number of reserved pitches (three M7
-# tracks) from the top's west edge, so its first M7 track is reserved.
+# Each slice has its engine against its east edge, so copies share a column
+# and the buses cross them north to south. The column stands a whole number
+# of reserved pitches (three M7 tracks) from the top's west edge, so the
+# block's first M7 track is a reserved one.
 set pitch [$m7 getPitch]
 set reserved_pitch [expr {3 * $pitch}]
 set margin_x [expr {26 * $reserved_pitch}]
@@ -33,17 +34,17 @@ set block_height [$master getHeight]
 
 set chip [odb::dbChip_create $db]
 set top [odb::dbBlock_create $chip abstract_top]
-$top setDieArea [odb::Rect 0 0 [expr {2 * $block_width + 2 * $margin_x}] [expr {$block_height + 2 * $margin_y}]]
+$top setDieArea [odb::Rect 0 0 [expr {$block_width + 2 * $margin_x}] [expr {2 * $block_height + 2 * $margin_y}]]
 set die [$top getDieArea]
 
 set copies {slice_0 slice_1}
-set x $margin_x
+set y $margin_y
 foreach name $copies {
     set inst [odb::dbInst_create $top $master $name]
-    $inst setLocation $x $margin_y
+    $inst setLocation $margin_x $y
     $inst setPlacementStatus FIRM
     set outline($name) [$inst getBBox]
-    incr x $block_width
+    incr y $block_height
 }
 
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
@@ -51,16 +52,23 @@ source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 # ONE RESERVED GRID
 # The top's reserved tracks are every third M7 track from its west edge.
 # The block lays its own tracks by the same rule from its own west edge, so
-# over each copy the top's reserved tracks must be exactly the block's.
+# over each copy the top's reserved tracks must be exactly the block's. The
+# block is a whole number of reserved pitches wide, so the grid runs on in
+# the same phase over the engine east of it.
 set faults {}
 set half_width [expr {[$m7 getWidth] / 2}]
 set track_xs [[$top findTrackGrid $m7] getGridX]
 set track_offset [expr {[lindex $track_xs 0] - [$die xMin]}]
+if {$block_width % $reserved_pitch != 0} {
+    lappend faults [format "the abstract is %.3f um wide, not a whole number of reserved pitches of %.3f um" \
+        [expr {double($block_width) / $dbu}] [expr {double($reserved_pitch) / $dbu}]]
+}
+set all_reserved {}
+for {set index 0} {$index < [llength $track_xs]} {incr index 3} { lappend all_reserved [lindex $track_xs $index] }
 foreach name $copies {
     set box $outline($name)
     set reserved($name) {}
-    for {set index 0} {$index < [llength $track_xs]} {incr index 3} {
-        set x [lindex $track_xs $index]
+    foreach x $all_reserved {
         if {$x - $half_width >= [$box xMin] && $x + $half_width <= [$box xMax]} { lappend reserved($name) $x }
     }
     set own($name) {}
@@ -73,30 +81,28 @@ foreach name $copies {
             [expr {double([lindex $reserved($name) 0]) / $dbu}] [expr {double([lindex $own($name) 0]) / $dbu}]]
     }
 }
-set seam_west [lindex $own(slice_0) end]
-set seam_east [lindex $own(slice_1) 0]
-if {$seam_east - $seam_west != $reserved_pitch} {
-    lappend faults [format "the copies' own reserved tracks are %.3f um apart at the seam" [expr {double($seam_east - $seam_west) / $dbu}]]
-}
+set box $outline(slice_0)
+set west_x [lindex $all_reserved [expr {[lsearch $all_reserved [lindex $reserved(slice_0) 0]] - 1}]]
+set east_x [lindex $all_reserved [expr {[lsearch $all_reserved [lindex $reserved(slice_0) end]] + 1}]]
 
 # BUS NETS
-# The first, the middle and the last reserved track over each copy get a
-# net with one pin on the north edge and one on the south edge. The last
-# of the west copy and the first of the east copy lie next to the seam.
+# The first, the middle and the last reserved track over the column get a
+# net with one pin on the north edge and one on the south edge, and so do
+# the nearest reserved tracks west and east of it, which pass beside the
+# block's edges.
 set pin_depth [expr {4 * $pitch}]
-foreach name $copies {
-    set xs $reserved($name)
-    foreach x [list [lindex $xs 0] [lindex $xs [expr {[llength $xs] / 2}]] [lindex $xs end]] {
-        set net [odb::dbNet_create $top bus_[llength [$top getNets]]]
-        set copy_of($x) $name
-        foreach {side io y_min y_max} [list north INPUT [expr {[$die yMax] - $pin_depth}] [$die yMax] \
-                                            south OUTPUT [$die yMin] [expr {[$die yMin] + $pin_depth}]] {
-            set bterm [odb::dbBTerm_create $net [$net getName]_$side]
-            $bterm setIoType $io
-            set bpin [odb::dbBPin_create $bterm]
-            odb::dbBox_create $bpin $m7 [expr {$x - $half_width}] $y_min [expr {$x + $half_width}] $y_max
-            $bpin setPlacementStatus FIRM
-        }
+set xs $reserved(slice_0)
+set bus_xs [list $west_x [lindex $xs 0] [lindex $xs [expr {[llength $xs] / 2}]] [lindex $xs end] $east_x]
+foreach x $bus_xs where {west over over over east} {
+    set net [odb::dbNet_create $top bus_[llength [$top getNets]]]
+    set place_of($x) "$where of the column"
+    foreach {side io y_min y_max} [list north INPUT [expr {[$die yMax] - $pin_depth}] [$die yMax] \
+                                        south OUTPUT [$die yMin] [expr {[$die yMin] + $pin_depth}]] {
+        set bterm [odb::dbBTerm_create $net [$net getName]_$side]
+        $bterm setIoType $io
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $m7 [expr {$x - $half_width}] $y_min [expr {$x + $half_width}] $y_max
+        $bpin setPlacementStatus FIRM
     }
 }
 
@@ -120,7 +126,7 @@ write_db $work_dir/abstract_top.odb
 
 # CROSSINGS
 # A net passes when its wire is straight M7 on its own track, without a
-# gap from the south pin to the north pin, and so over the block's full
+# gap from the south pin to the north pin, and so over both copies' full
 # height.
 set crossed 0
 set shape [odb::dbShape]
@@ -148,8 +154,8 @@ foreach net [$top getNets] {
     }
     set ok [expr {$wire ne "NULL" && $stray == 0 && $reach >= [$die yMax] - $pin_depth}]
     incr crossed $ok
-    puts [format "%s over %s at x %.3f um: M7 from the south pin up to %.3f um, %d shapes off the track, %s" [$net getName] \
-        $copy_of($x) [expr {double($x) / $dbu}] [expr {double($reach) / $dbu}] $stray \
+    puts [format "%s %s at x %.3f um: M7 from the south pin up to %.3f um, %d shapes off the track, %s" [$net getName] \
+        $place_of($x) [expr {double($x) / $dbu}] [expr {double($reach) / $dbu}] $stray \
         [expr {$ok ? "crosses" : "open"}]]
 }
 
@@ -161,10 +167,7 @@ foreach name $copies {
         [expr {double($block_width) / $dbu}] [expr {double($block_height) / $dbu}] \
         [llength $reserved($name)] [expr {double([lindex $reserved($name) 0]) / $dbu}]]
 }
-puts [format "Seam at %.3f um: own reserved tracks at %.3f and %.3f um, %.3f um apart" \
-    [expr {double([$outline(slice_1) xMin]) / $dbu}] [expr {double($seam_west) / $dbu}] \
-    [expr {double($seam_east) / $dbu}] [expr {double($seam_east - $seam_west) / $dbu}]]
-if {$crossed != $nets} { lappend faults "$crossed of $nets bus wires cross the two copies" }
+if {$crossed != $nets} { lappend faults "$crossed of $nets bus wires cross" }
 if {$violations != 0} { lappend faults "$violations violations in $work_dir/drc.rpt" }
 if {[llength $faults]} { fail [join $faults ", "] }
-puts "PASS abstract crossing: $nets bus wires cross two abutted copies on reserved M7 tracks"
+puts "PASS abstract crossing: $nets bus wires cross a column of two copies on reserved M7 tracks and beside it"

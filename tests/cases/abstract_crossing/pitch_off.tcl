@@ -1,6 +1,5 @@
 # Bad input for the abstract crossing check: the block is one M7 pitch
-# wider, so a copy abutted at its width puts its tracks off the top's
-# reserved grid.
+# wider, so the reserved grid east of it is out of phase with the block's.
 set file [open $::env(ABSTRACT)]
 set lines [split [read $file] \n]
 close $file
