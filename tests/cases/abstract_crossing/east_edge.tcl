@@ -1,13 +1,6 @@
 # Bad input for the abstract crossing check: the last M7 obstruction runs on
 # to the block's east edge, against the top's next reserved track.
-set file [open $::env(ABSTRACT)]
-set lines [split [read $file] \n]
-close $file
-
-set size [lsearch -inline -regexp $lines {^\s*SIZE }]
-if {![regexp {SIZE\s+(\S+)\s+BY\s+(\S+)} $size -> width height]} {
-    error "no SIZE line in $::env(ABSTRACT)"
-}
+source [file join [file dirname [info script]] abstract_file.tcl]
 
 set layer ""
 set last -1
@@ -22,6 +15,4 @@ if {$last < 0} {
 lassign [regexp -inline -all {[-0-9.]+} [lindex $lines $last]] x1 y1 x2 y2
 set lines [lreplace $lines $last $last "      RECT $x1 $y1 $width $y2 ;"]
 
-set file [open $::env(OUTPUT) w]
-puts -nonewline $file [join $lines \n]
-close $file
+write_abstract $lines

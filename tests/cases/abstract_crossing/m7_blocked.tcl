@@ -1,13 +1,6 @@
 # Bad input for the abstract crossing check: the M7 obstruction covers the
 # whole block, with no reserved track left open.
-set file [open $::env(ABSTRACT)]
-set lines [split [read $file] \n]
-close $file
-
-set size [lsearch -inline -regexp $lines {^\s*SIZE }]
-if {![regexp {SIZE\s+(\S+)\s+BY\s+(\S+)} $size -> width height]} {
-    error "no SIZE line in $::env(ABSTRACT)"
-}
+source [file join [file dirname [info script]] abstract_file.tcl]
 
 set output {}
 set layer ""
@@ -26,6 +19,4 @@ if {[lsearch -regexp $output {^\s*LAYER M7\M}] < 0} {
     error "no M7 obstruction in $::env(ABSTRACT)"
 }
 
-set file [open $::env(OUTPUT) w]
-puts -nonewline $file [join $output \n]
-close $file
+write_abstract $output
