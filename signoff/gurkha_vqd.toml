@@ -3,7 +3,8 @@ design = "design.json"
 patience = 2
 
 # The bench run whose activity gives power; the idle and partial-load runs
-# take its place with -D workload=...
+# take its place with -D workload=... Each run prints the window of its
+# steady state, and power is taken inside it.
 [vars]
 workload = "test=workload"
 
@@ -82,5 +83,7 @@ says = "FAIL pin-edge"
 # pad. Written by scripts/bump_sources.tcl from the floorplan.
 [power]
 workload = "$workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 sources.VDD = [["M9", 27.080, 18.000], ["M9", 27.080, 20.000], ["M9", 27.080, 22.000], ["M9", 27.080, 24.000], ["M9", 27.080, 26.000], ["M9", 27.080, 28.000], ["M9", 27.080, 30.000], ["M9", 27.080, 32.000], ["M9", 17.080, 18.000], ["M9", 17.080, 20.000], ["M9", 17.080, 22.000], ["M9", 17.080, 24.000], ["M9", 17.080, 26.000], ["M9", 17.080, 28.000], ["M9", 17.080, 30.000], ["M9", 17.080, 32.000], ["M9", 27.080, 118.000], ["M9", 27.080, 120.000], ["M9", 27.080, 122.000], ["M9", 27.080, 124.000], ["M9", 27.080, 126.000], ["M9", 27.080, 128.000], ["M9", 27.080, 130.000], ["M9", 27.080, 132.000], ["M9", 17.080, 118.000], ["M9", 17.080, 120.000], ["M9", 17.080, 122.000], ["M9", 17.080, 124.000], ["M9", 17.080, 126.000], ["M9", 17.080, 128.000], ["M9", 17.080, 130.000], ["M9", 17.080, 132.000], ["M9", 77.080, 68.000], ["M9", 77.080, 70.000], ["M9", 77.080, 72.000], ["M9", 77.080, 74.000], ["M9", 77.080, 76.000], ["M9", 77.080, 78.000], ["M9", 77.080, 80.000], ["M9", 77.080, 82.000], ["M9", 67.080, 68.000], ["M9", 67.080, 70.000], ["M9", 67.080, 72.000], ["M9", 67.080, 74.000], ["M9", 67.080, 76.000], ["M9", 67.080, 78.000], ["M9", 67.080, 80.000], ["M9", 67.080, 82.000], ["M9", 127.080, 18.000], ["M9", 127.080, 20.000], ["M9", 127.080, 22.000], ["M9", 127.080, 24.000], ["M9", 127.080, 26.000], ["M9", 127.080, 28.000], ["M9", 127.080, 30.000], ["M9", 127.080, 32.000], ["M9", 117.080, 18.000], ["M9", 117.080, 20.000], ["M9", 117.080, 22.000], ["M9", 117.080, 24.000], ["M9", 117.080, 26.000], ["M9", 117.080, 28.000], ["M9", 117.080, 30.000], ["M9", 117.080, 32.000], ["M9", 127.080, 118.000], ["M9", 127.080, 120.000], ["M9", 127.080, 122.000], ["M9", 127.080, 124.000], ["M9", 127.080, 126.000], ["M9", 127.080, 128.000], ["M9", 127.080, 130.000], ["M9", 127.080, 132.000], ["M9", 117.080, 118.000], ["M9", 117.080, 120.000], ["M9", 117.080, 122.000], ["M9", 117.080, 124.000], ["M9", 117.080, 126.000], ["M9", 117.080, 128.000], ["M9", 117.080, 130.000], ["M9", 117.080, 132.000], ["M9", 167.080, 68.000], ["M9", 167.080, 70.000], ["M9", 167.080, 72.000], ["M9", 167.080, 74.000], ["M9", 167.080, 76.000], ["M9", 167.080, 78.000], ["M9", 167.080, 80.000], ["M9", 167.080, 82.000]]
 sources.VSS = [["M9", 32.080, 68.000], ["M9", 32.080, 70.000], ["M9", 32.080, 72.000], ["M9", 32.080, 74.000], ["M9", 32.080, 76.000], ["M9", 32.080, 78.000], ["M9", 32.080, 80.000], ["M9", 32.080, 82.000], ["M9", 22.080, 68.000], ["M9", 22.080, 70.000], ["M9", 22.080, 72.000], ["M9", 22.080, 74.000], ["M9", 22.080, 76.000], ["M9", 22.080, 78.000], ["M9", 22.080, 80.000], ["M9", 22.080, 82.000], ["M9", 82.080, 18.000], ["M9", 82.080, 20.000], ["M9", 82.080, 22.000], ["M9", 82.080, 24.000], ["M9", 82.080, 26.000], ["M9", 82.080, 28.000], ["M9", 82.080, 30.000], ["M9", 82.080, 32.000], ["M9", 72.080, 18.000], ["M9", 72.080, 20.000], ["M9", 72.080, 22.000], ["M9", 72.080, 24.000], ["M9", 72.080, 26.000], ["M9", 72.080, 28.000], ["M9", 72.080, 30.000], ["M9", 72.080, 32.000], ["M9", 82.080, 118.000], ["M9", 82.080, 120.000], ["M9", 82.080, 122.000], ["M9", 82.080, 124.000], ["M9", 82.080, 126.000], ["M9", 82.080, 128.000], ["M9", 82.080, 130.000], ["M9", 82.080, 132.000], ["M9", 72.080, 118.000], ["M9", 72.080, 120.000], ["M9", 72.080, 122.000], ["M9", 72.080, 124.000], ["M9", 72.080, 126.000], ["M9", 72.080, 128.000], ["M9", 72.080, 130.000], ["M9", 72.080, 132.000], ["M9", 132.080, 68.000], ["M9", 132.080, 70.000], ["M9", 132.080, 72.000], ["M9", 132.080, 74.000], ["M9", 132.080, 76.000], ["M9", 132.080, 78.000], ["M9", 132.080, 80.000], ["M9", 132.080, 82.000], ["M9", 122.080, 68.000], ["M9", 122.080, 70.000], ["M9", 122.080, 72.000], ["M9", 122.080, 74.000], ["M9", 122.080, 76.000], ["M9", 122.080, 78.000], ["M9", 122.080, 80.000], ["M9", 122.080, 82.000], ["M9", 172.080, 18.000], ["M9", 172.080, 20.000], ["M9", 172.080, 22.000], ["M9", 172.080, 24.000], ["M9", 172.080, 26.000], ["M9", 172.080, 28.000], ["M9", 172.080, 30.000], ["M9", 172.080, 32.000], ["M9", 172.080, 118.000], ["M9", 172.080, 120.000], ["M9", 172.080, 122.000], ["M9", 172.080, 124.000], ["M9", 172.080, 126.000], ["M9", 172.080, 128.000], ["M9", 172.080, 130.000], ["M9", 172.080, 132.000]]
