@@ -7,12 +7,12 @@ when it cannot run (a missing file, an unparsed line, a report section that
 is not there). Each was seen to fail on a bad input kept in ``tests/cases``,
 and ``make check-cases`` repeats those failures.
 
-The figures below come from the routed run of commit 1ddd58e, whose
-``6_final`` database, netlist and parasitics were copied into
-``build/checks/snapshot`` so that the flow could run on meanwhile. The
-scripts, RTL and testbench are those of commit e98ff90. The make targets
-were run with ``CHECK_DB``, ``CHECK_NETLIST`` and ``CHECK_SPEF`` pointed at
-that copy.
+The figures below come from the route-4 layout (``6_final`` of the flow
+settings of e8b2456). ``make checks`` ran in full on commit 93bd509. The
+abstract check ran again on the views of 9fd43c4, and the power ratios on
+commit 304b81d, which takes power inside each run's window. The first run of these checks, on the
+route-1 layout of commit 1ddd58e, is kept in the sections below where it
+showed something that has changed since.
 
 .. list-table::
    :header-rows: 1
@@ -24,20 +24,19 @@ that copy.
    * - Clock gating, at least 92% of flops behind a gate, root and lane-group
        levels
      - ``check-cg``
-     - 99.31% of 11,973 flops; every unit on its root gate in ``u_clkrst``;
-       4 to 152 second-level gates in each datapath unit
+     - 99.31% of 11,973 flops; every datapath unit on its root gate in
+       ``u_clkrst``; 4 to 152 second-level gates in each datapath unit
      - PASS
    * - SLVT at most 32% of cells
      - ``check-vt``
-     - 8.49% of 63,024 cells (LVT 11.30%, RVT 80.21%); 8.54% on the placed
-       database
+     - 6.97% of 62,651 cells (LVT 13.12%, RVT 79.91%)
      - PASS
    * - Idle at most 15% and partial load at most 50% of full-load
        standard-cell power
-     - ``check-power``, ``power-estimate``
-     - idle 3.8%, partial 46.9% (sign-off's power check); 3.9% and 47.0%
-       (own estimate)
-     - PASS, see `power-estimate.rst`_
+     - ``check-power``
+     - idle 4.2%, partial 47.5% (1.25, 14.22 and 29.93 mW of standard-cell
+       power)
+     - PASS
    * - Macro enables only on accesses, residual banks off in single-stage
        mode
      - ``check-enables``
@@ -46,14 +45,18 @@ that copy.
      - PASS
    * - Scan shift through every chain
      - ``check-scan``
-     - 16 chains of 748 or 749 flops, 11,973 flops, at least 64 bits through
+     - 16 chains of 748 or 749 flops, 11,973 flops, at least 64 bits out of
        each
      - PASS
    * - No control output unknown after reset
      - ``check-xprop``
-     - 10 of 13 outputs known; ``s_axil_bresp``, ``s_axil_rresp`` and
-       ``s_axil_rdata`` unknown in all 200 cycles after reset
-     - FAIL
+     - 13 of 13 control outputs known in each of 200 cycles after reset
+     - PASS
+   * - Reserved M7 tracks open in the abstract
+     - ``check-abstract``
+     - 5 bus wires straight across a column of two copies and beside it, no
+       violation
+     - PASS
 
 .. _power-estimate.rst: power-estimate.rst
 
@@ -110,9 +113,26 @@ Power ratios
 ``scripts/power_ratio.py`` divides standard-cell power (total less macro) by
 that of full load. It refuses a report whose power check did not pass, one
 that ran another workload than asked, and three reports from different
-layouts. The configuration does not yet take the workload from ``[vars]``,
-so this target fails until it does. The figures above come from a copy of the
-configuration with those lines added, run on the same database.
+layouts. The configuration takes the workload from ``[vars]`` and the window
+from the figures that each run prints.
+
+On route-4 the first ``make check-power`` ran without the window, so each
+figure averaged the whole run, codebook loading included, and it failed::
+
+    full         38.432    32.289     6.143  build/power-workload/report.json
+    idle         32.924    31.312     1.611  build/power-idle/report.json
+    partial      36.396    32.441     3.955  build/power-partial/report.json
+    FAIL power ratio idle: standard-cell power 26.2% of full load (at most 15%)
+    FAIL power ratio partial: standard-cell power 64.4% of full load (at most 50%)
+
+With ``from_ns`` and ``to_ns`` set to the bench's window figures (304b81d)::
+
+    full         90.272    60.343    29.929  build/power-workload/report.json
+    idle         33.554    32.307     1.247  build/power-idle/report.json
+    partial      73.256    59.039    14.217  build/power-partial/report.json
+    PASS power ratio idle: standard-cell power 4.2% of full load (at most 15%)
+    PASS power ratio partial: standard-cell power 47.5% of full load (at most 50%)
+
 ``make power-estimate`` gives the same ratios without sign-off, from a
 gate-level dump of each workload read by ``scripts/power.tcl``.
 
@@ -225,11 +245,12 @@ known in each of the 200 following cycles.
     s_axil_rresp unknown in 200 of 200 cycles after reset
     FAIL xprop reset: 3 of 13 control outputs unknown after reset
 
-This is a miss of the design. The control port's response registers are
-clocked only on a response and have no reset, so they stay unknown until the
-first access. The ready and valid outputs are all known. The fix is either a
-reset of those 36 bits or a written decision that response data behind
-``s_axil_bvalid`` and ``s_axil_rvalid`` is not a control output.
+This was a miss of the design on route-1. The control port's response
+registers were clocked only on a response and had no reset, so they stayed
+unknown until the first access. Since 7761686 they are reset with the cfg
+domain, and on route-4 the check passes::
+
+    PASS xprop reset: 13 control outputs known in each of 200 cycles after both resets
 
 Bad input: ``tests/cases/xprop_reset/out_valid_held.tcl`` feeds the flop
 behind ``out_valid`` its own output, so no reset reaches it.
@@ -245,9 +266,39 @@ reset alone and a reset in mid-traffic are left to the testbench.
 What is open
 ------------
 
-- ``check-xprop`` fails, as above.
-- ``check-power`` needs the configuration to take the power workload from
-  ``[vars]``, with the window from the bench's figures.
-- The power figures are estimates, as `power-estimate.rst`_ says.
+- The power figures are estimates, as `power-estimate.rst`_ says. In the
+  idle run the two FIFO macros still draw 5.4 mW each. The intake root gate
+  stays open while ``s_axis_tready`` is high, and the macros' clock pins
+  hang on that root. The targets count standard-cell power only, so this is
+  not a miss, but it is 10.8 of the 32.3 mW of macro power in that run.
 - The macro enable counts come from the RTL with the macro models, not from
   the netlist.
+
+Abstract crossing
+-----------------
+
+``scripts/abstract_crossing.tcl`` stacks two copies of the LEF abstract in a
+small top and has the router take bus nets from the north edge to the south
+edge on M7 alone: on the first, a middle and the last reserved track over
+the copies and on the nearest reserved track west and east of them. It
+passes only when every wire runs straight on its track from pin to pin, the
+global route finishes, the detailed route leaves no violation and the
+abstract is a whole number of reserved periods wide. Route-4's record tells
+how it found two faults of the abstract.
+
+::
+
+    bus_0 west of the column at x 4.816 um: M7 from the south pin up to 308.620 um, 0 shapes off the track, crosses
+    bus_4 east of the column at x 183.760 um: M7 from the south pin up to 308.620 um, 0 shapes off the track, crosses
+    PASS abstract crossing: 5 bus wires cross a column of two copies on reserved M7 tracks and beside it
+
+Bad inputs, written from the real abstract by the scripts in
+``tests/cases/abstract_crossing``: the M7 obstruction over the whole block,
+the block one M7 pitch wider, and the last obstruction run on to the east
+edge.
+
+::
+
+    FAIL abstract crossing: global route stopped with GRT-0116, 8 violations in build/abstract-check/m7_blocked/drc.rpt
+    FAIL abstract crossing: the abstract is 178.816 um wide, not a whole number of reserved pitches of 0.192 um
+    FAIL abstract crossing: 2 violations in build/abstract-check/east_edge/drc.rpt

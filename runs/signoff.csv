@@ -13,7 +13,7 @@ gurkha_vqd,exceptions,6
 gurkha_vqd,hold_slack_ns,0.012416
 gurkha_vqd,max_delays_ns,6
 gurkha_vqd,period_ns,1
-gurkha_vqd,power_mw,38.432
+gurkha_vqd,power_mw,90.2723
 gurkha_vqd,setup_slack_ns,0.017731
 gurkha_vqd,synth_cells,47936
 gurkha_vqd,timed_endpoints,76083
