@@ -6,7 +6,7 @@ alone, and a second set of cases was raised later from the same two
 documents. Each finding below has its failing case, its severity, the fix that
 the specification now carries (or the reason for none), and the test or run
 that covers it. The status column gives the run in which the covering test
-last passed. Route-4 is the whole sign-off run on commit ad2a568, whose bench
+last passed. Route-4 is the whole sign-off run on commit 304b81d, whose bench
 and gate-level runs include every bench run named below. The models ran with
 ``make model`` on commit 58d1fbd, where all 39 checks gave their expected
 result.
@@ -129,7 +129,7 @@ First review
        free M7 tracks; M5 and M6 density derived from the drop budget.
      - floorplan check (routing layers, reserved tracks); static drop at the
        bump sites
-     - passes in route-4: drop 0.64% at full load, limit 2.4%
+     - passes in route-4: drop 1.56% at full load, limit 2.4%
 
 Second review
 -------------

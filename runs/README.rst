@@ -127,7 +127,7 @@ without taps.
      - not placed
      - `window-size.rst`_
    * - route-4
-     - ad2a568
+     - 304b81d
      - GDS, whole sign-off
      - 17.7
      - 0.0

@@ -3,7 +3,11 @@ Frozen outline
 
 Route-4 is the first layout on the frozen outline, and the first whole
 sign-off run with nothing pending. The flow settings are those of commit
-e8b2456 and the RTL that of 7761686. Sign-off ran on commit ad2a568.
+e8b2456 and the RTL that of 7761686. Sign-off ran on commit ad2a568, and
+again on 304b81d with power taken inside the workload's window. The flow was
+run again between the two, after a comment in the outline script changed,
+and gave the same layout: the same 62,651 cells and the same worst slack in
+the final report.
 
 Cause
 -----
@@ -87,18 +91,25 @@ at 21% of their tracks and M7 at 6%. Detailed routing left no violation.
    * - wire length (um)
      - 385,208
      - 383,442
-   * - static drop at full load
+   * - static drop in the workload
      - 0.64%
-     - 0.64%
+     - 0.64%, and 1.56% inside the full-load window
    * - power in the workload (mW)
      - 38.53
-     - 38.43
+     - 38.43, and 90.27 inside the full-load window
    * - clock latency, skew (ps)
      - not recorded
      - 340, 37.8
    * - verdict
      - FAIL, two stale pending rows
      - PASS
+
+The first sign-off run averaged power over the whole workload run,
+codebook loading included. The own power ratios failed on that (idle 26.2%,
+partial 64.4%), which showed the missing window. With the window
+(304b81d) full load reads 90.27 mW, the ratios pass at 4.2% and 47.5%, and
+the static drop, now taken at full-load power, is 1.56% against its 2.4%
+limit. Every other figure of the second run equals the first.
 
 What is not covered
 -------------------
