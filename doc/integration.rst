@@ -88,6 +88,8 @@ with ``scan_en`` high. The chains invert, since the ASAP7 scan flops give only
 QN. The March C- BIST is started by a rising edge of ``bist_run`` or by the
 ``BIST`` register, and reports on ``bist_done`` and ``bist_pass``. After a
 BIST run the codebooks and sign memories hold zeros and must be loaded again.
+Scan shift also writes the memories, because their enables follow the
+shifted flops, so they must be loaded again after any scan test as well.
 
 Software sequence
 -----------------
