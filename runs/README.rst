@@ -136,6 +136,16 @@ without taps.
      - 0
      - 9466.5
      - `route-4.rst`_
+   * - release
+     - 38010e5
+     - GDS, whole sign-off and own checks from an empty build
+     - 17.7
+     - 0.0
+     - 12.4
+     - 0
+     - 0
+     - 9466.5
+     - `route-4.rst`_
 
 .. _placement-timing.rst: placement-timing.rst
 .. _power-grid.rst: power-grid.rst

@@ -111,6 +111,21 @@ partial 64.4%), which showed the missing window. With the window
 the static drop, now taken at full-load power, is 1.56% against its 2.4%
 limit. Every other figure of the second run equals the first.
 
+Release run
+-----------
+
+``make signoff`` then ran from an empty build folder on commit 38010e5:
+synthesis, the flow to GDS, the views, the whole sign-off and the own
+checks, in 29 min 18 s. It rebuilt the same layout, and every figure equals
+the second run's, so the record check passed as well::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS gurkha_vqd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS power ratio idle: standard-cell power 4.2% of full load (at most 15%)
+    PASS power ratio partial: standard-cell power 47.5% of full load (at most 50%)
+    PASS xprop reset: 13 control outputs known in each of 200 cycles after both resets
+    PASS abstract crossing: 5 bus wires cross a column of two copies on reserved M7 tracks and beside it
+
 What is not covered
 -------------------
 
