@@ -1341,6 +1341,8 @@ module gurkha_vqd_tb;
     int          last_refused  = -100;
     bit          garbage;
     bit          is_read;
+    int          duration;
+    int          raises;
 
     prepare("rc_a");
     prepare("rc_b");
@@ -1474,6 +1476,37 @@ module gurkha_vqd_tb;
     $display("reset_core: accesses taken at edges %0d to %0d of an 8-cycle reset were refused", first_refused,
              last_refused);
     read_status_masked(32'h01F, wrong("reset_access"), "sets free after the resets of minimum length");
+
+    // a core reset starting in each cycle of a codebook load, in both
+    // cfg_clk phases: the load gets one response, OKAY or SLVERR, and the
+    // same load once the reset is over completes
+    load_entry(0, 3, 4, 1'b0, OKAY, "load before the core reset sweep");
+    duration = int'(control.response_cycle - control.raise_cycle);
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int k = 0; k <= duration + 1; k++) begin
+        while (cfg_phase != phase[0]) begin
+          @(negedge core_clk);
+        end
+        raises = control.raises;
+        fork
+          begin
+            control.write(codebook_addr(0, 3, 4 * (k % 16)), codebook_word(0, 3, 4 * (k % 16)), 4'hF, resp);
+          end
+          begin
+            while (control.raises == raises) begin
+              @(negedge core_clk);
+            end
+            cycles(k);
+            core_reset(8);
+          end
+        join
+        check((resp === OKAY || resp === SLVERR) ^ wrong("reset_load"),
+              $sformatf("load with a core reset %0d cycles after its request: response %0d", k, resp));
+        cycles(12);
+        load_entry(0, 3, 4 * (k % 16), 1'b0, OKAY, $sformatf("load again after the core reset at %0d", k));
+      end
+    end
+    $display("reset_core: a core reset in each of %0d cycles of a load, both phases", duration + 2);
 
     // the refused loads left entry 9 of codebook 3 as it was
     run_case("rc_f");
