@@ -205,7 +205,8 @@ clean:
 # where it exists and the placed one before it, and each prints a PASS or
 # FAIL line with its figure. The simulations need SIMULATE and RANDOM_START
 # from tools/tools.mk.
-.PHONY: checks check-cg check-vt check-power power-estimate check-enables check-scan check-xprop check-abstract check-cases
+.PHONY: checks check-cg check-vt check-power power-estimate check-enables check-scan check-xprop check-abstract check-cases \
+    check-bench-cases
 
 CHECKS        := $(BUILD)/checks
 CHECK_STAGE   ?= $(if $(wildcard $(RESULTS)/6_final.odb),6_final,3_place)
@@ -366,3 +367,26 @@ check-cases: $(CELL_MODELS)
 	$(call file_list,$(CASES)/xprop.f,$(CELL_MODELS) $(MACRO_MODELS) $(CASES)/out_valid_held.v scripts/xprop_reset/vqd_xprop_reset_tb.sv)
 	@$(call expect_fail,$(call SIMULATE,$(CASES)/xprop.f,vqd_xprop_reset_tb,),$(CASES)/xprop_reset.log,^out_valid unknown)
 	@echo "PASS check cases: every check failed on its bad input"
+
+# BENCH EXPECTATIONS
+# Each +inject value makes one of the bench's own expectations wrong, so its
+# run on the RTL must fail with a BENCH FAIL line.
+BENCH_INJECTS := stream:data stream:last control:bound control:counts control:cycles control:snapshot_clear \
+    bist:bist_load bist:fail_bit bist:pin bist:set_ptr reset_core:reset_access reset_core:reset_load \
+    reset_cfg:response_reset
+
+check-bench-cases: $(RTL_SOURCES) $(wildcard tests/cases/*.hex)
+	$(NEED_SIMULATOR)
+	$(call file_list,$(CHECKS)/inject/files.f,$(RTL_SOURCES))
+	@failed=0; \
+	for pair in $(BENCH_INJECTS); do \
+	    log=$(CHECKS)/inject/$${pair/:/-}.log; \
+	    if $(call SIMULATE,$(CHECKS)/inject/files.f,gurkha_vqd_tb,+test=$${pair%%:*} +inject=$${pair#*:}) > $$log 2>&1; then \
+	        echo "FAIL +test=$${pair%%:*} +inject=$${pair#*:} passed"; failed=1; \
+	    elif line=$$(grep -m1 '^BENCH FAIL' $$log); then \
+	        echo "+inject=$${pair#*:}: $$line"; \
+	    else \
+	        echo "FAIL +test=$${pair%%:*} +inject=$${pair#*:} ended without a BENCH FAIL line"; failed=1; \
+	    fi; \
+	done; \
+	test $$failed -eq 0 && echo "PASS bench cases: $(words $(BENCH_INJECTS)) wrong expectations, each run failed"
