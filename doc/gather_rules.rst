@@ -407,6 +407,7 @@ specified minimums.
    * - Case
      - Stimulus
      - Expected outcome
+     - Bench run
    * - load under core reset
      - A codebook load to a row no armed tensor reads. The synchronized core
        reset starts in the cycle after the load is granted its bank. Repeat
@@ -414,35 +415,51 @@ specified minimums.
      - BRESP is SLVERR when the reset arrives before ``done`` is sampled. The
        row holds the old or the new word. The repeated load after the reset
        gives OKAY and the new word.
+     - ``test=reset_core``: a load waiting behind an all-index-0 stream cut by
+       a core reset, and a core reset in each cycle of a load
    * - core reset in each cycle of a load access
      - A codebook load with the core reset starting in each core cycle from
        ``req`` rising to the cfg side seeing ``done``, in both phases.
      - Exactly one B response for the access. At most one bank write for it.
+     - ``test=reset_core``: a core reset starting in each of 19 cycles of a
+       load, in both phases
    * - cfg reset on a granted load
      - A codebook load with the cfg reset first seen by the core in the cycle
        the load is granted its bank, then an AXI4-Lite access in the first
        cfg_clk cycle after the reset ends.
      - No response arrives for the cancelled load, and its row holds the old
        or the new word. The new access gets its own response.
+     - ``test=reset_cfg``: a cfg reset in each cycle of a load beside an
+       all-index-0 stream, then an access in the first cfg_clk cycle after it
    * - load against a full queue
      - A two-stage stream with ``index[1:0]`` = 0 in all four stage-1 codes of
        every beat, and a codebook load to an unused row of stage-1 bank 0.
      - Output matches the reference model. The load completes OKAY, and the
        handshake is idle again within 21 core cycles of ``req`` rising.
+     - ``test=control``: loads into bank 0 during an all-index-0 stream,
+       against their bound
    * - half-beats after a two-stage tensor
      - A two-stage tensor followed by a single-stage tensor, and the reverse.
      - Every beat leaves in order with the model's values. The residual bank
        enables stay low during the single-stage tensor.
+     - ``test=backpressure`` and ``test=switch``: two-stage and single-stage
+       tensors in turn. The residual enables are counted only in
+       ``test=partial``, by ``make check-enables``
    * - full window with ``out_ready`` low
      - Enough beats to fill the window, ``out_ready`` held low, more beats
        offered.
      - No beat is lost or repeated when ``out_ready`` returns.
+     - ``test=switch``: ``out_ready`` held low until intake is full, and
+       ``test=backpressure``
    * - out-of-order completion
      - Beats that load one bank heavily followed by beats on the other banks.
      - Output stays in input order.
+     - ``test=workload`` and ``test=backpressure``: uniformly random indices
    * - back-to-back control accesses
      - AXI4-Lite writes and reads to core-domain resources sent with no gap.
      - Each access gets its own response.
+     - ``test=control`` and every codebook load: accesses issued one after
+       another
 
 What the models leave out
 -------------------------
