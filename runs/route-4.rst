@@ -126,6 +126,12 @@ the second run's, so the record check passed as well::
     PASS xprop reset: 13 control outputs known in each of 200 cycles after both resets
     PASS abstract crossing: 5 bus wires cross a column of two copies on reserved M7 tracks and beside it
 
+After the release run the bench gained a core reset in each cycle of a
+codebook load (commit 6168d6c). Sign-off's gate-level runs, mutants and
+coverage ran again on the route-4 netlists with that bench and passed: 24 of
+24 gate-level runs, 30 of 30 and 19 of 20 mutants caught (the same survivor
+as before), 99.89% of lines and 99.46% of branches.
+
 What is not covered
 -------------------
 
