@@ -110,4 +110,7 @@ Hand-off views
 ``make views`` writes the routed GDS, the LEF abstract, Liberty timing views
 for SS and FF (each written in a session with one corner loaded), the routed
 netlist, the SPEF and the functional SDC. The macros are empty cells in the
-GDS, since the kit's SRAMs come without a layout.
+GDS, since the kit's SRAMs come without a layout. ``make check-power`` writes
+the three power reports (full load, idle and partial load) from the routed
+netlist with the bench's activity, in ``build/power-workload``,
+``build/power-idle`` and ``build/power-partial``.
