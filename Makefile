@@ -27,8 +27,8 @@ endef
 .PHONY: FORCE
 FORCE:
 
-.PHONY: all ci signoff signoff-ci synth floorplan place eqcheck early check-floorplan cts route final views clean
-all: place eqcheck early check-floorplan final views
+.PHONY: all ci signoff signoff-ci synth floorplan place equivalence early check-floorplan cts route final views clean
+all: place equivalence early check-floorplan final views
 
 # SYNTHESIS
 NETLIST := $(BUILD)/synth/gurkha_vqd.v
@@ -83,18 +83,18 @@ place: $(RESULTS)/3_place.odb
 LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACRO_LIBS := $(foreach macro,fakeregfile_128x64 fakeram7_256x32 fakeram7_128x64,$(LIB_DIR)/$(macro).lib)
 SLOW_LIBS  := $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA SIMPLE INVBUF SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(MACRO_LIBS)
-EQ_BUILD   := $(BUILD)/equivalence
+EQUIVALENCE_BUILD := $(BUILD)/equivalence
 
-eqcheck: $(EQ_BUILD)/passed
+equivalence: $(EQUIVALENCE_BUILD)/passed
 
-$(EQ_BUILD)/passed: $(RESULTS)/3_place.odb $(EQUIVALENCE_JOB)
-	rm -rf $(EQ_BUILD) && mkdir -p $(EQ_BUILD)/in
-	$(call REFERENCE,$(EQ_BUILD)/in/ref.v,$(RTL_FILES),$(addprefix --lib ,$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS))) > $(EQ_BUILD)/ref.log 2>&1
-	cp $(RESULTS)/3_place_functional.v $(EQ_BUILD)/in/placed.v
-	cp -r $(BUILD)/synth/stages $(EQ_BUILD)/in/stages
-	$(EQUIVALENCE_JOB) $(SLOW_LIBS) > $(EQ_BUILD)/job.yaml
-	cd $$(realpath $(EQ_BUILD)) && { $(call PROVE,job.yaml) > run.log 2>&1 || { tail -20 run.log; exit 1; }; }
-	tail -3 $(EQ_BUILD)/run.log
+$(EQUIVALENCE_BUILD)/passed: $(RESULTS)/3_place.odb $(EQUIVALENCE_JOB)
+	rm -rf $(EQUIVALENCE_BUILD) && mkdir -p $(EQUIVALENCE_BUILD)/in
+	$(call REFERENCE,$(EQUIVALENCE_BUILD)/in/ref.v,$(RTL_FILES),$(addprefix --lib ,$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS))) > $(EQUIVALENCE_BUILD)/ref.log 2>&1
+	cp $(RESULTS)/3_place_functional.v $(EQUIVALENCE_BUILD)/in/placed.v
+	cp -r $(BUILD)/synth/stages $(EQUIVALENCE_BUILD)/in/stages
+	$(EQUIVALENCE_JOB) $(SLOW_LIBS) > $(EQUIVALENCE_BUILD)/job.yaml
+	cd $$(realpath $(EQUIVALENCE_BUILD)) && { $(call PROVE,job.yaml) > run.log 2>&1 || { tail -20 run.log; exit 1; }; }
+	tail -3 $(EQUIVALENCE_BUILD)/run.log
 	touch $@
 
 # SIGN-OFF
@@ -185,7 +185,7 @@ model:
 
 # CI
 # Each step runs even when an earlier one fails, and the tally ends the log.
-CI_STEPS = signoff-ci place eqcheck early check-floorplan
+CI_STEPS = signoff-ci place equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -198,7 +198,7 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD)/synth $(FLOW_BUILD) $(STAMPS) $(EQ_BUILD) $(BUILD)/signoff-early $(VIEWS)
+	rm -rf $(BUILD)/synth $(FLOW_BUILD) $(STAMPS) $(EQUIVALENCE_BUILD) $(BUILD)/signoff-early $(VIEWS)
 
 # OWN CHECKS
 # The targets that sign-off does not measure. They judge the final layout

@@ -87,3 +87,15 @@ min = 24
 [[goal]]
 figure = "bench_latency_cycles"      # FIGURE latency_cycles, code accept to output, no conflicts
 max = 20
+
+[[goal]]
+figure = "bench_partial_wpc"         # FIGURE partial_wpc, single-stage tensors at full input rate
+min = 16
+
+# OUTLINE
+# Fixed with the RTL: core 176.526 x 147.150 um at 1.2:1 and 48% starting
+# utilization, die 178.752 x 149.310 um.
+[[goal]]
+figure = "die_area_um2"
+min = 26680
+max = 26700
