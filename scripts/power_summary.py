@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+import csv
+import json
+import sys
+from collections import defaultdict
+
+MACROS = ("fakeregfile_128x64", "fakeram7_256x32", "fakeram7_128x64")
+MACRO_NAMES = {"fakeregfile_128x64": "intake FIFO", "fakeram7_256x32": "codebook banks", "fakeram7_128x64": "sign memories"}
+
+
+def fail(text):
+    print(f"FAIL power summary: {text}")
+    sys.exit(1)
+
+
+def read_run(folder):
+    """Sign-off's power figures and its power by instance, in mW."""
+    report = json.load(open(f"{folder}/report.json"))
+    check = report["checks"]["power"]
+    if check["status"] != "pass":
+        raise ValueError(f"the power check has status {check['status']}")
+    workload = next(item["text"] for item in check["items"] if item["name"] == "total").split("on the run ")[1].split(",")[0]
+    figures = {name: float(value) for name, value in report["figures"].items() if name.endswith("_mw")}
+    cells = defaultdict(float)
+    macros = defaultdict(float)
+    count = 0
+    with open(f"{folder}/power/instances.tsv") as table:
+        for row in csv.DictReader(table, delimiter="\t"):
+            count += 1
+            powers = {kind: 1e3 * float(row[f"{kind}_w"]) for kind in ("internal", "switching", "leakage", "total")}
+            if row["cell"] in MACROS:
+                macros[row["cell"]] += powers["total"]
+            else:
+                for kind, value in powers.items():
+                    cells[kind] += value
+    if count == 0:
+        raise ValueError("the power by instance is empty")
+    layout = {path: digest for path, digest in report["inputs"].items() if path.endswith((".def", ".odb"))}
+    return workload, figures, cells, macros, layout
+
+
+# RUNS
+if len(sys.argv) < 2:
+    fail("give one or more sign-off power folders")
+runs = []
+for folder in sys.argv[1:]:
+    try:
+        runs.append((folder, *read_run(folder)))
+    except (OSError, KeyError, IndexError, StopIteration, ValueError, TypeError) as error:
+        fail(f"cannot read {folder}: {error!r}")
+if any(run[5] != runs[0][5] for run in runs):
+    fail("the runs come from different layouts")
+
+# STANDARD CELLS
+# The standard-cell split comes from the power by instance; the clock
+# network is sign-off's clock group, which holds the tree and its gates.
+print(f"{'workload':<18} {'total':>8} {'cells':>8} {'internal':>9} {'switching':>10} {'leakage':>8} {'clock':>8} {'clock %':>8} {'macros':>8}")
+for folder, workload, figures, cells, macros, _ in runs:
+    standard = figures["power_mw"] - figures["macro_power_mw"]
+    if abs(standard - cells["total"]) > 0.01 * max(standard, 1e-3):
+        fail(f"{workload}: standard-cell power by instance {cells['total']:.3f} mW differs from the report's {standard:.3f} mW")
+    print(f"{workload:<18} {figures['power_mw']:>8.2f} {standard:>8.2f} {cells['internal']:>9.2f} {cells['switching']:>10.2f} "
+          f"{cells['leakage']:>8.3f} {figures['clock_power_mw']:>8.2f} {100.0 * figures['clock_power_mw'] / standard:>7.1f}% "
+          f"{figures['macro_power_mw']:>8.2f}")
+
+# MACROS
+# Liberty gives each macro's internal and leakage power from its pins'
+# activity. The limits add a fixed figure for each macro kind on top.
+print()
+print(f"{'workload':<18} " + " ".join(f"{MACRO_NAMES[macro]:>15}" for macro in MACROS) + f" {'fixed':>8}")
+for folder, workload, figures, cells, macros, _ in runs:
+    fixed = figures["macro_power_mw"] - sum(macros.values())
+    print(f"{workload:<18} " + " ".join(f"{macros[macro]:>15.2f}" for macro in MACROS) + f" {fixed:>8.2f}")
+print(f"PASS power summary: {len(runs)} runs, mW at the typical corner")
