@@ -51,10 +51,11 @@ if any(layout != layouts[0] for layout in layouts):
 if cells["full"] <= 0:
     sys.exit("FAIL power ratio: full-load standard-cell power is not positive")
 
+print("standard-cell power is total less macro power, of logic cells only (taps, fill and decaps have no power model)")
 failed = False
 for workload, limit in LIMITS.items():
     ratio = 100.0 * cells[workload] / cells["full"]
     failed |= ratio > limit
-    print(f"{'FAIL' if ratio > limit else 'PASS'} power ratio {workload}: "
-          f"standard-cell power {ratio:.1f}% of full load (at most {limit:.0f}%)")
+    print(f"{'FAIL' if ratio > limit else 'PASS'} power ratio {workload}: standard-cell power {ratio:.1f}% of full load "
+          f"({cells[workload]:.3f} of {cells['full']:.3f} mW, at most {limit:.0f}%)")
 sys.exit(1 if failed else 0)
