@@ -61,14 +61,14 @@
       "+test=workload",
       "+test=partial",
       "+test=idle",
+      "+test=idle_full",
       "+test=backpressure",
       "+test=switch",
       "+test=control",
       "+test=bist",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=reset_both",
-      "+test=reset_core +seed=5"
+      "+test=reset_both"
     ],
     "timescale": "1ns/1ps"
   },

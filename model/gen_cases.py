@@ -153,6 +153,10 @@ def build_cases(rng):
     # entry 9 of first-stage codebook 3 after loads refused in core resets
     rc_f = place_indices(rng, random_beats(rng, 12), [((k, k % 8), 9) for k in range(12)])
     cases["rc_f"] = ([(0, one(3, -1, 4), with_tlast(rc_f))], False)
+
+    # second idle workload: the output held with intake full and beats waiting
+    cases["idle_full"] = ([(0, two(1, 2, 201, -4, 32), with_tlast(random_beats(rng, 256))),
+                           (1, one(2, 0, 4), with_tlast(random_beats(rng, 4)))], False)
     return cases
 
 

@@ -26,9 +26,10 @@ module gurkha_vqd_tb;
   localparam logic [31:0] CLEAR_COUNTERS = 32'h2;
   localparam logic [31:0] CLEAR_ERR      = 32'h4;
 
-  localparam int    LOAD_BOUND = 20;          // core cycles a load may wait in the core
-  localparam int    DEPTH      = 4096;
-  localparam string CASES      = "tests/cases/";
+  localparam int    LOAD_BOUND  = 20;         // core cycles a load may wait in the core
+  localparam int    IDLE_CYCLES = 2000;       // steady window of each idle run
+  localparam int    DEPTH       = 4096;
+  localparam string CASES       = "tests/cases/";
 
   // CLOCK, PHASE AND CYCLE COUNT
   real    period_ns = 1.0;
@@ -163,6 +164,7 @@ module gurkha_vqd_tb;
   );
 
   // FAILURES
+  longint limit    = 200000;    // watchdog, in core cycles
   string inject    = "";        // names one expectation to get wrong on purpose
   string test_name = "";
   int    failures  = 0;
@@ -664,7 +666,7 @@ module gurkha_vqd_tb;
     read_status_masked(32'h1FF, 32'h003, "both sets armed");
     cycles(16);
     start = cycle;
-    cycles(2000);
+    cycles(IDLE_CYCLES);
     $display("FIGURE window_start_ns %0.1f", start * period_ns);
     $display("FIGURE window_end_ns %0.1f", cycle * period_ns);
     read_status_masked(32'h1FF, 32'h003, "both sets still armed");
@@ -679,6 +681,56 @@ module gurkha_vqd_tb;
     read_status_masked(32'h1FF, 32'h000, "both sets free");
     $display("idle: %0d stall cycles", sink.stalls);
     check_counts(case_in, case_out, sink.stalls, "after a long stall");
+  endtask
+
+  // Waits until intake has refused an offered beat for 32 cycles in a row.
+  task automatic wait_intake_full(input string what);
+    longint start;
+    int     low_run;
+    start   = cycle;
+    low_run = 0;
+    while (low_run < 32) begin
+      @(negedge core_clk);
+      low_run = (s_axis_tvalid && !s_axis_tready) ? low_run + 1 : 0;
+      if (cycle - start > 3000) begin
+        fail({what, ": intake never filled behind the held output"});
+        return;
+      end
+    end
+  endtask
+
+  // IDLE_FULL: both sets in use, the output held low, intake full and the
+  // next beat waiting at the port
+  task automatic test_idle_full();
+    longint start;
+    int     accepted;
+    prepare("idle_full");
+    open_case("idle_full");
+    sink.ready_mode = sink.HELD_LOW;
+    sink.expect_beats(0, case_out);
+    arm_tensor(0);
+    arm_tensor(1);
+    source.start(0, case_in);
+    wait_intake_full("idle_full");
+    check(source.accepted < tensor_in[0], "the first tensor went in whole before intake filled");
+    cycles(16);
+    start    = cycle;
+    accepted = source.accepted;
+    cycles(IDLE_CYCLES);
+    $display("FIGURE window_start_ns %0.1f", start * period_ns);
+    $display("FIGURE window_end_ns %0.1f", cycle * period_ns);
+    check((source.accepted == accepted && sink.taken == 0 && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b0
+           && out_valid === 1'b1) ^ wrong("stall"),
+          $sformatf("the stall did not hold through the window: %0d beats in, %0d out", source.accepted - accepted,
+                    sink.taken));
+    read_status_masked(32'h01F, 32'h006, "set 0 active and set 1 armed in the stall");
+    $display("idle_full: %0d beats in when intake filled", accepted);
+
+    sink.ready_mode = sink.ALWAYS_READY;
+    wait_done("idle_full");
+    read_status_masked(32'h1FF, 32'h000, "both sets free");
+    $display("idle_full: %0d stall cycles", sink.stalls);
+    check_counts(case_in, case_out, sink.stalls, "after the held output");
   endtask
 
   // BACKPRESSURE: random gaps in, random ready out, long stalls between
@@ -1328,6 +1380,159 @@ module gurkha_vqd_tb;
     run_case("bist_load_zero");
   endtask
 
+  // BIST_LOAD_WAIT: bist_run against a load of first-stage codebook 3 entry
+  // 0, whose bank also serves every first-stage lookup of an all-index-0
+  // stream
+  int wait_set;   // set of the next tensor
+
+  // One load and one start by the pin, offset cycles after the load's
+  // request is raised (before it when negative). With held set, the output
+  // is held low until 4 cycles after the pin rises. Returns the load's
+  // response and the cycles from raising its request to its response.
+  task automatic load_meets_pin(input bit held, input int phase, input int offset, input int bound,
+                                output logic [1:0] resp, output int crossing);
+    longint pin_cycle;
+    longint done_cycle;
+    longint took;
+    int     latency;
+    int     load_delay;
+    int     pin_delay;
+    string  what;
+
+    what = $sformatf("%s output, load raised in cfg phase %0d, bist_run %0d cycles after it", held ? "held" : "flowing",
+                     phase, offset);
+
+    open_case("bist_load");
+    tensor_set[0] = wait_set;
+    sink.expect_beats(0, case_out);
+    sink.ready_mode = held ? sink.HELD_LOW : sink.ALWAYS_READY;
+    arm_tensor(0);
+    source.start(0, case_in);
+    source.stop_at = held ? 40 : case_in;
+    while (source.accepted < 40) begin
+      @(negedge core_clk);
+    end
+    if (held) begin
+      cycles(40);
+    end
+
+    // The load is raised at the falling edge after next_access_now, and the
+    // pin a third of a cycle after a falling edge.
+    load_delay = offset < 0 ? -offset - 1 : 0;
+    pin_delay  = offset < 0 ? 0 : offset + 1;
+    while (cfg_phase != (phase[0] ^ load_delay[0] ^ 1'b1)) begin
+      @(negedge core_clk);
+    end
+    fork
+      begin
+        cycles(pin_delay);
+        #(period_ns * 0.3);
+        bist_run  = 1'b1;
+        pin_cycle = cycle;
+        cycles(4);
+        sink.ready_mode = sink.ALWAYS_READY;
+        source.stop_at  = case_in;
+
+        // the start clears bist_done, the drain ends and the test runs
+        while (bist_done !== 1'b0 && cycle - pin_cycle < 10) begin
+          @(negedge core_clk);
+        end
+        check(bist_done === 1'b0, {what, ": bist_done still high 10 cycles after bist_run rose"});
+        wait_bist(took, pin_cycle);
+        done_cycle = cycle;
+      end
+      begin
+        cycles(load_delay);
+        next_access_now();
+        control.write(codebook_addr(0, 3, 0), codebook_word(0, 3, 0), 4'hF, resp);
+        control.parity = 1'b0;
+      end
+    join
+    bist_run = 1'b0;
+    crossing = int'(control.response_cycle - control.raise_cycle);
+    latency  = int'(control.response_cycle - control.request_cycle);
+    check(pin_cycle - control.raise_cycle == offset, $sformatf("%s: the pin rose %0d cycles after the load", what,
+                                                               pin_cycle - control.raise_cycle));
+
+    // A start by the pin has no fixed latency at the core, so a load raised
+    // near it may be taken or refused. One that answered before the pin rose
+    // was taken, and a taken one answers within its bound and before the
+    // test ends.
+    check((resp === OKAY || resp === SLVERR) ^ wrong("load_wait"), $sformatf("%s: response %0d", what, resp));
+    check(resp === OKAY || pin_cycle < control.response_cycle,
+          $sformatf("%s: refused, though it answered before the pin rose", what));
+    check(resp !== OKAY || latency <= bound, $sformatf("%s: answered in %0d cycles, bound %0d", what, latency, bound));
+    check(resp !== OKAY || control.response_cycle < done_cycle, {what, ": answered after the test ended"});
+    check(bist_pass === 1'b1, {what, ": bist_pass low"});
+    control.read_check(BIST_ADDR, 32'h6, OKAY, {what, ": BIST after the test"});
+    check(source.accepted % 2 == 0, $sformatf("%s: intake stopped after %0d beats, inside a block", what,
+                                              source.accepted));
+    check(sink.taken == source.accepted, $sformatf("%s: %0d beats in before the test, %0d out", what, source.accepted,
+                                                   sink.taken));
+    read_status_masked(32'h1FF, 32'h0C0 | (wait_set << 4), {what, ": sets free and the pointer kept"});
+    source.stop();
+
+    // the entry reads 0 whether the load was taken or refused
+    open_case("bist_load_zero");
+    tensor_set[0] = wait_set;
+    sink.expect_beats(0, case_out);
+    arm_tensor(0);
+    source.start(0, case_in);
+    wait_done({what, ", entry read back"});
+    wait_set = 1 - wait_set;
+  endtask
+
+  task automatic test_bist_load_wait();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    longint      took;
+    int          bound;
+    int          crossing;
+    int          last;
+    int          first_taken;
+    int          last_refused;
+    int          longest;
+
+    // Every run is a whole March test, so the sweep outlasts the usual watchdog.
+    limit = limit > 2000000 ? limit : 2000000;
+
+    // zeroed memories, then the load bound from a load with idle banks
+    control.write_check(BIST_ADDR, 1, OKAY, "BIST.START before the sweep");
+    wait_bist(took, control.response_cycle);
+    check(bist_pass === 1'b1, "bist_pass low before the sweep");
+    forget_memories();
+    load_entry(0, 3, 4, 1'b0, OKAY, "load with idle banks");
+    bound = int'(control.response_cycle - control.request_cycle) + LOAD_BOUND;
+    $display("bist_load_wait: a load with idle banks answers %0d cycles after its request is raised, bound %0d",
+             control.response_cycle - control.raise_cycle, bound);
+    control.read_value(STATUS_ADDR, data);
+    wait_set = data[4];
+
+    for (int held = 1; held >= 0; held--) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        // a pin well after the response gives the load's own crossing
+        load_meets_pin(held[0], phase, bound + 4, bound, resp, crossing);
+        check(resp === OKAY, "a load before any start was refused");
+        last         = crossing + 1;
+        first_taken  = 1000;
+        last_refused = -1000;
+        longest      = crossing;
+        for (int offset = -6; offset <= last; offset++) begin
+          load_meets_pin(held[0], phase, offset, bound, resp, crossing);
+          if (resp === OKAY) begin
+            first_taken = offset < first_taken ? offset : first_taken;
+            longest     = crossing > longest ? crossing : longest;
+          end else begin
+            last_refused = offset > last_refused ? offset : last_refused;
+          end
+        end
+        $display("bist_load_wait: %s output, cfg phase %0d: pin at -6 to %0d of a %0d-cycle load, refused to %0d, %s",
+                 held ? "held" : "flowing", phase, last, last - 1, last_refused,
+                 $sformatf("taken from %0d, longest taken %0d cycles", first_taken, longest));
+      end
+    end
+  endtask
+
   // RESET_CORE: core reset alone, mid-tensor and mid-load
   task automatic test_reset_core();
     logic [31:0] data;
@@ -1685,8 +1890,6 @@ module gurkha_vqd_tb;
   // ===================================================================
   // RUN
   // ===================================================================
-  longint limit = 200000;
-
   always @(posedge core_clk) begin
     if (cycle > limit) begin
       $display("BENCH FAIL %s: watchdog at cycle %0d", test_name, cycle);
@@ -1713,18 +1916,24 @@ module gurkha_vqd_tb;
     sink.stalls     = 0;
     sink.ready_mode = sink.ALWAYS_READY;
     case (test_name)
-      "stream":       test_stream();
-      "workload":     test_workload();
-      "partial":      test_partial();
-      "idle":         test_idle();
-      "backpressure": test_backpressure();
-      "switch":       test_switch();
-      "control":      test_control();
-      "bist":         test_bist();
-      "reset_core":   test_reset_core();
-      "reset_cfg":    test_reset_cfg();
-      "reset_both":   test_reset_both();
-      default:        fail({"unknown test ", test_name});
+      "stream":         test_stream();
+      "workload":       test_workload();
+      "partial":        test_partial();
+      "idle":           test_idle();
+      "idle_full":      test_idle_full();
+      "backpressure":   test_backpressure();
+      "switch":         test_switch();
+      "control":        test_control();
+      "bist_load_wait": test_bist_load_wait();
+      "reset_core":     test_reset_core();
+      "reset_cfg":      test_reset_cfg();
+      "reset_both":     test_reset_both();
+      // Sign-off takes twelve runs at most, so the BIST run also sweeps the load.
+      "bist": begin
+        test_bist();
+        test_bist_load_wait();
+      end
+      default:          fail({"unknown test ", test_name});
     endcase
     cycles(20);
     failures += control.failures + sink.failures;
