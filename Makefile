@@ -98,6 +98,9 @@ $(EQUIVALENCE_BUILD)/passed: $(RESULTS)/3_place.odb $(EQUIVALENCE_JOB)
 	touch $@
 
 # SIGN-OFF
+# SIGNOFF_OPTIONS=--release runs the release bars, and --record writes the
+# run's figures to runs/signoff.csv.
+SIGNOFF_OPTIONS ?=
 SIGNOFF = signoff run signoff/gurkha_vqd.toml -j $(THREADS)
 
 early: $(RESULTS)/3_place.odb
@@ -108,7 +111,7 @@ signoff-ci:
 
 # The whole sign-off on the final layout, then the project's own checks.
 signoff: final views
-	$(SIGNOFF)
+	$(SIGNOFF) $(SIGNOFF_OPTIONS)
 	$(MAKE) --no-print-directory checks
 
 # FLOORPLAN AND SCAN RULES
@@ -154,13 +157,24 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final
 final: $(RESULTS)/6_final.gds
 
 # VIEWS
-# Hand-off views from the final layout: the LEF abstract, Liberty at the slow
-# and fast corners, netlist, SPEF and SDC, with the GDS beside them.
+# Hand-off views from the final layout: the GDS, LEF abstract, netlist and
+# SPEF, an SDC for each mode, and Liberty at SS and FF for func and shift,
+# each mode and corner written in a session of its own. BIST has no Liberty
+# of its own, because its arcs are exactly those of func.
 VIEWS := $(BUILD)/views
+VIEW_SDC := $(foreach mode,func shift bist,constraints/views_$(mode).sdc) constraints/clocks.sdc constraints/ports.sdc
 
-$(VIEWS)/gurkha_vqd.lef: $(RESULTS)/6_final.gds flow/views.tcl constraints/views.sdc
-	$(call LAYOUT_SCRIPT,flow/views.tcl,CORNER=slow RESULTS=$(RESULTS) VIEWS=$(VIEWS)) > $(LOGS)/7_views_slow.log
-	$(call LAYOUT_SCRIPT,flow/views.tcl,CORNER=fast RESULTS=$(RESULTS) VIEWS=$(VIEWS)) > $(LOGS)/7_views_fast.log
+# $(call WRITE_VIEWS,mode,corner,liberty 1 or 0)
+WRITE_VIEWS = $(call LAYOUT_SCRIPT,flow/views.tcl,MODE=$(1) CORNER=$(2) LIBERTY=$(3) RESULTS=$(RESULTS) VIEWS=$(VIEWS)) \
+    > $(LOGS)/7_views_$(1)_$(2).log
+
+$(VIEWS)/gurkha_vqd.lef: $(RESULTS)/6_final.gds flow/views.tcl $(VIEW_SDC)
+	rm -f $(VIEWS)/gurkha_vqd*.lib $(VIEWS)/gurkha_vqd*.sdc
+	$(call WRITE_VIEWS,func,SS,1)
+	$(call WRITE_VIEWS,func,FF,1)
+	$(call WRITE_VIEWS,shift,SS,1)
+	$(call WRITE_VIEWS,shift,FF,1)
+	$(call WRITE_VIEWS,bist,SS,0)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/gurkha_vqd.gds
 
 # The picture of the placed floorplan, drawn by OpenROAD itself.
@@ -175,17 +189,86 @@ views: $(VIEWS)/gurkha_vqd.lef $(VIEWS)/gurkha_vqd.png
 picture: $(VIEWS)/gurkha_vqd.png
 	convert $< -resize 640x -colors 64 doc/layout.png
 
+# VIEWS AGAINST A TOP
+# A small top holds the block as its Liberty cell, with a register on every
+# port bit and the top side of each path given the rest of the port's
+# budget. It is timed in each mode at SS and FF from the views in
+# $(VIEWS), one corner a session, BIST on the func views with its own SDC.
+# The control port's address bits 1 and 0 are never read and have no arcs.
+.PHONY: check-views
+VIEWS_CHECK   := $(BUILD)/views-check
+UNREAD_INPUTS := s_axil_awaddr[0] s_axil_awaddr[1] s_axil_araddr[0] s_axil_araddr[1]
+STA ?= sta
+
+# $(call TIME_TOP,mode,corner,view,work folder)
+TIME_TOP = env MODE=$(1) CORNER=$(2) VIEW=$(3) SDC=$(VIEWS)/gurkha_vqd_$(1).sdc NETLIST=$(VIEWS)/gurkha_vqd.v \
+    WORK_DIR=$(4) UNREAD='$(UNREAD_INPUTS)' $(STA) -no_init -no_splash -exit scripts/check_views/top_timing.tcl
+
+check-views:
+	@mkdir -p $(VIEWS_CHECK)
+	@failed=0; \
+	for run in func:func shift:shift bist:func; do \
+	    mode=$${run%%:*}; view=$${run#*:}; \
+	    for corner in SS FF; do \
+	        log=$(VIEWS_CHECK)/$${mode}_$$corner.log; \
+	        $(call TIME_TOP,$$mode,$$corner,$(VIEWS)/gurkha_vqd_$${view}_$$corner.lib,$(VIEWS_CHECK)/$${mode}_$$corner) \
+	            > $$log 2>&1 || failed=1; \
+	        grep '^PASS views\|^FAIL views' $$log || { echo "FAIL views $$mode $$corner: no result, see $$log"; failed=1; }; \
+	    done; \
+	done; \
+	test $$failed -eq 0
+
 # MODEL
 # The gather and control-crossing models, outside CI.
 .PHONY: model
 model:
 	model/murphi/run.sh
 
+# PROOF
+# k-induction on control and the memory test with the datapath left free:
+# no load is pending while the test holds the macros. The covers run with the
+# interface's rules for cfg_phase and scan_en. The job names its files from
+# formal/, and reads the changed copies of vqd_ctrl.sv from build/formal/copies.
+.PHONY: prove prove-cases prove-mutant
+
+SBY   ?= sby
+PROOF := $(BUILD)/formal
+
+# $(call proof_task,task): one task of the job in its own folder, log beside it
+proof_task = (cd formal && $(SBY) -f -d $(CURDIR)/$(PROOF)/$(1) test_exclusion.sby $(1) > $(CURDIR)/$(PROOF)/$(1).log 2>&1)
+
+prove:
+	@mkdir -p $(PROOF)
+	$(call proof_task,prove) || { grep 'failed assertion\|DONE\|ERROR' $(PROOF)/prove.log; echo "FAIL proof: see $(PROOF)/prove"; exit 1; }
+	$(call proof_task,cover) || { grep 'nreached\|DONE\|ERROR' $(PROOF)/cover.log; echo "FAIL proof covers: see $(PROOF)/cover"; exit 1; }
+	grep -h 'successful proof\|Reached cover' $(PROOF)/prove.log $(PROOF)/cover.log | sed 's/.*##[ 0-9:]*//; s/.*summary: *//'
+	@echo "PASS proof: no load pending while the memory test holds the macros, $$(grep -c 'Reached cover' $(PROOF)/cover.log) covers reached"
+
+# A copy that accepts codebook loads during the test must give a
+# counterexample to one of the two properties.
+prove-cases:
+	@mkdir -p $(PROOF)/copies/refuse
+	sed 's/^\(  assign refuse_codebook = \)bist_busy | /\1/' rtl/vqd_ctrl.sv > $(PROOF)/copies/refuse/vqd_ctrl.sv
+	@! cmp -s rtl/vqd_ctrl.sv $(PROOF)/copies/refuse/vqd_ctrl.sv || { echo "FAIL proof cases: the refuse edit no longer applies"; exit 1; }
+	@if $(call proof_task,refuse); then echo "FAIL proof cases: the refuse copy passed, see $(PROOF)/refuse"; exit 1; fi
+	@grep -q 'DONE (FAIL, rc=2)' $(PROOF)/refuse.log || { tail -3 $(PROOF)/refuse.log; echo "FAIL proof cases: the refuse copy did not finish with a counterexample"; exit 1; }
+	@grep -m1 'failed assertion vqd_test_exclusion.\(drain_ends_without_load\|no_load_while_test_owns\)' $(PROOF)/refuse.log | sed 's/.*summary: *//'
+	@echo "PASS proof cases: the refuse copy gave a counterexample"
+
+# The surviving mutant of pipe_empty, held to the same two properties. It
+# passes only if the proof shows the mutant harmless.
+prove-mutant:
+	@mkdir -p $(PROOF)/copies/mutant
+	sed "372s/~loading;/1'b1;/" rtl/vqd_ctrl.sv > $(PROOF)/copies/mutant/vqd_ctrl.sv
+	@! cmp -s rtl/vqd_ctrl.sv $(PROOF)/copies/mutant/vqd_ctrl.sv || { echo "FAIL proof mutant: the mutant edit no longer applies"; exit 1; }
+	@if $(call proof_task,mutant); then echo "PASS proof mutant: both properties hold with the mutant"; \
+	else grep 'failed assertion\|DONE\|ERROR' $(PROOF)/mutant.log | sed 's/.*\] //'; echo "FAIL proof mutant: not shown harmless, see $(PROOF)/mutant"; exit 1; fi
+
 # SIMULATION
 
 # CI
 # Each step runs even when an earlier one fails, and the tally ends the log.
-CI_STEPS = signoff-ci place equivalence early check-floorplan
+CI_STEPS = signoff-ci prove prove-cases place equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -219,7 +302,8 @@ NEED_SIMULATOR = @test -n '$(SIMULATE)' || { echo "FAIL SIMULATE is not defined 
 # $(call file_list,list,files): one source a line, for the simulator's -f
 file_list = @mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
 
-checks: check-cg check-vt check-power check-enables check-scan check-xprop check-abstract
+checks: check-cg check-vt check-clock-tree check-power check-enables check-scan check-xprop check-abstract check-views \
+    report-paths prove
 
 # CLOCK GATING AND VT MIX
 check-cg:
@@ -227,6 +311,24 @@ check-cg:
 
 check-vt:
 	$(call LAYOUT_SCRIPT,scripts/vt_mix.tcl,DATABASE=$(CHECK_DB))
+
+# CLOCK TREE REPORT
+# Insertion delay and skew of both clocks, the enable slack of the root and
+# cfg_clk gates, and each macro's clock against its partner flops. It reads
+# the final layout with the parasitics that sign-off extracted from it, at SS
+# and then at FF, one corner a session.
+CLOCK_TREE         := $(BUILD)/clocktree
+SIGNOFF_PARASITICS := $(BUILD)/signoff/gurkha_vqd/parasitics
+
+.PHONY: check-clock-tree
+check-clock-tree: $(CLOCK_TREE)/clock_tree_SS.log $(CLOCK_TREE)/clock_tree_FF.log
+	sed -s -n '/^clock tree at/,$$p' $^
+
+$(CLOCK_TREE)/clock_tree_%.log: FORCE
+	@mkdir -p $(@D)
+	$(call LAYOUT_SCRIPT,scripts/clock_tree.tcl,CORNER=$* DATABASE=$(CHECK_DB) SPEF=$(SIGNOFF_PARASITICS)/$*.spef) > $@.run 2>&1 \
+	    || { grep '^FAIL' $@.run || tail -5 $@.run; exit 1; }
+	mv $@.run $@
 
 # SIMULATION SOURCES
 # The kit models only the RVT cells, so the LVT and SLVT ones are written
@@ -257,11 +359,14 @@ check-enables: $(CHECKS)/rtl/workload.log $(CHECKS)/rtl/partial.log
 # POWER RATIOS
 # Sign-off's power check runs once for each workload, which the
 # configuration takes from its [vars], and the ratios come from its figures.
-$(BUILD)/power-%/report.json: $(RESULTS)/6_final.gds
+$(BUILD)/power-%/report.json: $(RESULTS)/6_final.gds $(BENCH_FILES) design.json
 	$(SIGNOFF) --only power -D workload=test=$* --out $(BUILD)/power-$*
 
-check-power: $(BUILD)/power-workload/report.json $(BUILD)/power-idle/report.json $(BUILD)/power-partial/report.json
+POWER_RUNS := workload idle idle_full partial
+
+check-power: $(foreach run,$(POWER_RUNS),$(BUILD)/power-$(run)/report.json)
 	python3 scripts/power_ratio.py $^
+	python3 scripts/power_summary.py $(foreach run,$(POWER_RUNS),$(BUILD)/power-$(run))
 
 # POWER ESTIMATE
 # The same ratios without sign-off. Each workload runs twice on the netlist
@@ -290,7 +395,7 @@ $(CHECKS)/power-%.log: $(CHECKS)/gate/%.vcd scripts/power.tcl
 	    SPEF=$(CHECK_SPEF) VCD=$< SCOPE=vqd_power_dump/bench/dut) > $@.run 2>&1 || { tail -5 $@.run; exit 1; }
 	mv $@.run $@
 
-power-estimate: $(CHECKS)/power-workload.log $(CHECKS)/power-idle.log $(CHECKS)/power-partial.log
+power-estimate: $(foreach run,$(POWER_RUNS),$(CHECKS)/power-$(run).log)
 	python3 scripts/power_ratio.py $^
 
 # SCAN SHIFT
@@ -344,10 +449,16 @@ check-cases: $(CELL_MODELS)
 	@$(call expect_fail,$(call LAYOUT_SCRIPT,scripts/clock_gating.tcl,DATABASE=$(CASES)/ungated_gather.odb),$(CASES)/clock_gating.log,^FAIL clock gating)
 	$(call LAYOUT_SCRIPT,tests/cases/vt_mix/slvt_swap.tcl,DATABASE=$(CHECK_DB) OUTPUT=$(CASES)/slvt_swap) >> $(CASES)/build.log 2>&1
 	@$(call expect_fail,$(call LAYOUT_SCRIPT,scripts/vt_mix.tcl,DATABASE=$(CASES)/slvt_swap.odb),$(CASES)/vt_mix.log,^FAIL vt mix)
+	@mkdir -p $(CLOCK_TREE)
+	$(call LAYOUT_SCRIPT,tests/cases/clock_tree/macro_clock_open.tcl,DATABASE=$(CHECK_DB) OUTPUT=$(CLOCK_TREE)/macro_clock_open) >> $(CASES)/build.log 2>&1
+	@$(call expect_fail,$(call LAYOUT_SCRIPT,scripts/clock_tree.tcl,CORNER=SS DATABASE=$(CLOCK_TREE)/macro_clock_open.odb SPEF=$(SIGNOFF_PARASITICS)/SS.spef),\
+	    $(CASES)/clock_tree.log,^FAIL macro clock pin u_signflip.u_sign0.u_macro/clk has no clock arrival)
 	@$(call expect_fail,python3 scripts/macro_enables.py --run partial tests/cases/macro_enables/partial_residual_on.log \
 	    tests/cases/partial.desc.hex,$(CASES)/macro_enables.log,^FAIL macro enables)
-	@$(call expect_fail,python3 scripts/power_ratio.py $(addprefix tests/cases/power_ratio/,full.log idle.log partial.log),\
-	    $(CASES)/power_ratio.log,^FAIL power ratio)
+	@$(call expect_fail,python3 scripts/power_ratio.py $(addprefix tests/cases/power_ratio/,full.log idle.log idle_full.log partial.log),\
+	    $(CASES)/power_ratio.log,^FAIL power ratio partial)
+	@$(call expect_fail,python3 scripts/power_ratio.py $(addprefix tests/cases/power_ratio/,full.log idle.log idle_full_high.log partial_ok.log),\
+	    $(CASES)/power_ratio_idle.log,^FAIL power ratio idle (idle_full))
 	@mkdir -p $(ABSTRACT_CHECK)
 	$(call LAYOUT_SCRIPT,tests/cases/abstract_crossing/m7_blocked.tcl,ABSTRACT=$(VIEWS)/gurkha_vqd.lef OUTPUT=$(ABSTRACT_CHECK)/m7_blocked.lef) >> $(CASES)/build.log 2>&1
 	@$(call expect_fail,$(call LAYOUT_SCRIPT,scripts/abstract_crossing.tcl,ABSTRACT=$(ABSTRACT_CHECK)/m7_blocked.lef WORK_DIR=$(ABSTRACT_CHECK)/m7_blocked),\
@@ -358,6 +469,11 @@ check-cases: $(CELL_MODELS)
 	$(call LAYOUT_SCRIPT,tests/cases/abstract_crossing/east_edge.tcl,ABSTRACT=$(VIEWS)/gurkha_vqd.lef OUTPUT=$(ABSTRACT_CHECK)/east_edge.lef) >> $(CASES)/build.log 2>&1
 	@$(call expect_fail,$(call LAYOUT_SCRIPT,scripts/abstract_crossing.tcl,ABSTRACT=$(ABSTRACT_CHECK)/east_edge.lef WORK_DIR=$(ABSTRACT_CHECK)/east_edge),\
 	    $(CASES)/abstract_east.log,^FAIL abstract crossing: .*violations)
+	@mkdir -p $(VIEWS_CHECK)
+	tclsh tests/cases/check_views/late_output.tcl $(VIEWS)/gurkha_vqd_func_SS.lib $(VIEWS_CHECK)/late_output.lib >> $(CASES)/build.log 2>&1
+	@$(call expect_fail,$(call TIME_TOP,func,SS,$(VIEWS_CHECK)/late_output.lib,$(VIEWS_CHECK)/late_output),\
+	    $(CASES)/check_views.log,^FAIL views func SS: out_valid misses setup)
+	$(MAKE) --no-print-directory report-paths-case prove-cases
 	$(NEED_SIMULATOR)
 	$(call LAYOUT_SCRIPT,tests/cases/scan_shift/flop_se_low.tcl,DATABASE=$(CHECK_DB) OUTPUT=$(CASES)/flop_se_low) >> $(CASES)/build.log 2>&1
 	$(call LAYOUT_SCRIPT,scripts/scan_shift/chains.tcl,DATABASE=$(CASES)/flop_se_low.odb CHAINS=$(CASES)/flop_se_low.chains) >> $(CASES)/build.log 2>&1
@@ -372,8 +488,8 @@ check-cases: $(CELL_MODELS)
 # Each +inject value makes one of the bench's own expectations wrong, so its
 # run on the RTL must fail with a BENCH FAIL line.
 BENCH_INJECTS := stream:data stream:last control:bound control:counts control:cycles control:snapshot_clear \
-    bist:bist_load bist:fail_bit bist:pin bist:set_ptr reset_core:reset_access reset_core:reset_load \
-    reset_cfg:response_reset
+    bist:bist_load bist:fail_bit bist:pin bist:set_ptr bist_load_wait:load_wait idle_full:stall idle_full:data \
+    reset_core:reset_access reset_core:reset_load reset_cfg:response_reset
 
 check-bench-cases: $(RTL_SOURCES) $(wildcard tests/cases/*.hex)
 	$(NEED_SIMULATOR)
@@ -390,3 +506,38 @@ check-bench-cases: $(RTL_SOURCES) $(wildcard tests/cases/*.hex)
 	    fi; \
 	done; \
 	test $$failed -eq 0 && echo "PASS bench cases: $(words $(BENCH_INJECTS)) wrong expectations, each run failed"
+
+# WORST PATHS
+# The worst path of each timing class on the final layout, with the
+# parasitics that the last whole sign-off run extracted. Each mode and corner
+# is a session of its own, with setup and hold at SS and hold at FF. The
+# final DEF has no rule here, so these targets never rebuild the layout.
+.PHONY: report-paths report-paths-case
+
+PATHS          := $(BUILD)/paths
+PATHS_SESSIONS := func_SS bist_SS func_FF bist_FF
+PATHS_INPUTS   := $(RESULTS)/6_final.def $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef scripts/worst_paths.tcl \
+    constraints/func.sdc constraints/bist.sdc constraints/clocks.sdc constraints/ports.sdc
+
+# $(call worst_paths,mode,corner,checks,def,output prefix)
+worst_paths = MODE=$(1) CORNER=$(2) CHECKS="$(3)" DEF=$(4) SPEF=$(SIGNOFF_PARASITICS)/$(2).spef OUTPUT=$(5) \
+    openroad -exit -no_init -no_splash -threads 4 scripts/worst_paths.tcl
+
+$(PATHS)/%.tsv: $(PATHS_INPUTS)
+	@mkdir -p $(@D)
+	$(call worst_paths,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(if $(filter %_SS,$*),setup hold,hold),$(RESULTS)/6_final.def,$(PATHS)/$*) \
+	    > $(PATHS)/$*.log 2>&1 || { rm -f $@; grep -v 'STA-1212' $(PATHS)/$*.log | tail -8; exit 1; }
+	grep '^func\|^bist' $(PATHS)/$*.log
+
+report-paths: $(foreach session,$(PATHS_SESSIONS),$(PATHS)/$(session).tsv) scripts/worst_paths.py
+	python3 scripts/worst_paths.py $(filter %.tsv,$^) > $(PATHS)/worst_paths.txt
+	cat $(PATHS)/worst_paths.txt
+
+# The last Hadamard stage renamed out of the layout must stop the report.
+report-paths-case: $(PATHS_INPUTS) tests/cases/worst_paths/no_stride16.tcl
+	@mkdir -p $(PATHS)/case
+	DEF=$(RESULTS)/6_final.def OUTPUT=$(PATHS)/case/no_stride16.def \
+	    openroad -exit -no_init -no_splash -threads 4 tests/cases/worst_paths/no_stride16.tcl > $(PATHS)/case/build.log 2>&1
+	@$(call expect_fail,$(call worst_paths,func,SS,setup,$(PATHS)/case/no_stride16.def,$(PATHS)/case/no_stride16),\
+	    $(PATHS)/case/no_stride16.log,^FAIL worst paths: hadamard_last)
+	@echo "PASS worst paths case: the report failed on a layout without the last Hadamard stage"

@@ -1,12 +1,15 @@
 # LIBRARIES OF ONE CORNER
-# Each corner's view is written in a session of its own, because with
+# Each mode and corner is written in a session of its own, because with
 # several corners loaded every view gets the slow clock-to-output.
+set mode $::env(MODE)
 set corner $::env(CORNER)
-set process [dict get {slow SS fast FF} $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# One release of each group, as the flow and sign-off read them. The kit
+# also holds a later SIMPLE RVT library at FF, whose delays would win.
 foreach vt {LVT RVT SLVT} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${process}_nldm_*.lib*] {
-        if {![string match "*FAKE*" $lib]} { read_liberty $lib }
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib*]
     }
 }
 foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeram7_128x64} {
@@ -14,23 +17,51 @@ foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeram7_128x64} {
 }
 
 # DESIGN
+# The parasitics go in ahead of the SDC, whose port budgets choose their
+# reference register from the extracted clock arrivals.
 read_db $::env(RESULTS)/6_final.odb
-set ::clock_tree_built 1
-read_sdc constraints/views.sdc
 read_spef $::env(RESULTS)/6_final.spef
+set ::clock_tree_built 1
+read_sdc constraints/views_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # The model keeps the tree's insertion delay but not the source latency.
-set_clock_latency -source 0 [all_clocks]
+# Only the port clock gets a source latency of 0: on cfg_clk it would also
+# cut the tree from core_clk to the cfg_clk gate out of that clock's arrival.
+set_clock_latency -source 0 [get_clocks core_clk]
 
 # TIMING MODEL
+# The port budgets count from the clock at the register nearest the mean
+# arrival. The model does not carry that register's early and late arrival,
+# so the library comment gives them for each clock.
 file mkdir $::env(VIEWS)
-write_timing_model -library_name gurkha_vqd_$corner $::env(VIEWS)/gurkha_vqd_$corner.lib
-if {$corner ne "slow"} { exit }
+if {$::env(LIBERTY)} {
+    set name gurkha_vqd_${mode}_$corner
+    write_timing_model -library_name $name $::env(VIEWS)/$name.lib
+    set arrivals {}
+    foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+        set register [lindex [at_mean_arrival $clock] end]
+        lappend arrivals [format "%s %.2f to %.2f ps" $clock [get_property $register arrival_min_rise] \
+            [get_property $register arrival_max_rise]]
+    }
+    set comment "Port budgets count from the register clock arrival nearest the mean: [join $arrivals {, }]"
+    set file [open $::env(VIEWS)/$name.lib]
+    set text [read $file]
+    close $file
+    if {![regsub {comment : "";} $text "comment : \"$comment\";" text]} {
+        utl::error FLW 907 "$name.lib has no empty library comment to take the clock arrivals"
+    }
+    set file [open $::env(VIEWS)/$name.lib w]
+    puts -nonewline $file $text
+    close $file
+    puts "$name.lib: $comment"
+}
+if {$corner ne "SS"} { exit }
+write_sdc -no_timestamp $::env(VIEWS)/gurkha_vqd_$mode.sdc
+if {$mode ne "func"} { exit }
 
-# NETLIST, SDC AND PARASITICS
+# NETLIST AND PARASITICS
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(VIEWS)/gurkha_vqd.v
-write_sdc -no_timestamp $::env(VIEWS)/gurkha_vqd.sdc
 file copy -force $::env(RESULTS)/6_final.spef $::env(VIEWS)/gurkha_vqd.spef
 
 # LEF ABSTRACT
