@@ -3,7 +3,8 @@ import json
 import re
 import sys
 
-RUNS = {"full": "test=workload", "idle": "test=idle", "partial": "test=partial"}
+RUNS = {"full": "test=workload", "idle": "test=idle", "idle_full": "test=idle_full", "partial": "test=partial"}
+IDLE_RUNS = ("idle", "idle_full")
 LIMITS = {"idle": 15.0, "partial": 50.0}
 POWER_LINE = re.compile(r"^PASS power: total_mw (\S+) macro_mw (\S+) cells_mw \S+ annotated_pct \S+$", re.M)
 
@@ -31,12 +32,12 @@ def read_log(path):
     return total, macro, None
 
 
-if len(sys.argv) != 4:
-    sys.exit("FAIL power ratio: give the full-load, idle and partial-load reports")
+if len(sys.argv) != 5:
+    sys.exit("FAIL power ratio: give the full-load, input-starved idle, output-stalled idle and partial-load reports")
 
 cells = {}
 layouts = []
-print(f"{'workload':<9} {'total mW':>9} {'macro mW':>9} {'cells mW':>9}  report")
+print(f"{'workload':<10} {'total mW':>9} {'macro mW':>9} {'cells mW':>9}  report")
 for (workload, run), path in zip(RUNS.items(), sys.argv[1:]):
     try:
         total, macro, layout = read_report(path, run) if path.endswith(".json") else read_log(path)
@@ -44,18 +45,25 @@ for (workload, run), path in zip(RUNS.items(), sys.argv[1:]):
         sys.exit(f"FAIL power ratio: cannot read {workload} power from {path}: {error!r}")
     cells[workload] = total - macro
     layouts.append(layout)
-    print(f"{workload:<9} {total:>9.3f} {macro:>9.3f} {cells[workload]:>9.3f}  {path}")
+    print(f"{workload:<10} {total:>9.3f} {macro:>9.3f} {cells[workload]:>9.3f}  {path}")
 
 if any(layout != layouts[0] for layout in layouts):
-    sys.exit("FAIL power ratio: the three reports come from different layouts")
+    sys.exit("FAIL power ratio: the reports come from different layouts")
 if cells["full"] <= 0:
     sys.exit("FAIL power ratio: full-load standard-cell power is not positive")
 
 print("standard-cell power is total less macro power, of logic cells only (taps, fill and decaps have no power model)")
+
+# The worse of the two stalls, input-starved and output-stalled, is held to
+# the idle target.
+for workload in IDLE_RUNS:
+    print(f"{workload}: standard-cell power {100.0 * cells[workload] / cells['full']:.1f}% of full load")
+worst_idle = max(IDLE_RUNS, key=lambda workload: cells[workload])
 failed = False
-for workload, limit in LIMITS.items():
+for target, limit in LIMITS.items():
+    workload = worst_idle if target == "idle" else target
     ratio = 100.0 * cells[workload] / cells["full"]
     failed |= ratio > limit
-    print(f"{'FAIL' if ratio > limit else 'PASS'} power ratio {workload}: standard-cell power {ratio:.1f}% of full load "
+    print(f"{'FAIL' if ratio > limit else 'PASS'} power ratio {target} ({workload}): standard-cell power {ratio:.1f}% of full load "
           f"({cells[workload]:.3f} of {cells['full']:.3f} mW, at most {limit:.0f}%)")
 sys.exit(1 if failed else 0)
