@@ -1218,6 +1218,7 @@ module gurkha_vqd_tb;
                                                 second_run, first_run));
     check(bist_pass === 1'b0, "bist_pass high with a planted fault");
     control.read_check(BIST_ADDR, 32'h2 | (32'h1 << (16 + fault_bit)), OKAY, "BIST fail bit of the faulty macro");
+    $display("bist: fault planted in %s word 5 bit 3, bist_pass %b after %0d cycles", fault_where, bist_pass, second_run);
     vqd_fault_pkg::clear_stuck();
     forget_memories();
     cycles(40);
@@ -1239,6 +1240,8 @@ module gurkha_vqd_tb;
       check((bist_pass === 1'b0) ^ wrong("fail_bit"), {"bist_pass high with a fault in ", kind_where[i]});
       control.read_check(BIST_ADDR, 32'h2 | (32'h1 << (16 + kind_fail[i] + wrong("fail_bit"))), OKAY,
                          {"BIST fail bit of a fault in ", kind_where[i]});
+      $display("bist: fault planted in %s word %0d bit %0d, bist_pass %b after %0d cycles", kind_where[i], kind_word[i],
+               kind_bit[i], bist_pass, second_run);
       vqd_fault_pkg::clear_stuck();
       if (bist_run) begin
         // a held pin starts nothing more, and neither does its falling edge
