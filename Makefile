@@ -198,11 +198,10 @@ picture: $(VIEWS)/gurkha_vqd.png
 .PHONY: check-views
 VIEWS_CHECK   := $(BUILD)/views-check
 UNREAD_INPUTS := s_axil_awaddr[0] s_axil_awaddr[1] s_axil_araddr[0] s_axil_araddr[1]
-STA ?= sta
 
 # $(call TIME_TOP,mode,corner,view,work folder)
-TIME_TOP = env MODE=$(1) CORNER=$(2) VIEW=$(3) SDC=$(VIEWS)/gurkha_vqd_$(1).sdc NETLIST=$(VIEWS)/gurkha_vqd.v \
-    WORK_DIR=$(4) UNREAD='$(UNREAD_INPUTS)' $(STA) -no_init -no_splash -exit scripts/check_views/top_timing.tcl
+TIME_TOP = $(call LAYOUT_SCRIPT,scripts/check_views/top_timing.tcl,MODE=$(1) CORNER=$(2) VIEW=$(3) \
+    SDC=$(VIEWS)/gurkha_vqd_$(1).sdc NETLIST=$(VIEWS)/gurkha_vqd.v WORK_DIR=$(4) UNREAD='$(UNREAD_INPUTS)')
 
 check-views:
 	@mkdir -p $(VIEWS_CHECK)

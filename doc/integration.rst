@@ -77,8 +77,8 @@ Clocks and timing budgets
    * - resets, ``bist_run``
      - asynchronous; held low for the minimum lengths of the interface note
 
-The Liberty views (SS and FF) time every port against the block's mean clock
-arrival at its port registers.
+The Liberty views time every port against the block's clock at its
+reference register, as the hand-off views section below gives.
 
 Test
 ----
@@ -107,10 +107,167 @@ Software sequence
 Hand-off views
 --------------
 
-``make views`` writes the routed GDS, the LEF abstract, Liberty timing views
-for SS and FF (each written in a session with one corner loaded), the routed
-netlist, the SPEF and the functional SDC. The macros are empty cells in the
-GDS, since the kit's SRAMs come without a layout. ``make check-power`` writes
-the three power reports (full load, idle and partial load) from the routed
-netlist with the bench's activity, in ``build/power-workload``,
-``build/power-idle`` and ``build/power-partial``.
+``make views`` writes the views into ``build/views`` from the routed layout.
+Each mode and corner is written in a session of its own, with only that
+corner's libraries loaded and no port drivers. The power reports and the
+netlist runs come from ``make signoff``. Nothing here is committed: every
+file is built again from the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 14 34
+
+   * - File
+     - Mode
+     - Corner
+     - Make target
+     - Estimates
+   * - ``gurkha_vqd.gds``, routed layout
+     - all
+     - all
+     - ``views``
+     - none; the macros are empty cells, since the kit's SRAMs come without
+       a layout
+   * - ``gurkha_vqd.lef``, abstract with the reserved M7 tracks open
+     - all
+     - all
+     - ``views``
+     - none
+   * - ``gurkha_vqd.v``, routed netlist without taps, fill and decaps
+     - all
+     - all
+     - ``views``
+     - none
+   * - ``gurkha_vqd.spef``, parasitics of the routed layout
+     - all
+     - the kit's one RC corner
+     - ``views``
+     - none
+   * - ``gurkha_vqd_func.sdc``, ``gurkha_vqd_shift.sdc``,
+       ``gurkha_vqd_bist.sdc``
+     - that mode
+     - reference register chosen at SS
+     - ``views``
+     - none
+   * - ``gurkha_vqd_func_SS.lib``, ``gurkha_vqd_func_FF.lib``
+     - func and bist
+     - SS, FF
+     - ``views``
+     - every arc through a macro (the read paths into the window and the
+       sign flip, and the macros' setup and hold), which lie behind the port
+       registers and so show only in the minimum period
+   * - ``gurkha_vqd_shift_SS.lib``, ``gurkha_vqd_shift_FF.lib``
+     - shift
+     - SS, FF
+     - ``views``
+     - as for func
+   * - ``build/power-workload``, ``build/power-idle``,
+       ``build/power-idle_full``, ``build/power-partial``, power reports
+       from the routed netlist
+     - func
+     - TT
+     - ``check-power``
+     - all macro power: Liberty's clock-pin energy and the fixed figures of
+       the limits; the standard-cell figures are not estimates
+   * - ``build/signoff/gurkha_vqd/gatesim/final``, the bench on the routed
+       netlist, the BIST run with its planted faults among them
+     - func, bist
+     - no delays
+     - ``signoff``
+     - none; the macro models are our own
+   * - ``build/checks/scan/shift.log``, scan shift through all 16 chains of
+       the routed netlist
+     - shift
+     - no delays
+     - ``check-scan``
+     - none
+
+BIST uses the func Liberty. Its case analysis only turns the memory
+wrappers to their BIST side, behind the port registers, so its arcs equal
+func's at both corners. Shift has its own Liberty because ``scan_en`` is left
+free in the shift views and the shift SDC, so that the top can time its
+change between shift and capture at 200 MHz. A top that wants sign-off's
+shift mode holds it at 1. All other shift arcs equal func's, and its minimum
+period is longer (1,331.9 ps at SS) because cfg_clk is core_clk in shift.
+
+Clock balance
+~~~~~~~~~~~~~
+
+The Liberty arcs include the block's clock tree. The port budgets count
+from the clock at the block's register nearest the mean register arrival,
+early for hold and late for setup. The top's tree must reach ``core_clk``
+early by the mean below, so that the block's registers tick with the top's.
+Each view's library comment gives the same early and late arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core_clk, early to late
+     - core_clk mean
+     - cfg_clk, early to late
+     - cfg_clk mean
+   * - SS
+     - 295.3 to 351.6 ps
+     - 323.5 ps
+     - 293.5 to 345.0 ps
+     - 319.8 ps
+   * - FF
+     - 160.8 to 189.0 ps
+     - 174.9 ps
+     - 160.5 to 187.4 ps
+     - 174.0 ps
+
+Using the views in a top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Time the top with propagated clocks. With ideal clocks OpenSTA moves the
+  block's clock pin early by the view's clock tree path instead.
+- The clock to output arcs carry no OCV derate, while the setup and hold
+  arcs do. Derate the block's cell delays by the top's own derate (5% for
+  the block's figures) and not its checks, as ``set_timing_derate`` without
+  ``-cell_check`` does.
+- The output tables count the pin's own capacitance (about 0.46 fF) in their
+  load, which OpenSTA leaves out. Add it to the net's load, or outputs read
+  about 5 ps early at SS.
+- The view relates the control port to ``core_clk``. The block's control
+  registers take only the edges of cfg_clk, so transfers between the top's
+  cfg_clk registers and these ports get two core_clk cycles, with the hold
+  check on the launching edge.
+- ``core_rst_n``, ``cfg_rst_n`` and ``bist_run`` have setup arcs only, and
+  ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]`` have no arcs, since they
+  are never read.
+- ``scan_en`` at 200 MHz is timed only in a top with the shift views. The
+  block's own sign-off holds it constant in every mode.
+
+Views against a top
+~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` puts the block's Liberty cell in a small top with a
+DFFHQNx1 on every port bit, on cfg_clk for the control port, and gives the
+top side of each path the rest of the port's budget, with the BUFx2 driver
+and 5 fF load that the budgets assume. Its tree is balanced as above. It
+times the top in each mode at SS and FF and passes when every port meets
+setup and hold. The results are in the release record.
+
+The check reads outputs lower than sign-off does, by the reference
+register's early-to-late spread (56 ps at SS, 28 ps at FF), and control
+inputs lower by the reconvergence credit that sign-off takes on tree that a
+top register does not share. Input hold can read up to 18.5 ps higher than
+in sign-off, because the check's driver sees the view's lumped pin
+capacitance and not the port's wire.
+
+Idle power budget
+-----------------
+
+The idle targets count standard-cell power only, and the block meets them
+in both stalls. The macros, whose clock pins follow their units' root gates,
+do not idle in the same way. With the input starved the FIFO macros draw
+5.5 mW each, because the intake root stays open while ``s_axis_tready`` is
+high. With the output stalled and codes waiting, the gather and sign-flip
+roots stay open as long as the window holds beats, and every macro is
+clocked as at full load. The accelerator should therefore budget, for each
+slice at the typical corner, the output-stalled figure of the release record
+(about 62 mW, against 90 mW at full load), not the input-starved one (about
+34 mW). Both include the fixed 20 mW that the limits add for the macros, and
+all macro power is an estimate from the kit's typical views.

@@ -11,7 +11,8 @@ every figure that crosses them is an estimate. Area is the standard-cell area
 without taps.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, as
-``signoff run --record`` wrote them; route-4 is that run.
+``signoff run --record`` wrote them; rc-1 is that run, and its figures equal
+route-4's.
 
 .. list-table::
    :header-rows: 1
@@ -147,9 +148,25 @@ without taps.
      - 9466.5
      - `route-4.rst`_
 
+   * - rc-1
+     - 0cca1c4
+     - whole sign-off with the record, own checks, on the route-4 build
+     - 17.7
+     - 0.0
+     - 12.4
+     - 0
+     - 0
+     - 9466.5
+     - `release-1.0.rst`_, `worst-paths.rst`_, `clock-tree.rst`_,
+       `views-check.rst`_
+
 .. _placement-timing.rst: placement-timing.rst
 .. _power-grid.rst: power-grid.rst
 .. _floorplan-fault.rst: floorplan-fault.rst
 .. _route-1.rst: route-1.rst
 .. _route-4.rst: route-4.rst
 .. _window-size.rst: window-size.rst
+.. _release-1.0.rst: release-1.0.rst
+.. _worst-paths.rst: worst-paths.rst
+.. _clock-tree.rst: clock-tree.rst
+.. _views-check.rst: views-check.rst

@@ -8,11 +8,14 @@ is not there). Each was seen to fail on a bad input kept in ``tests/cases``,
 and ``make check-cases`` repeats those failures.
 
 The figures below come from the route-4 layout (``6_final`` of the flow
-settings of e8b2456). ``make checks`` ran in full on commit 93bd509. The
-abstract check ran again on the views of 9fd43c4, and the power ratios on
-commit 304b81d, which takes power inside each run's window. The first run of these checks, on the
-route-1 layout of commit 1ddd58e, is kept in the sections below where it
-showed something that has changed since.
+settings of e8b2456), in ``make checks`` after rc-1, the release
+candidate's sign-off on commit 0cca1c4, unless a line names another run.
+The first run of these checks, on the route-1 layout of commit 1ddd58e, is
+kept in the sections below where it showed something that has changed
+since. Every ratio is taken over logic cells only: the SLVT share leaves out
+the 4,443 taps, 32,723 fill cells and 34,658 decaps, the clock-gating share
+counts flops, and the power ratios use standard-cell power, to which taps,
+fill and decaps add nothing because the kit has no power model for them.
 
 .. list-table::
    :header-rows: 1
@@ -29,13 +32,13 @@ showed something that has changed since.
      - PASS
    * - SLVT at most 32% of cells
      - ``check-vt``
-     - 6.97% of 62,651 cells (LVT 13.12%, RVT 79.91%)
+     - 6.97% of 62,651 logic cells (LVT 13.12%, RVT 79.91%)
      - PASS
    * - Idle at most 15% and partial load at most 50% of full-load
        standard-cell power
      - ``check-power``
-     - idle 4.2%, partial 47.5% (1.25, 14.22 and 29.93 mW of standard-cell
-       power)
+     - idle 9.8% with the output stalled and 4.2% with the input starved,
+       partial 47.5% (2.92, 1.25, 14.22 and 29.93 mW of standard-cell power)
      - PASS
    * - Macro enables only on accesses, residual banks off in single-stage
        mode
@@ -57,8 +60,27 @@ showed something that has changed since.
      - 5 bus wires straight across a column of two copies and beside it, no
        violation
      - PASS
+   * - Clock tree reported in full
+     - ``check-clock-tree``
+     - SS and FF, see `clock-tree.rst`_
+     - PASS
+   * - Views meet every port budget in a top
+     - ``check-views``
+     - 6 of 6 mode and corner runs, see `views-check.rst`_
+     - PASS
+   * - No load pending while the memory test holds the macros
+     - ``prove``
+     - proved by induction, 6 covers reached
+     - PASS
+   * - Worst path of each timing class
+     - ``report-paths``
+     - a report, see `worst-paths.rst`_
+     - no verdict
 
 .. _power-estimate.rst: power-estimate.rst
+.. _clock-tree.rst: clock-tree.rst
+.. _views-check.rst: views-check.rst
+.. _worst-paths.rst: worst-paths.rst
 
 Clock gating
 ------------
@@ -97,14 +119,15 @@ gather flop onto ``core_clk``.
 Vt mix
 ------
 
-``scripts/vt_mix.tcl`` counts standard cells by the threshold in their
-master name, leaving out taps, fill, decaps and macros. A master without a
-threshold suffix is a fault. Bad input: ``tests/cases/vt_mix/slvt_swap.tcl``
-swaps every RVT cell that may be changed for its SLVT twin.
+``scripts/vt_mix.tcl`` counts logic cells by the threshold in their master
+name, leaving out taps, fill, decaps and macros by LEF class and by name. A
+master without a threshold suffix is a fault. Bad input:
+``tests/cases/vt_mix/slvt_swap.tcl`` swaps every RVT cell that may be changed
+for its SLVT twin.
 
 ::
 
-    FAIL vt mix: SLVT 88.68% of 63024 cells (at most 32%), LVT 11.30%, RVT 0.03%
+    FAIL vt mix: SLVT 86.83% of 62651 logic cells (taps, fill and decaps left out; at most 32%), LVT 13.12%, RVT 0.05%
 
 Power ratios
 ------------
@@ -125,24 +148,30 @@ figure averaged the whole run, codebook loading included, and it failed::
     FAIL power ratio idle: standard-cell power 26.2% of full load (at most 15%)
     FAIL power ratio partial: standard-cell power 64.4% of full load (at most 50%)
 
-With ``from_ns`` and ``to_ns`` set to the bench's window figures (304b81d)::
+With ``from_ns`` and ``to_ns`` set to the bench's window figures, and the
+output-stalled idle run ``idle_full`` beside the input-starved one, the worse
+of the two is held to the idle target (after rc-1)::
 
-    full         90.272    60.343    29.929  build/power-workload/report.json
-    idle         33.554    32.307     1.247  build/power-idle/report.json
-    partial      73.256    59.039    14.217  build/power-partial/report.json
-    PASS power ratio idle: standard-cell power 4.2% of full load (at most 15%)
-    PASS power ratio partial: standard-cell power 47.5% of full load (at most 50%)
+    full          90.272    60.343    29.929  build/power-workload/report.json
+    idle          33.554    32.307     1.247  build/power-idle/report.json
+    idle_full     62.129    59.207     2.922  build/power-idle_full/report.json
+    partial       73.256    59.039    14.217  build/power-partial/report.json
+    idle: standard-cell power 4.2% of full load
+    idle_full: standard-cell power 9.8% of full load
+    PASS power ratio idle (idle_full): standard-cell power 9.8% of full load (2.922 of 29.929 mW, at most 15%)
+    PASS power ratio partial (partial): standard-cell power 47.5% of full load (14.217 of 29.929 mW, at most 50%)
 
 ``make power-estimate`` gives the same ratios without sign-off, from a
 gate-level dump of each workload read by ``scripts/power.tcl``.
 
-Bad input: ``tests/cases/power_ratio`` holds three power lines in which
-partial load takes 65% of full load.
+Bad inputs: ``tests/cases/power_ratio`` holds power lines in which partial
+load takes 65% of full load, and a second set in which the output-stalled
+idle takes 20% while the input-starved one stays within its target.
 
 ::
 
-    PASS power ratio idle: standard-cell power 3.2% of full load (at most 15%)
-    FAIL power ratio partial: standard-cell power 65.2% of full load (at most 50%)
+    FAIL power ratio partial (partial): standard-cell power 65.2% of full load (21.977 of 33.708 mW, at most 50%)
+    FAIL power ratio idle (idle_full): standard-cell power 20.0% of full load (6.743 of 33.708 mW, at most 15%)
 
 Two other failures were seen on real inputs. A dump written from one routed
 netlist and read on the next one, whose synthesized net names differ, left a
@@ -267,10 +296,12 @@ What is open
 ------------
 
 - The power figures are estimates, as `power-estimate.rst`_ says. In the
-  idle run the two FIFO macros still draw 5.4 mW each. The intake root gate
-  stays open while ``s_axis_tready`` is high, and the macros' clock pins
-  hang on that root. The targets count standard-cell power only, so this is
-  not a miss, but it is 10.8 of the 32.3 mW of macro power in that run.
+  input-starved idle run the two FIFO macros still draw 5.5 mW each. The
+  intake root gate stays open while ``s_axis_tready`` is high, and the
+  macros' clock pins hang on that root. In the output-stalled run the gather
+  and sign-flip roots stay open too, and the macros draw 59.2 of the 60.3 mW
+  they draw at full load. The targets count standard-cell power only, so
+  this is not a miss.
 - The macro enable counts come from the RTL with the macro models, not from
   the netlist.
 

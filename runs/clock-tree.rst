@@ -14,7 +14,8 @@ a session. ``make check-clock-tree`` runs it at SS and then at FF on
 ``6_final.odb``, with the parasitics that sign-off extracted from that layout
 (``build/signoff/gurkha_vqd/parasitics/SS.spef`` and ``FF.spef``) and the
 functional constraints with ``::clock_tree_built`` set. The figures below
-come from that run on route-4.
+come from that run after rc-1, the release candidate's sign-off on commit
+0cca1c4, on the route-4 layout.
 
 How it is measured
 ------------------

@@ -6,7 +6,8 @@ small top. ``make views`` now writes an SDC for each mode and Liberty at SS
 and FF for func and shift, and ``make check-views`` times the block's
 Liberty cell in a top of registers in every mode at both corners. Every
 figure below comes from one run of both targets on the route-4 layout with
-the scripts of this change, unless a line names another run.
+the scripts of this change, unless a line names another run. ``make
+checks`` after rc-1 (commit 0cca1c4) gave the same results.
 
 Views by mode
 -------------
@@ -208,10 +209,11 @@ wrongly listed as unread each failed too.
 Not run or not checked
 ----------------------
 
-- The whole ``make check-cases`` was not run, because other work was going
-  on in its folder. Its new lines ran by hand with the same commands.
-- ``make check-abstract`` was not run again. Its LEF is byte-identical.
-- Sign-off was not run again. The views are not among its inputs.
+- ``make check-cases`` ran in full after rc-1 and failed every check on its
+  bad input, this one among them.
+- The top was first timed in OpenSTA and then in the router's own timer,
+  which gave the same worst setup and hold in all six runs and the same
+  report for every port at func SS, and now runs it.
 - The asynchronous inputs are timed on their 500 ps input delay like the
   others. The block's own bound on them ignores clock latency and can't be
   seen in a view.
@@ -220,4 +222,5 @@ Not run or not checked
 - ``scan_en`` is timed at 200 MHz only here: sign-off holds it in all three
   modes. It has +2,032.9 ps of setup and +44.1 ps of hold at SS, and +31.8 ps
   of hold at FF.
-- ``check-views`` is in neither ``make checks`` nor CI.
+- ``check-views`` is part of ``make checks``, and so of ``make signoff``, but
+  not of CI, which builds no routed layout.

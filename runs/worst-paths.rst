@@ -3,8 +3,8 @@ Worst paths by timing class
 
 The run records give the worst slack of each check but not the paths behind
 it. This record names the worst path of each timing class on the final
-layout of the last whole sign-off run on the current layout, with the
-parasitics that run extracted. It covers setup at SS in func and bist, and
+layout of rc-1, the release candidate's sign-off run on commit 0cca1c4
+(the route-4 layout), with the parasitics that run extracted. It covers setup at SS in func and bist, and
 hold at SS and at FF in both modes.
 
 Method
@@ -14,9 +14,11 @@ Method
 each mode and corner, four sessions of about 70 s each on 4 threads. Each
 session loads the LVT, RVT and SLVT libraries of one corner and the three
 macro views, the final DEF, the SPEF of that corner from the sign-off run
-and the mode's constraints, with propagated clocks. The DEF is read because
-OpenROAD can't open the router's database, and it is the layout that
-sign-off timed. ``scripts/worst_paths.py`` joins the sessions into the table
+and the mode's constraints, with propagated clocks. OpenROAD takes the
+router's place here because the router's own timer, given the same inputs,
+reported other slacks than sign-off's (16.5 against 17.7 ps at the worst
+setup path), as ``tools/README.rst`` shows. The DEF is read because OpenROAD
+can't open the router's database, and it is the layout that sign-off timed. ``scripts/worst_paths.py`` joins the sessions into the table
 below.
 
 The block's worst slacks equal the sign-off run's (setup 17.7 ps at SS, hold
