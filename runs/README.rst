@@ -159,6 +159,16 @@ route-4's.
      - 9466.5
      - `release-1.0.rst`_, `worst-paths.rst`_, `clock-tree.rst`_,
        `views-check.rst`_
+   * - release-1.0
+     - 8f5dfc3
+     - GDS, release sign-off and own checks from an empty build
+     - 17.7
+     - 0.0
+     - 12.4
+     - 0
+     - 0
+     - 9466.5
+     - `release-1.0.rst`_
 
 .. _placement-timing.rst: placement-timing.rst
 .. _power-grid.rst: power-grid.rst

@@ -14,8 +14,8 @@ Two runs make the release:
   ``runs/signoff.csv``, whose figures came out equal to route-4's, so the
   file did not change.
 - release-1.0: ``make signoff SIGNOFF_OPTIONS=--release`` from an empty build
-  folder on the release commit, in a clean clone. Its result is at the end of
-  this record.
+  folder on the release commit 8f5dfc3, in a clean clone. Its result is at
+  the end of this record.
 
 Sign-off
 --------
@@ -216,6 +216,29 @@ during the March test, shorter than the 8-cycle minimum of the interface
 note, the sign memory wrapper keeps its test select behind a closed root
 gate, and a sign load right after could lose its word. This was not run on
 the full design, and it cannot happen within the specified reset length.
+
+The release run
+---------------
+
+release-1.0 ran ``make signoff SIGNOFF_OPTIONS=--release`` on a clean clone
+of the release commit 8f5dfc3, with an empty build folder and 8 threads. It
+synthesized, placed, routed and wrote the views again, and gave the same
+final DEF (sha256 f8de5c08...). The GDS differs in its bytes from rc-1's,
+from the merge, and passed DRC and LVS again.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1032 s
+    PASS  gatesim      24 of 24 items passed, 1044 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 37 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS gurkha_vqd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its report marks the run as a release. Every own check then passed, with
+the same lines as after rc-1: the worst-path table, the power summary and
+the BIST run's lines above came out the same, line for line. The whole
+target took 42 minutes 26 seconds.
 
 What was not run
 ----------------
