@@ -28,7 +28,7 @@ endef
 FORCE:
 
 .PHONY: all ci signoff signoff-ci synth floorplan place equivalence early check-floorplan cts route final views clean
-all: place equivalence early check-floorplan final views
+all: place equivalence early check-floorplan final eco views
 
 # SYNTHESIS
 NETLIST := $(BUILD)/synth/gurkha_vqd.v
@@ -101,7 +101,8 @@ $(EQUIVALENCE_BUILD)/passed: $(RESULTS)/3_place.odb $(EQUIVALENCE_JOB)
 # SIGNOFF_OPTIONS=--release runs the release bars, and --record writes the
 # run's figures to runs/signoff.csv.
 SIGNOFF_OPTIONS ?=
-SIGNOFF = signoff run signoff/gurkha_vqd.toml -j $(THREADS)
+SIGNOFF         = signoff run signoff/gurkha_vqd.toml -j $(THREADS)
+SIGNOFF_PRODUCT = signoff run $(PRODUCT_CONFIG) -j $(THREADS)
 
 early: $(RESULTS)/3_place.odb
 	$(SIGNOFF) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff-early
@@ -109,18 +110,29 @@ early: $(RESULTS)/3_place.odb
 signoff-ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 
-# The whole sign-off on the final layout, then the project's own checks.
-signoff: final views
-	$(SIGNOFF) $(SIGNOFF_OPTIONS)
+# The whole sign-off on the product, release 1.0 with the ECO applied, then
+# the project's own checks on it.
+signoff: final eco views
+	$(SIGNOFF_PRODUCT) $(SIGNOFF_OPTIONS)
 	$(MAKE) --no-print-directory checks
+
+# Release 1.0's own sign-off, on its layout as make rebuilds it.
+.PHONY: signoff-1.0
+signoff-1.0: final
+	$(SIGNOFF) $(SIGNOFF_OPTIONS)
+
+# The ECO's RTL, bench, mutants and coverage on the patched copies.
+.PHONY: signoff-eco-ci
+signoff-eco-ci: eco-sources
+	$(SIGNOFF_PRODUCT) --only design,bench,mutants,coverage --out $(BUILD)/signoff-eco-ci
 
 # FLOORPLAN AND SCAN RULES
 check-floorplan: $(RESULTS)/3_place.odb
 	$(call LAYOUT_SCRIPT,scripts/check_floorplan.tcl,DATABASE=$(RESULTS)/2_floorplan.odb CONFIG=flow/config.mk)
 	$(call LAYOUT_SCRIPT,scripts/check_floorplan.tcl,DATABASE=$(RESULTS)/3_place.odb CONFIG=flow/config.mk)
 	$(call LAYOUT_SCRIPT,scripts/bump_sources.tcl,DATABASE=$(RESULTS)/2_floorplan.odb) | grep '^sources' > $(BUILD)/bump_sources.toml
-	@grep '^sources' signoff/gurkha_vqd.toml | diff -q - $(BUILD)/bump_sources.toml > /dev/null \
-	    || { echo "FAIL the power sources in signoff/gurkha_vqd.toml are not those of this floorplan ($(BUILD)/bump_sources.toml)"; exit 1; }
+	@grep '^sources' signoff/gurkha_vqd.shared.toml | diff -q - $(BUILD)/bump_sources.toml > /dev/null \
+	    || { echo "FAIL the power sources in signoff/gurkha_vqd.shared.toml are not those of this floorplan ($(BUILD)/bump_sources.toml)"; exit 1; }
 	@echo "PASS power sources match the floorplan's bumps"
 
 # CLOCK TREE
@@ -156,6 +168,74 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final
 
 final: $(RESULTS)/6_final.gds
 
+# ECO 1: MACRO ENABLES HELD LOW IN SCAN SHIFT
+# Release 1.0 is built above exactly as it was released. The ECO's RTL and
+# bench are patched copies in build/eco/src, the patched RTL is synthesized
+# into the ECO's reference netlist, and its layout is the flow variant eco1,
+# a scripted stage on release 1.0's routed database.
+ECO         := $(BUILD)/eco
+ECO_SRC     := $(ECO)/src
+ECO_DESIGN  := $(ECO)/design.json
+ECO_PATCHES := eco/rtl.patch
+ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+$(STAMPS)/eco-sources: FORCE
+	$(call stamp,$@,$(ECO_PATCHES) design.json $(RTL_FILES) $(shell find tb -type f | sort) scripts/eco_design.py)
+
+$(ECO_DESIGN): $(STAMPS)/eco-sources
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
+	python3 scripts/eco_design.py $(ECO_SRC) > $@
+
+.PHONY: eco-sources eco-synth
+eco-sources: $(ECO_DESIGN)
+
+ECO_NETLIST := $(ECO)/synth/gurkha_vqd.v
+
+$(STAMPS)/eco-synth: FORCE $(ECO_DESIGN)
+	$(call stamp,$@,$(ECO_RTL) tools/synth.tcl constraints/flow.sdc constraints/clocks.sdc constraints/ports.sdc)
+
+$(ECO_NETLIST): $(STAMPS)/eco-synth
+	@mkdir -p $(@D)
+	rm -rf $(ECO)/synth/stages
+	$(call SYNTHESIZE,$@.tmp,$(ECO)/synth/stages,constraints/flow.sdc,$(ECO_RTL)) > $(ECO)/synth/synth.log 2>&1 || { tail -20 $(ECO)/synth/synth.log; exit 1; }
+	mv $@.tmp $@
+	$(call SYNTH_SUMMARY,$(ECO)/synth/synth.log)
+
+eco-synth: $(ECO_NETLIST)
+
+# ECO LAYOUT
+# The stage gates the 14 macro enable pins beside the macros, on a copy of
+# release 1.0's final database, and reroutes only the nets that changed. The
+# flow's final report and GDS merge then run on the variant.
+ECO_RESULTS := $(FLOW_BUILD)/results/asap7/gurkha_vqd/eco1
+ECO_LOGS    := $(FLOW_BUILD)/logs/asap7/gurkha_vqd/eco1
+ECO_REPORTS := $(FLOW_BUILD)/reports/asap7/gurkha_vqd/eco1
+
+$(STAMPS)/eco-layout: FORCE $(RESULTS)/6_final.gds
+	$(call stamp,$@,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(wildcard flow/eco_*.tcl))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco-layout
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	$(call LAYOUT_SCRIPT,flow/eco_scan_enable.tcl,BASE=$(RESULTS) RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS)) \
+	    > $(ECO_LOGS)/6_0_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
+	grep '^eco' $(ECO_LOGS)/6_0_eco.log
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(LAYOUT) FLOW_VARIANT=eco1 do-6_report do-gds
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+# PRODUCT
+# From release 1.1 on the ECO layout is the product: the hand-off views, the
+# whole sign-off and the own checks take it.
+PRODUCT        := $(ECO_RESULTS)
+PRODUCT_LOGS   := $(ECO_LOGS)
+PRODUCT_CONFIG := signoff/gurkha_vqd-eco1.toml
+PRODUCT_NAME   := gurkha_vqd-eco1
+
 # VIEWS
 # Hand-off views from the final layout: the GDS, LEF abstract, netlist and
 # SPEF, an SDC for each mode, and Liberty at SS and FF for func and shift,
@@ -165,17 +245,17 @@ VIEWS := $(BUILD)/views
 VIEW_SDC := $(foreach mode,func shift bist,constraints/views_$(mode).sdc) constraints/clocks.sdc constraints/ports.sdc
 
 # $(call WRITE_VIEWS,mode,corner,liberty 1 or 0)
-WRITE_VIEWS = $(call LAYOUT_SCRIPT,flow/views.tcl,MODE=$(1) CORNER=$(2) LIBERTY=$(3) RESULTS=$(RESULTS) VIEWS=$(VIEWS)) \
-    > $(LOGS)/7_views_$(1)_$(2).log
+WRITE_VIEWS = $(call LAYOUT_SCRIPT,flow/views.tcl,MODE=$(1) CORNER=$(2) LIBERTY=$(3) RESULTS=$(PRODUCT) VIEWS=$(VIEWS)) \
+    > $(PRODUCT_LOGS)/7_views_$(1)_$(2).log
 
-$(VIEWS)/gurkha_vqd.lef: $(RESULTS)/6_final.gds flow/views.tcl $(VIEW_SDC)
+$(VIEWS)/gurkha_vqd.lef: $(PRODUCT)/6_final.gds flow/views.tcl $(VIEW_SDC)
 	rm -f $(VIEWS)/gurkha_vqd*.lib $(VIEWS)/gurkha_vqd*.sdc
 	$(call WRITE_VIEWS,func,SS,1)
 	$(call WRITE_VIEWS,func,FF,1)
 	$(call WRITE_VIEWS,shift,SS,1)
 	$(call WRITE_VIEWS,shift,FF,1)
 	$(call WRITE_VIEWS,bist,SS,0)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/gurkha_vqd.gds
+	cp $(PRODUCT)/6_final.gds $(VIEWS)/gurkha_vqd.gds
 
 # The picture of the placed floorplan, drawn by OpenROAD itself.
 $(VIEWS)/gurkha_vqd.png: $(RESULTS)/3_place.odb scripts/layout_picture.tcl
@@ -267,7 +347,7 @@ prove-mutant:
 
 # CI
 # Each step runs even when an earlier one fails, and the tally ends the log.
-CI_STEPS = signoff-ci prove prove-cases place equivalence early check-floorplan
+CI_STEPS = signoff-ci signoff-eco-ci prove prove-cases place equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -291,10 +371,10 @@ clean:
     check-bench-cases
 
 CHECKS        := $(BUILD)/checks
-CHECK_STAGE   ?= $(if $(wildcard $(RESULTS)/6_final.odb),6_final,3_place)
-CHECK_DB      ?= $(RESULTS)/$(CHECK_STAGE).odb
-CHECK_NETLIST ?= $(RESULTS)/$(CHECK_STAGE).v
-CHECK_SPEF    ?= $(RESULTS)/6_final.spef
+CHECK_RESULTS ?= $(PRODUCT)
+CHECK_DB      ?= $(CHECK_RESULTS)/6_final.odb
+CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+CHECK_SPEF    ?= $(CHECK_RESULTS)/6_final.spef
 
 NEED_SIMULATOR = @test -n '$(SIMULATE)' || { echo "FAIL SIMULATE is not defined in tools/tools.mk"; exit 1; }
 
@@ -317,7 +397,7 @@ check-vt:
 # the final layout with the parasitics that sign-off extracted from it, at SS
 # and then at FF, one corner a session.
 CLOCK_TREE         := $(BUILD)/clocktree
-SIGNOFF_PARASITICS := $(BUILD)/signoff/gurkha_vqd/parasitics
+SIGNOFF_PARASITICS := $(BUILD)/signoff/$(PRODUCT_NAME)/parasitics
 
 .PHONY: check-clock-tree
 check-clock-tree: $(CLOCK_TREE)/clock_tree_SS.log $(CLOCK_TREE)/clock_tree_FF.log
@@ -358,8 +438,8 @@ check-enables: $(CHECKS)/rtl/workload.log $(CHECKS)/rtl/partial.log
 # POWER RATIOS
 # Sign-off's power check runs once for each workload, which the
 # configuration takes from its [vars], and the ratios come from its figures.
-$(BUILD)/power-%/report.json: $(RESULTS)/6_final.gds $(BENCH_FILES) design.json
-	$(SIGNOFF) --only power -D workload=test=$* --out $(BUILD)/power-$*
+$(BUILD)/power-%/report.json: $(PRODUCT)/6_final.gds $(ECO_DESIGN)
+	$(SIGNOFF_PRODUCT) --only power -D workload=test=$* --out $(BUILD)/power-$*
 
 POWER_RUNS := workload idle idle_full partial
 
@@ -515,7 +595,7 @@ check-bench-cases: $(RTL_SOURCES) $(wildcard tests/cases/*.hex)
 
 PATHS          := $(BUILD)/paths
 PATHS_SESSIONS := func_SS bist_SS func_FF bist_FF
-PATHS_INPUTS   := $(RESULTS)/6_final.def $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef scripts/worst_paths.tcl \
+PATHS_INPUTS   := $(PRODUCT)/6_final.def $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef scripts/worst_paths.tcl \
     constraints/func.sdc constraints/bist.sdc constraints/clocks.sdc constraints/ports.sdc
 
 # $(call worst_paths,mode,corner,checks,def,output prefix)
@@ -524,7 +604,7 @@ worst_paths = MODE=$(1) CORNER=$(2) CHECKS="$(3)" DEF=$(4) SPEF=$(SIGNOFF_PARASI
 
 $(PATHS)/%.tsv: $(PATHS_INPUTS)
 	@mkdir -p $(@D)
-	$(call worst_paths,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(if $(filter %_SS,$*),setup hold,hold),$(RESULTS)/6_final.def,$(PATHS)/$*) \
+	$(call worst_paths,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(if $(filter %_SS,$*),setup hold,hold),$(PRODUCT)/6_final.def,$(PATHS)/$*) \
 	    > $(PATHS)/$*.log 2>&1 || { rm -f $@; grep -v 'STA-1212' $(PATHS)/$*.log | tail -8; exit 1; }
 	grep '^func\|^bist' $(PATHS)/$*.log
 
@@ -535,7 +615,7 @@ report-paths: $(foreach session,$(PATHS_SESSIONS),$(PATHS)/$(session).tsv) scrip
 # The last Hadamard stage renamed out of the layout must stop the report.
 report-paths-case: $(PATHS_INPUTS) tests/cases/worst_paths/no_stride16.tcl
 	@mkdir -p $(PATHS)/case
-	DEF=$(RESULTS)/6_final.def OUTPUT=$(PATHS)/case/no_stride16.def \
+	DEF=$(PRODUCT)/6_final.def OUTPUT=$(PATHS)/case/no_stride16.def \
 	    openroad -exit -no_init -no_splash -threads 4 tests/cases/worst_paths/no_stride16.tcl > $(PATHS)/case/build.log 2>&1
 	@$(call expect_fail,$(call worst_paths,func,SS,setup,$(PATHS)/case/no_stride16.def,$(PATHS)/case/no_stride16),\
 	    $(PATHS)/case/no_stride16.log,^FAIL worst paths: hadamard_last)
