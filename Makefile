@@ -28,7 +28,7 @@ endef
 FORCE:
 
 .PHONY: all ci signoff signoff-ci synth floorplan place equivalence early check-floorplan cts route final views clean
-all: place equivalence early check-floorplan final eco views
+all: place equivalence early check-floorplan final eco eco-equivalence views
 
 # SYNTHESIS
 NETLIST := $(BUILD)/synth/gurkha_vqd.v
@@ -112,7 +112,7 @@ signoff-ci:
 
 # The whole sign-off on the product, release 1.0 with the ECO applied, then
 # the project's own checks on it.
-signoff: final eco views
+signoff: final eco eco-slack views
 	$(SIGNOFF_PRODUCT) $(SIGNOFF_OPTIONS)
 	$(MAKE) --no-print-directory checks
 
@@ -224,9 +224,51 @@ $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco-layout
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(LAYOUT) FLOW_VARIANT=eco1 do-6_report do-gds
+	@cells=$$(grep -cE '^ *(AND2x2|INVx1)_ASAP7_75t_R eco_scan_(gate|inv)_' $(ECO_RESULTS)/6_final.v); \
+	    test $$cells -eq 26 || { echo "FAIL $(ECO_RESULTS)/6_final.v holds $$cells of the 26 ECO cells"; exit 1; }
+	@test -s $@ || { echo "FAIL no $@"; exit 1; }
 
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
+
+# ECO SLACK
+# The 14 macro enable pins of release 1.0 and of the ECO, each mode at SS and
+# FF in a session of its own, with the final report's parasitics. The flow's
+# own mode leaves scan_en free, so it times the paths from scan_en.
+ECO_SLACK_SESSIONS := func_SS func_FF shift_SS shift_FF bist_SS bist_FF flow_SS flow_FF
+
+# $(call eco_slack,layout,output,more variables), with mode and corner from the shell
+eco_slack = $(call LAYOUT_SCRIPT,flow/eco_scan_enable_slack.tcl,MODE=$$mode CORNER=$$corner LAYOUT=$(1) OUTPUT=$(2) $(3))
+
+.PHONY: eco-slack
+eco-slack: $(ECO_RESULTS)/6_final.gds
+	@for session in $(ECO_SLACK_SESSIONS); do \
+	    mode=$${session%_*}; corner=$${session#*_}; \
+	    base=$(ECO_REPORTS)/slack_base_$$session; eco=$(ECO_REPORTS)/slack_eco1_$$session; \
+	    $(call eco_slack,$(RESULTS),$$base.tsv) > $$base.log 2>&1 || { tail -5 $$base.log; exit 1; }; \
+	    $(call eco_slack,$(ECO_RESULTS),$$eco.tsv,BASELINE=$$base.tsv) > $$eco.log 2>&1 || { tail -5 $$eco.log; exit 1; }; \
+	    sed -n '/^slack at/,$$p' $$eco.log; \
+	done
+
+# ECO EQUIVALENCE
+# The ECO's final netlist, scan outputs off and scan_en held low, against the
+# patched RTL, as for the placed netlist above. The hints are those of the
+# synthesis that release 1.0's netlist came from.
+ECO_EQUIVALENCE := $(ECO)/equivalence
+
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_EQUIVALENCE)/passed
+
+$(ECO_EQUIVALENCE)/passed: $(ECO_RESULTS)/6_final.gds $(ECO_DESIGN) $(NETLIST) $(EQUIVALENCE_JOB)
+	rm -rf $(ECO_EQUIVALENCE) && mkdir -p $(ECO_EQUIVALENCE)/in
+	$(call REFERENCE,$(ECO_EQUIVALENCE)/in/ref.v,$(ECO_RTL),$(addprefix --lib ,$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS))) > $(ECO_EQUIVALENCE)/ref.log 2>&1
+	$(call LAYOUT_SCRIPT,flow/export.tcl,DATABASE=$(ECO_RESULTS)/6_final.odb PREFIX=$(ECO_EQUIVALENCE)/final) > $(ECO_EQUIVALENCE)/export.log 2>&1
+	cp $(ECO_EQUIVALENCE)/final_functional.v $(ECO_EQUIVALENCE)/in/placed.v
+	cp -r $(BUILD)/synth/stages $(ECO_EQUIVALENCE)/in/stages
+	$(EQUIVALENCE_JOB) $(SLOW_LIBS) > $(ECO_EQUIVALENCE)/job.yaml
+	cd $$(realpath $(ECO_EQUIVALENCE)) && { $(call PROVE,job.yaml) > run.log 2>&1 || { tail -20 run.log; exit 1; }; }
+	tail -3 $(ECO_EQUIVALENCE)/run.log
+	touch $@
 
 # PRODUCT
 # From release 1.1 on the ECO layout is the product: the hand-off views, the
@@ -371,6 +413,7 @@ clean:
     check-bench-cases
 
 CHECKS        := $(BUILD)/checks
+# They take the product's layout and its patched RTL and bench.
 CHECK_RESULTS ?= $(PRODUCT)
 CHECK_DB      ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
@@ -415,8 +458,12 @@ $(CLOCK_TREE)/clock_tree_%.log: FORCE
 CELL_MODELS   := $(CHECKS)/cells/asap7sc7p5t.v
 MACRO_MODELS  := models/vqd_fault_pkg.sv models/fakeram7_256x32.sv models/fakeram7_128x64.sv models/fakeregfile_128x64.sv
 BENCH_FILES   ?= $(filter-out $(MACRO_MODELS),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
-RTL_SOURCES    = $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES)
+CHECK_RTL     ?= $(ECO_RTL)
+CHECK_BENCH   ?= $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+RTL_SOURCES    = $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_RTL) $(CHECK_BENCH)
 NETLIST_MODELS = $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST)
+
+$(ECO_RTL) $(addprefix $(ECO_SRC)/,$(BENCH_FILES)): $(ECO_DESIGN) ;
 
 $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(@D)
@@ -456,14 +503,14 @@ check-power: $(foreach run,$(POWER_RUNS),$(BUILD)/power-$(run)/report.json)
 
 TYPICAL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA SIMPLE INVBUF SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))) $(MACRO_LIBS)
 
-$(CHECKS)/gate/bench-%.log: $(NETLIST_MODELS) $(BENCH_FILES)
+$(CHECKS)/gate/bench-%.log: $(NETLIST_MODELS) $(CHECK_BENCH)
 	$(NEED_SIMULATOR)
-	$(call file_list,$(CHECKS)/gate/bench.f,$(NETLIST_MODELS) $(BENCH_FILES))
+	$(call file_list,$(CHECKS)/gate/bench.f,$(NETLIST_MODELS) $(CHECK_BENCH))
 	$(call SIMULATE,$(CHECKS)/gate/bench.f,gurkha_vqd_tb,$(call RANDOM_START,1,gurkha_vqd) +test=$*) > $@.run 2>&1 || { tail -5 $@.run; exit 1; }
 	mv $@.run $@
 
-$(CHECKS)/gate/%.vcd: $(CHECKS)/gate/bench-%.log tb/power/vqd_power_dump.sv
-	$(call file_list,$(CHECKS)/gate/dump.f,$(NETLIST_MODELS) $(BENCH_FILES) tb/power/vqd_power_dump.sv)
+$(CHECKS)/gate/%.vcd: $(CHECKS)/gate/bench-%.log $(ECO_DESIGN)
+	$(call file_list,$(CHECKS)/gate/dump.f,$(NETLIST_MODELS) $(CHECK_BENCH) $(ECO_SRC)/tb/power/vqd_power_dump.sv)
 	$(call SIMULATE,$(CHECKS)/gate/dump.f,vqd_power_dump,$(call RANDOM_START,1,gurkha_vqd) +test=$* \
 	    +dump_from_ns=$$(python3 scripts/figure.py $< window_start_ns) +dump_to_ns=$$(python3 scripts/figure.py $< window_end_ns) \
 	    +dump_file=$@) > $(CHECKS)/gate/dump-$*.log 2>&1
