@@ -304,12 +304,19 @@ $(VIEWS)/gurkha_vqd.png: $(RESULTS)/3_place.odb scripts/layout_picture.tcl
 	@mkdir -p $(VIEWS)
 	DEF=$(RESULTS)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(LOGS)/7_picture.log 2>&1
 
-views: $(VIEWS)/gurkha_vqd.lef $(VIEWS)/gurkha_vqd.png
+# The ECO's picture: the macros, the 26 new cells and the 52 nets that reach
+# them, with every other cell and wire left out.
+$(VIEWS)/eco-1.png: $(ECO_RESULTS)/6_final.gds scripts/eco_picture.tcl
+	@mkdir -p $(VIEWS)
+	DEF=$(ECO_RESULTS)/6_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/eco_picture.tcl > $(ECO_LOGS)/7_picture.log 2>&1
 
-# The README's picture is committed: the same view, 640 pixels wide.
+views: $(VIEWS)/gurkha_vqd.lef $(VIEWS)/gurkha_vqd.png $(VIEWS)/eco-1.png
+
+# The README's pictures are committed: the same views, 640 pixels wide.
 .PHONY: picture
-picture: $(VIEWS)/gurkha_vqd.png
-	convert $< -resize 640x -colors 64 doc/layout.png
+picture: $(VIEWS)/gurkha_vqd.png $(VIEWS)/eco-1.png
+	convert $(VIEWS)/gurkha_vqd.png -resize 640x -colors 64 doc/layout.png
+	convert $(VIEWS)/eco-1.png -resize 640x -colors 64 doc/eco-1.png
 
 # VIEWS AGAINST A TOP
 # A small top holds the block as its Liberty cell, with a register on every
