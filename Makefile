@@ -176,7 +176,7 @@ final: $(RESULTS)/6_final.gds
 ECO         := $(BUILD)/eco
 ECO_SRC     := $(ECO)/src
 ECO_DESIGN  := $(ECO)/design.json
-ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
 $(STAMPS)/eco-sources: FORCE
@@ -478,16 +478,17 @@ $(CELL_MODELS): scripts/cell_models.py
 
 # MACRO ENABLES
 # The bench's full-load and single-stage runs on the RTL with the macro
-# models, whose counts are held to the lookups of each case.
+# models, whose counts are held to the lookups of each case, and the
+# scan-shift run of the final netlist, in which no macro may be enabled.
 $(CHECKS)/rtl/%.log: $(RTL_SOURCES) $(wildcard tests/cases/*.hex)
 	$(NEED_SIMULATOR)
 	$(call file_list,$(CHECKS)/rtl/files.f,$(RTL_SOURCES))
 	$(call SIMULATE,$(CHECKS)/rtl/files.f,gurkha_vqd_tb,+test=$*) > $@.run 2>&1 || { tail -5 $@.run; exit 1; }
 	mv $@.run $@
 
-check-enables: $(CHECKS)/rtl/workload.log $(CHECKS)/rtl/partial.log
+check-enables: $(CHECKS)/rtl/workload.log $(CHECKS)/rtl/partial.log $(CHECKS)/scan/shift.log
 	python3 scripts/macro_enables.py --run workload $(CHECKS)/rtl/workload.log tests/cases/workload.desc.hex \
-	    --run partial $(CHECKS)/rtl/partial.log tests/cases/partial.desc.hex
+	    --run partial $(CHECKS)/rtl/partial.log tests/cases/partial.desc.hex --shift $(CHECKS)/scan/shift.log
 
 # POWER RATIOS
 # Sign-off's power check runs once for each workload, which the
@@ -540,12 +541,15 @@ $(CHECKS)/scan/chains.txt: $(CHECK_DB) scripts/scan_shift/chains.tcl
 	    || { grep -v '^chain' $(CHECKS)/scan/chains.log | tail -8; exit 1; }
 	tail -1 $(CHECKS)/scan/chains.log
 
-check-scan: $(CHECKS)/scan/chains.txt $(NETLIST_MODELS) scripts/scan_shift/vqd_scan_shift_tb.sv
+$(CHECKS)/scan/shift.log: $(CHECKS)/scan/chains.txt $(NETLIST_MODELS) scripts/scan_shift/vqd_scan_shift_tb.sv
 	$(NEED_SIMULATOR)
 	$(call file_list,$(CHECKS)/scan/files.f,$(NETLIST_MODELS) scripts/scan_shift/vqd_scan_shift_tb.sv)
-	$(call SIMULATE,$(CHECKS)/scan/files.f,vqd_scan_shift_tb,+chains=$<) > $(CHECKS)/scan/shift.log 2>&1 \
-	    || { grep -v '^MACRO\|ifnone' $(CHECKS)/scan/shift.log | tail -20; exit 1; }
-	grep '^chain\|^PASS scan shift' $(CHECKS)/scan/shift.log
+	$(call SIMULATE,$(CHECKS)/scan/files.f,vqd_scan_shift_tb,+chains=$<) > $@.run 2>&1 \
+	    || { grep -v '^MACRO\|^SHIFT\|ifnone' $@.run | tail -20; exit 1; }
+	mv $@.run $@
+
+check-scan: $(CHECKS)/scan/shift.log
+	grep '^chain\|^PASS scan shift' $<
 
 # RESET FROM UNKNOWN
 check-xprop: $(NETLIST_MODELS) scripts/xprop_reset/vqd_xprop_reset_tb.sv
@@ -588,6 +592,8 @@ check-cases: $(CELL_MODELS)
 	    $(CASES)/clock_tree.log,^FAIL macro clock pin u_signflip.u_sign0.u_macro/clk has no clock arrival)
 	@$(call expect_fail,python3 scripts/macro_enables.py --run partial tests/cases/macro_enables/partial_residual_on.log \
 	    tests/cases/partial.desc.hex,$(CASES)/macro_enables.log,^FAIL macro enables)
+	@$(call expect_fail,python3 scripts/macro_enables.py --shift tests/cases/macro_enables/shift_enabled.log,\
+	    $(CASES)/macro_enables_shift.log,^FAIL macro enables)
 	@$(call expect_fail,python3 scripts/power_ratio.py $(addprefix tests/cases/power_ratio/,full.log idle.log idle_full.log partial.log),\
 	    $(CASES)/power_ratio.log,^FAIL power ratio partial)
 	@$(call expect_fail,python3 scripts/power_ratio.py $(addprefix tests/cases/power_ratio/,full.log idle.log idle_full_high.log partial_ok.log),\
@@ -622,7 +628,7 @@ check-cases: $(CELL_MODELS)
 # run on the RTL must fail with a BENCH FAIL line.
 BENCH_INJECTS := stream:data stream:last control:bound control:counts control:cycles control:snapshot_clear \
     bist:bist_load bist:fail_bit bist:pin bist:set_ptr bist_load_wait:load_wait idle_full:stall idle_full:data \
-    reset_core:reset_access reset_core:reset_load reset_cfg:response_reset
+    reset_core:reset_access reset_core:reset_load reset_cfg:response_reset scan_keep:kept
 
 check-bench-cases: $(RTL_SOURCES) $(wildcard tests/cases/*.hex)
 	$(NEED_SIMULATOR)

@@ -39,6 +39,28 @@ def conflict_free_beats(rng, count):
     return beats
 
 
+def covering_beats(rng, count):
+    """Conflict-free beats in which each stage reads every index count // 64 times."""
+    rows = {}
+    for stage in range(2):
+        for bank in range(4):
+            order = []
+            for _ in range(count // 64):
+                rounds = list(range(64))
+                rng.shuffle(rounds)
+                order.extend(rounds)
+            rows[stage, bank] = order
+    beats = []
+    for k in range(count):
+        codes = []
+        for stage in range(2):
+            banks = [0, 1, 2, 3]
+            rng.shuffle(banks)
+            codes.extend(random_code(rng, (rows[stage, b][k] << 2) | b) for b in banks)
+        beats.append(pack_codes(codes))
+    return beats
+
+
 def index_zero_beats(rng, count):
     return [pack_codes([random_code(rng, 0) for _ in range(8)]) for _ in range(count)]
 
@@ -157,6 +179,11 @@ def build_cases(rng):
     # second idle workload: the output held with intake full and beats waiting
     cases["idle_full"] = ([(0, two(1, 2, 201, -4, 32), with_tlast(random_beats(rng, 256))),
                            (1, one(2, 0, 4), with_tlast(random_beats(rng, 4)))], False)
+
+    # after a scan shift window: each set reads every entry of its two
+    # codebooks, so every bank, and every sign word of its set
+    cases["scan_keep"] = ([(0, two(1, 2, 150, -3, 128), with_tlast(covering_beats(rng, 256))),
+                           (1, two(3, 0, 85, -2, 128), with_tlast(covering_beats(rng, 256)))], False)
     return cases
 
 

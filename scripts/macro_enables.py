@@ -4,6 +4,7 @@ import re
 import sys
 
 MACRO_LINE = re.compile(r"^MACRO (\S+) enable_cycles (\d+) reads (\d+) writes (\d+)$")
+SHIFT_LINE = re.compile(r"^SHIFT MACRO (\S+) edges (\d+) enabled (\d+) unknown (\d+)$")
 
 # Macro roles by instance path, in the order of the table
 ROLES = [
@@ -93,9 +94,52 @@ def check_run(name, log, case, problems):
     return single_stage
 
 
+def check_shift(log, problems):
+    """Scan shift: no macro may be enabled, or possibly enabled, in the window."""
+    text = open(log).read()
+    if not re.search(r"^PASS scan shift", text, re.M):
+        problems.append(f"{log}: the scan shift did not pass")
+    macros = {}
+    for line in text.splitlines():
+        if not line.startswith("SHIFT MACRO"):
+            continue
+        match = SHIFT_LINE.match(line)
+        if not match:
+            problems.append(f"{log}: unparsed line: {line}")
+            continue
+        path_name = match.group(1)
+        role = next((role for role, pattern in ROLES if pattern.search(path_name)), None)
+        if role is None:
+            problems.append(f"{log}: no role for macro {path_name}")
+            continue
+        macros[path_name] = (role, *map(int, match.groups()[1:]))
+    for role, count in COUNTS.items():
+        found = sum(1 for entry in macros.values() if entry[0] == role)
+        if found != count:
+            problems.append(f"{log}: {found} {role} macros in the shift window, expected {count}")
+
+    print(f"\nscan shift: {log}")
+    print(f"{'macro':<58} {'edges':>7} {'enabled':>7} {'unknown':>7}  verdict")
+    order = [role for role, _ in ROLES]
+    for path_name, (role, edges, enabled, unknown) in sorted(macros.items(), key=lambda item: (order.index(item[1][0]), item[0])):
+        faults = []
+        if edges == 0:
+            faults.append("no clock edge in the shift window")
+        if enabled:
+            faults.append(f"enabled on {enabled} shift edges")
+        if unknown:
+            faults.append(f"enable unknown on {unknown} shift edges")
+        problems.extend(f"shift: {path_name}: {fault}" for fault in faults)
+        short = path_name.split(".dut.")[-1]
+        print(f"{short:<58} {edges:>7} {enabled:>7} {unknown:>7}  {'; '.join(faults) or 'ok'}")
+
+
 parser = argparse.ArgumentParser()
-parser.add_argument("--run", nargs=3, action="append", required=True, metavar=("NAME", "LOG", "CASE"))
+parser.add_argument("--run", nargs=3, action="append", default=[], metavar=("NAME", "LOG", "CASE"))
+parser.add_argument("--shift", metavar="LOG", help="scan shift log, whose macros must stay disabled in the window")
 arguments = parser.parse_args()
+if not arguments.run and not arguments.shift:
+    parser.error("give --run, --shift or both")
 
 problems = []
 single_stage_runs = 0
@@ -104,12 +148,18 @@ for name, log, case in arguments.run:
         single_stage_runs += check_run(name, log, case, problems)
     except (OSError, ValueError, IndexError) as error:
         problems.append(f"{name}: cannot read {log} or {case}: {error}")
-if not single_stage_runs:
+if arguments.run and not single_stage_runs:
     problems.append("no single-stage run was given")
+if arguments.shift:
+    try:
+        check_shift(arguments.shift, problems)
+    except OSError as error:
+        problems.append(f"shift: cannot read {arguments.shift}: {error}")
 
 print()
 for problem in problems:
     print(f"FAIL {problem}")
 verdict = "FAIL" if problems else "PASS"
-print(f"{verdict} macro enables: {len(arguments.run)} runs, {len(problems)} faults")
+checked = ([f"{len(arguments.run)} runs"] if arguments.run else []) + (["the scan shift window"] if arguments.shift else [])
+print(f"{verdict} macro enables: {' and '.join(checked)}, {len(problems)} faults")
 sys.exit(1 if problems else 0)

@@ -33,3 +33,16 @@ max = 52
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Fill under the new cells is taken out and put back, and no other cell of
+# release 1.0 is removed.
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# Only the changed nets are rerouted: the 14 enable nets that now end at a
+# gate, the 14 gated nets to the pins, the 12 inverted scan_en nets and the
+# 12 scan_en tree nets that gained an inverter.
+[[goal]]
+figure = "nets_rerouted"
+max = 52

@@ -11,6 +11,7 @@ module vqd_scan_shift_tb;
   logic        core_clk = 1'b0;
   logic [15:0] scan_in  = '0;
   logic [15:0] scan_out;
+  bit          window   = 1'b0;   // shift edges that the macro enables are counted over
 
   always #(PERIOD / 2.0) core_clk = ~core_clk;
 
@@ -103,6 +104,7 @@ module vqd_scan_shift_tb;
       pattern[chain].push_back(1'($urandom));
       scan_in[chain] = pattern[chain][0];
     end
+    window = 1'b1;
     for (int edges = 1; edges <= longest + EXTRA; edges++) begin
       @(negedge core_clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -120,6 +122,7 @@ module vqd_scan_shift_tb;
         scan_in[chain] = pattern[chain][edges];
       end
     end
+    window = 1'b0;
 
     failures = 0;
     total    = 0;
@@ -138,3 +141,42 @@ module vqd_scan_shift_tb;
   end
 
 endmodule
+
+// Enable pins of one macro at its clock's rising edges in the shift window:
+// edges with an enable high, and edges with none high but one unknown.
+module vqd_shift_enables (
+  input logic clk,
+  input logic enable,
+  input logic other_enable
+);
+
+  longint edges   = 0;
+  longint high    = 0;
+  longint unknown = 0;
+  string  macro;
+
+  initial begin
+    macro = $sformatf("%m");
+    macro = macro.substr(0, macro.len() - 17);
+  end
+
+  always @(posedge clk) begin
+    if (vqd_scan_shift_tb.window) begin
+      edges++;
+      if (enable === 1'b1 || other_enable === 1'b1) begin
+        high++;
+      end else if (enable !== 1'b0 || other_enable !== 1'b0) begin
+        unknown++;
+      end
+    end
+  end
+
+  final begin
+    $display("SHIFT MACRO %s edges %0d enabled %0d unknown %0d", macro, edges, high, unknown);
+  end
+
+endmodule
+
+bind fakeram7_256x32 vqd_shift_enables u_shift_enables (.clk(clk), .enable(ce_in), .other_enable(1'b0));
+bind fakeram7_128x64 vqd_shift_enables u_shift_enables (.clk(clk), .enable(ce_in), .other_enable(1'b0));
+bind fakeregfile_128x64 vqd_shift_enables u_shift_enables (.clk(rclk), .enable(wen_in), .other_enable(ren_in));
