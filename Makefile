@@ -396,7 +396,7 @@ prove-mutant:
 
 # CI
 # Each step runs even when an earlier one fails, and the tally ends the log.
-CI_STEPS = signoff-ci signoff-eco-ci prove prove-cases place equivalence early check-floorplan
+CI_STEPS = signoff-ci signoff-eco-ci eco-before prove prove-cases place equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -622,6 +622,22 @@ check-cases: $(CELL_MODELS)
 	$(call file_list,$(CASES)/xprop.f,$(CELL_MODELS) $(MACRO_MODELS) $(CASES)/out_valid_held.v scripts/xprop_reset/vqd_xprop_reset_tb.sv)
 	@$(call expect_fail,$(call SIMULATE,$(CASES)/xprop.f,vqd_xprop_reset_tb,),$(CASES)/xprop_reset.log,^out_valid unknown)
 	@echo "PASS check cases: every check failed on its bad input"
+
+# THE ECO'S FAILING TEST
+# The patched bench's run test=scan_keep must fail on release 1.0's RTL, whose
+# macros the memory test and the loads of the shift window overwrite, and
+# pass on the patched RTL.
+.PHONY: eco-before
+ECO_BEFORE := $(CHECKS)/eco-before
+
+eco-before: $(ECO_DESIGN) $(CELL_MODELS) $(wildcard tests/cases/*.hex)
+	$(NEED_SIMULATOR)
+	$(call file_list,$(ECO_BEFORE)/release.f,$(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(CHECK_BENCH))
+	$(call file_list,$(ECO_BEFORE)/patched.f,$(CELL_MODELS) $(MACRO_MODELS) $(ECO_RTL) $(CHECK_BENCH))
+	@$(call expect_fail,$(call SIMULATE,$(ECO_BEFORE)/release.f,gurkha_vqd_tb,+test=scan_keep),$(ECO_BEFORE)/release.log,^BENCH FAIL scan_keep)
+	$(call SIMULATE,$(ECO_BEFORE)/patched.f,gurkha_vqd_tb,+test=scan_keep) > $(ECO_BEFORE)/patched.log 2>&1 || { tail -5 $(ECO_BEFORE)/patched.log; exit 1; }
+	grep '^BENCH PASS' $(ECO_BEFORE)/patched.log
+	@echo "PASS eco before: test=scan_keep fails on release 1.0's RTL and passes on the patched RTL"
 
 # BENCH EXPECTATIONS
 # Each +inject value makes one of the bench's own expectations wrong, so its
