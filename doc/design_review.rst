@@ -9,7 +9,9 @@ that covers it. The status column gives the run in which the covering test
 last passed. Route-4 is the whole sign-off run on commit 304b81d, whose bench
 and gate-level runs include every bench run named below. The models ran with
 ``make model`` on commit 58d1fbd, where all 39 checks gave their expected
-result.
+result. In the bench of release 1.1 the test of both resets together runs
+inside the run ``test=reset_cfg``, so that the scan run below fits in the
+twelve runs that sign-off takes.
 
 First review
 ------------
@@ -196,3 +198,41 @@ Second review
        index stream, with its bound)
      - fixed, passes in route-4 (slowest load 26 cycles, bound 34) and in the
        gather model
+
+After release 1.0
+-----------------
+
+Release 1.0 listed the memories as written during scan shift. We took that
+up as ECO 1. The change stays inside the three memory wrappers, with only
+the wire from each unit's ``scan_en`` to them added, so it does not touch
+the architecture beyond the wrappers and had no second review of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 19 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - Every macro enable follows the flops while ``scan_en`` is high, so a
+       scan test reads and writes all twelve macros at random and leaves the
+       codebooks and signs changed. In the bench run ``test=scan_keep`` on
+       release 1.0's RTL, the loads and the March test that the shift window
+       asks for overwrite the banks, and all 512 output beats after the
+       resets are wrong. In release 1.0's final netlist, shifting alone
+       enables each macro on 51 to 416 of 813 shift edges.
+     - medium
+     - Each memory wrapper ANDs the macro enables with the inverse of
+       ``scan_en`` after the BIST select (ECO 1). The specification says what
+       the capture cycles can still do and that software loads the memories
+       again after a scan test.
+     - bench run ``test=scan_keep`` and ``make eco-before``; the shift-window
+       count of ``make check-enables``
+     - fixed in eco-1: the run fails on release 1.0's RTL and passes on the
+       patched RTL and in the gate-level runs, and every macro is enabled on
+       0 of 813 shift edges
+

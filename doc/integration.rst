@@ -5,6 +5,24 @@ gurkha_vqd is placed 16 times, once beside each matrix engine, as a flat hard
 macro. These notes list what the accelerator top must provide and what it
 gets. Port behaviour and registers are in the interface note.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1 applied to its routed layout. The ECO
+holds every macro enable low while ``scan_en`` is high. For the top:
+
+* Pins: none change. The outline, pins, pin order, placement, clock tree and
+  LEF abstract are those of release 1.0.
+* Timing views: func and BIST hold ``scan_en`` at 0, so their arcs are those
+  of release 1.0 within extraction noise. The shift views leave ``scan_en``
+  free, and it now also reaches the 14 macro enable pins through the new
+  gates. Its hold arc rises from 231.3 to 249.3 ps at SS and from 115.5 to
+  145.3 ps at FF, and its setup arc at FF from 42.5 to 49.0 ps (rising edge,
+  smallest slew). In the views check, shift at FF now has its worst hold at
+  ``scan_en``, +11.1 ps.
+* Memories after a scan test: shift leaves them as they were, but capture
+  cycles can still write them (see Test below).
+
 Placement and abutment
 ----------------------
 
@@ -88,8 +106,10 @@ with ``scan_en`` high. The chains invert, since the ASAP7 scan flops give only
 QN. The March C- BIST is started by a rising edge of ``bist_run`` or by the
 ``BIST`` register, and reports on ``bist_done`` and ``bist_pass``. After a
 BIST run the codebooks and sign memories hold zeros and must be loaded again.
-Scan shift also writes the memories, because their enables follow the
-shifted flops, so they must be loaded again after any scan test as well.
+Since release 1.1 every macro enable is held low while ``scan_en`` is high,
+so scan shift leaves the memories as they were. The capture cycles run with
+``scan_en`` low and can write any macro, so after a scan test both domains
+must be reset and the codebooks and sign words of both sets loaded again.
 
 Software sequence
 -----------------

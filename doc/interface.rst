@@ -320,6 +320,13 @@ Conflicts between requests
        start is refused with SLVERR.
    * - ``bist_run`` and ``BIST.START`` together, or a start while BIST runs
      - One test runs. A start during a test is ignored.
+   * - ``scan_en`` high while a load, a lookup or the memory test asks for a
+       macro
+     - The macro is not enabled, so nothing is written or read and its
+       contents stay as they were. A load taken in that time completes at the
+       control port without its word. Both domains must be reset after a
+       scan test, and the codebooks and signs loaded again, since capture
+       cycles run with ``scan_en`` low and can write any macro.
    * - Any access to a core register or window during a core reset
      - SLVERR, no effect.
 
@@ -390,8 +397,9 @@ Test pins
      - Description
    * - ``scan_en``
      - in
-     - Scan shift enable. Every clock gate passes the clock while it is high.
-       Held at 0 in functional and BIST modes.
+     - Scan shift enable. While it is high every clock gate passes the
+       clock and every macro enable is held low, so shift neither reads nor
+       writes the memories. Held at 0 in functional and BIST modes.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - Sixteen scan chains, stitched in layout. In the RTL ``scan_out`` is 0.

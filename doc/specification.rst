@@ -279,8 +279,9 @@ Memories
      - sign memories, one a set
      - ``vqd_sign_ram``
 
-Each wrapper holds the multiplexer that gives the macro to the BIST. A
-macro's enable is high only in a cycle in which it is read or written: the
+Each wrapper holds the multiplexer that gives the macro to the BIST, and
+after it the gate that holds the macro's enables low while ``scan_en`` is
+high. A macro's enable is high only in a cycle in which it is read or written: the
 FIFO macros only when the bypass is not taken, each bank once a lookup or a
 load write, and each sign memory once a block. The residual banks stay
 disabled for the whole of a single-stage tensor. The kit's views of these
@@ -370,6 +371,21 @@ to within one flop, with no chain ending on a synchronizer's first stage. The
 scan flops give QN only, so the chains invert. ``scan_en`` gets a buffer
 tree.
 
+While ``scan_en`` is high no macro is enabled. Each memory wrapper ANDs its
+macro's enables with the inverse of ``scan_en`` after the BIST multiplexer,
+so the chip enable of every codebook bank and sign memory and the write and
+read enables of both FIFO register files stay low, whatever the functional
+port or the memory test asks. Scan shift therefore leaves every macro's
+contents and read data as they were.
+
+The capture cycles of a scan test run with ``scan_en`` low, so the enables
+then follow the flops' scanned-in state. Each capture clock can read or write
+one word of every macro, at a scanned-in address and with scanned-in data,
+and a scan test with capture cycles can change any macro's contents. After a
+scan test, software must reset both domains and load the codebooks and the
+sign words of both sets again before the next tensor, as after a BIST run.
+The FIFO needs nothing, because the core reset empties it.
+
 Size and outline
 ----------------
 
@@ -433,6 +449,14 @@ RTL freeze
 The RTL is frozen as of commit 7761686, the last change to ``rtl/``, and the
 outline above is fixed with it. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded with that reason.
+
+Release 1.0's RTL and testbench stay as they were released. A change after
+release is an ECO: a patch in ``eco/`` that make applies to a copy, with its
+layout built as a scripted stage on release 1.0's routed database. ECO 1
+(release 1.1) adds the ``scan_en`` gate to the three memory wrappers and the
+wire from each unit's ``scan_en`` to its wrappers, as the scan section above
+gives. Its reason is finding E1 of the design review, a bench run that fails
+on release 1.0.
 
 Floorplan
 ---------
