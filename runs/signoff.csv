@@ -18,3 +18,22 @@ gurkha_vqd,setup_slack_ns,0.017731
 gurkha_vqd,synth_cells,47936
 gurkha_vqd,timed_endpoints,76083
 gurkha_vqd,wire_length_um,383442
+gurkha_vqd-eco1,bench_conflict_free_wpc,32
+gurkha_vqd-eco1,bench_latency_cycles,17
+gurkha_vqd-eco1,bench_partial_wpc,16
+gurkha_vqd-eco1,bench_sustained_wpc,26.14
+gurkha_vqd-eco1,bench_window_end_ns,15091
+gurkha_vqd-eco1,bench_window_start_ns,13211
+gurkha_vqd-eco1,cell_area_um2,9468.22
+gurkha_vqd-eco1,core_area_um2,25975.8
+gurkha_vqd-eco1,die_area_um2,26689.5
+gurkha_vqd-eco1,excepted_endpoints,18
+gurkha_vqd-eco1,exceptions,6
+gurkha_vqd-eco1,hold_slack_ns,0.012356
+gurkha_vqd-eco1,max_delays_ns,6
+gurkha_vqd-eco1,period_ns,1
+gurkha_vqd-eco1,power_mw,90.2757
+gurkha_vqd-eco1,setup_slack_ns,0.017731
+gurkha_vqd-eco1,synth_cells,48060
+gurkha_vqd-eco1,timed_endpoints,76069
+gurkha_vqd-eco1,wire_length_um,383522

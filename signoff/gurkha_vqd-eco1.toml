@@ -46,3 +46,10 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 52
+
+# FAULTS
+# The bench must catch a sign memory whose enable is not held by scan_en.
+[[fault]]
+name = "sign_enable_ungated"
+build = "make eco-sources && sed -i 's/) & ~scan_en;/);/' build/eco/src/rtl/vqd_sign_ram.sv"
+fails = "bench"
