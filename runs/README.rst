@@ -10,9 +10,10 @@ and DRC the detailed router's count. The macros have typical views only, so
 every figure that crosses them is an estimate. Area is the standard-cell area
 without taps.
 
-``signoff.csv`` holds the main figures of the last whole sign-off run, as
-``signoff run --record`` wrote them; rc-1 is that run, and its figures equal
-route-4's.
+``signoff.csv`` holds the main figures of the last whole sign-off run of
+each configuration, as ``signoff run --record`` wrote them: rc-1 for release
+1.0 (``gurkha_vqd``), whose figures equal route-4's, and eco-1 for the ECO
+(``gurkha_vqd-eco1``).
 
 .. list-table::
    :header-rows: 1
@@ -170,6 +171,28 @@ route-4's.
      - 9466.5
      - `release-1.0.rst`_
 
+   * - release-1.0-again
+     - 53d28ac
+     - release 1.0's sign-off on its layout as make rebuilds it
+     - 17.7
+     - 0.0
+     - 12.4
+     - 0
+     - 0
+     - 9466.5
+     - `eco-1.rst`_
+   * - eco-1
+     - 3c9a284
+     - ECO stage on release 1.0's routed database, whole sign-off with the
+       record, own checks
+     - 17.7
+     - 0.0
+     - 12.4
+     - 0
+     - 0
+     - 9468.2
+     - `eco-1.rst`_
+
 .. _placement-timing.rst: placement-timing.rst
 .. _power-grid.rst: power-grid.rst
 .. _floorplan-fault.rst: floorplan-fault.rst
@@ -180,3 +203,4 @@ route-4's.
 .. _worst-paths.rst: worst-paths.rst
 .. _clock-tree.rst: clock-tree.rst
 .. _views-check.rst: views-check.rst
+.. _eco-1.rst: eco-1.rst
