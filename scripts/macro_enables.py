@@ -26,15 +26,13 @@ def read_case(path):
     return tensors
 
 
-def read_log(path, problems):
+def read_macros(path, text, prefix, line_format, problems):
+    """Counts of each macro from the lines that start with prefix, by role."""
     macros = {}
-    text = open(path).read()
-    if not re.search(r"^BENCH PASS$", text, re.M) or re.search(r"^BENCH FAIL", text, re.M):
-        problems.append(f"{path}: the bench run did not pass")
     for line in text.splitlines():
-        if not line.startswith("MACRO"):
+        if not line.startswith(prefix):
             continue
-        match = MACRO_LINE.match(line)
+        match = line_format.match(line)
         if not match:
             problems.append(f"{path}: unparsed line: {line}")
             continue
@@ -47,8 +45,15 @@ def read_log(path, problems):
     for role, count in COUNTS.items():
         found = sum(1 for entry in macros.values() if entry[0] == role)
         if found != count:
-            problems.append(f"{path}: {found} {role} macros, expected {count}")
+            problems.append(f"{path}: {found} {role} macros in its {prefix} lines, expected {count}")
     return macros
+
+
+def read_log(path, problems):
+    text = open(path).read()
+    if not re.search(r"^BENCH PASS$", text, re.M) or re.search(r"^BENCH FAIL", text, re.M):
+        problems.append(f"{path}: the bench run did not pass")
+    return read_macros(path, text, "MACRO", MACRO_LINE, problems)
 
 
 def check_run(name, log, case, problems):
@@ -99,24 +104,7 @@ def check_shift(log, problems):
     text = open(log).read()
     if not re.search(r"^PASS scan shift", text, re.M):
         problems.append(f"{log}: the scan shift did not pass")
-    macros = {}
-    for line in text.splitlines():
-        if not line.startswith("SHIFT MACRO"):
-            continue
-        match = SHIFT_LINE.match(line)
-        if not match:
-            problems.append(f"{log}: unparsed line: {line}")
-            continue
-        path_name = match.group(1)
-        role = next((role for role, pattern in ROLES if pattern.search(path_name)), None)
-        if role is None:
-            problems.append(f"{log}: no role for macro {path_name}")
-            continue
-        macros[path_name] = (role, *map(int, match.groups()[1:]))
-    for role, count in COUNTS.items():
-        found = sum(1 for entry in macros.values() if entry[0] == role)
-        if found != count:
-            problems.append(f"{log}: {found} {role} macros in the shift window, expected {count}")
+    macros = read_macros(log, text, "SHIFT MACRO", SHIFT_LINE, problems)
 
     print(f"\nscan shift: {log}")
     print(f"{'macro':<58} {'edges':>7} {'enabled':>7} {'unknown':>7}  verdict")
