@@ -112,7 +112,7 @@ signoff-ci:
 
 # The whole sign-off on the product, release 1.0 with the ECO applied, then
 # the project's own checks on it.
-signoff: final eco eco-slack views
+signoff: final eco eco-synth eco-slack views
 	$(SIGNOFF_PRODUCT) $(SIGNOFF_OPTIONS)
 	$(MAKE) --no-print-directory checks
 
