@@ -170,7 +170,6 @@ each configuration, as ``signoff run --record`` wrote them: rc-1 for release
      - 0
      - 9466.5
      - `release-1.0.rst`_
-
    * - release-1.0-again
      - 53d28ac
      - release 1.0's sign-off on its layout as make rebuilds it
@@ -185,6 +184,17 @@ each configuration, as ``signoff run --record`` wrote them: rc-1 for release
      - 3c9a284
      - ECO stage on release 1.0's routed database, whole sign-off with the
        record, own checks
+     - 17.7
+     - 0.0
+     - 12.4
+     - 0
+     - 0
+     - 9468.2
+     - `eco-1.rst`_
+   * - release-1.1
+     - 3a8a9aa
+     - release 1.0's layout, the ECO, release sign-off and own checks from
+       an empty build
      - 17.7
      - 0.0
      - 12.4

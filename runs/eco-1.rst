@@ -277,6 +277,36 @@ planted faults (``bist_pass 0`` after 2,583 to 2,588 cycles). The equivalence
 of the ECO's final netlist with the patched RTL (``make eco-equivalence``)
 was proved, with ``scan_en`` held at 0.
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 3a8a9aa. Run release-1.1 was ``make signoff
+SIGNOFF_OPTIONS=--release`` from an empty build folder in a clean clone of
+it, on 8 threads. It rebuilt release 1.0's layout with the same final DEF
+(sha256 f8de5c08...), applied the ECO with the same final DEF as eco-1
+(sha256 894207e9...), signed off the ECO as a release and passed every own
+check, in 54 minutes.
+
+::
+
+    PASS  frozen       6 of 6 items passed, 145 s
+    PASS  gatesim      24 of 24 items passed, 1300 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 56 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS gurkha_vqd-eco1: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+The lock check has nothing to compare in a clone outside the project's
+folder. It passed in eco-1 and in the working copy (``signoff lock``: 0 of
+38 locked files missing or changed). Every own check gave the figures of
+eco-1 above. A first try on commit 17c7b51 stopped at sign-off because
+``make signoff`` did not build the patched copies and the reference netlist
+from an empty folder. Commit 3a8a9aa adds them to its prerequisites.
+
+The CI script, ``.ci/run`` in a clean clone of 17c7b51 with 4 threads,
+passed its 9 steps in 11 minutes, the ECO's bench, mutants and coverage and
+``make eco-before`` among them.
+
 Not run, and weaknesses
 -----------------------
 
