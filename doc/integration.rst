@@ -5,6 +5,20 @@ gurkha_vqd is placed 16 times, once beside each matrix engine, as a flat hard
 macro. These notes list what the accelerator top must provide and what it
 gets. Port behaviour and registers are in the interface note.
 
+Release 2.0
+-----------
+
+Release 2.0 gates each macro's clock pin with that macro's accesses, so an
+idle slice no longer clocks its twelve memories. It is a new layout of the
+patched netlist on release 1.1's floorplan. For the top:
+
+* Pins, pin order, outline, macro placement, power grid, routing layers and
+  the reserved M7 tracks are those of release 1.1, so the LEF abstract has
+  the same pins and obstructions.
+* Timing views are written again from the new layout. The port budgets are
+  unchanged, but every arc's figures change with the new tree and placement.
+* Idle power falls by the macros' clock power (see Idle power budget).
+
 Release 1.1
 -----------
 
@@ -279,6 +293,18 @@ capacitance and not the port's wire.
 
 Idle power budget
 -----------------
+
+From release 2.0 the macros are clocked only on their accesses. The plan is
+that in each of the two stalls the macros draw at most 10% of their
+full-load Liberty power (40.3 mW in release 1.0's record, so at most 4.0 mW),
+and that the residual banks draw at most 1% of theirs during single-stage
+tensors. A stalled slice should then need about 27 mW at the typical corner
+(standard cells about 3 mW, macros at most 4 mW, and the fixed 20 mW that the
+limits add for the macros), or about 0.43 W for 16 slices, against about
+62 mW and 1 W in release 1.1. The release record gives the measured figures.
+
+Releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~
 
 The idle targets count standard-cell power only, and the block meets them
 in both stalls. The macros, whose clock pins follow their units' root gates,

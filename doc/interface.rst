@@ -329,6 +329,11 @@ Conflicts between requests
        cycles run with ``scan_en`` low and can write any macro.
    * - Any access to a core register or window during a core reset
      - SLVERR, no effect.
+   * - A cycle in which a macro is neither read nor written (release 2.0)
+     - The macro's clock pin gets no edge, and its read data and contents
+       stay as they were. This holds in every mode but scan shift, in which
+       the macro is clocked and not enabled. It is seen at no port, only in
+       power.
 
 Resets
 ------
@@ -398,8 +403,9 @@ Test pins
    * - ``scan_en``
      - in
      - Scan shift enable. While it is high every clock gate passes the
-       clock and every macro enable is held low, so shift neither reads nor
-       writes the memories. Held at 0 in functional and BIST modes.
+       clock, the macros' own gates included, and every macro enable is held
+       low, so shift neither reads nor writes the memories. Held at 0 in
+       functional and BIST modes.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - Sixteen scan chains, stitched in layout. In the RTL ``scan_out`` is 0.

@@ -281,12 +281,52 @@ Memories
 
 Each wrapper holds the multiplexer that gives the macro to the BIST, and
 after it the gate that holds the macro's enables low while ``scan_en`` is
-high. A macro's enable is high only in a cycle in which it is read or written: the
+high. From release 2.0 each wrapper also gates its macro's clock (see Macro
+clock gates below). A macro's enable is high only in a cycle in which it is read or written: the
 FIFO macros only when the bypass is not taken, each bank once a lookup or a
 load write, and each sign memory once a block. The residual banks stay
 disabled for the whole of a single-stage tensor. The kit's views of these
 macros are typical only, so their timing figures are estimates and they
 carry a 10% derate.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+From release 2.0 every macro clock pin has a ``vqd_icg`` of its own in the
+memory wrapper, so that a macro sees a clock edge only in a cycle that reads
+or writes it. The codebook and sign wrappers gate ``clk`` with the macro's
+chip enable, and the FIFO wrapper gates ``wclk`` with the write enable and
+``rclk`` with the read enable, which makes 14 gates for the 12 macros. Each
+gate's enable is taken after the BIST multiplexer and before the ``scan_en``
+term of the scan section, so it is the functional request or the memory
+test's registered command. Each gate's test enable is ``scan_en``. The
+wrapper's own flops (the test command and read check registers) stay on the
+unit clock.
+
+The macros behave exactly as before at their pins in every cycle that
+accesses them, and an idle macro keeps its read data and contents whether it
+is clocked or not, so the change is invisible at the block's ports. It takes
+the macros' clock power with the accesses: with the output stalled no bank
+and no sign memory is read, with the input starved the FIFO halves are
+neither written nor read, and the residual banks get no clock edge at all
+during a single-stage tensor.
+
+The enable is the same signal that drives the macro's enable pin, and it must
+be valid at the gate before the rising edge of the gate's clock pin, less the
+gate's setup time, in the cycle before the access edge. The gate sits one
+gate delay (about 80 ps at SS into the macro's 26 fF clock pin) ahead of the
+macro, and the macro pin is placed at the level of its unit's flops, within
+20 ps of their mean arrival at SS. An enable path therefore has the cycle
+less the 30 ps uncertainty and about 80 ps of lead, so about 850 ps at SS
+from its launching flop's clock edge. An enable that misses this is taken a
+cycle earlier in the RTL, never relaxed by a constraint.
+
+In BIST mode the gates open for exactly the cycles in which the March test
+reads or writes each macro, and a 128-word macro that has finished waits
+without a clock. In scan shift every gate passes the clock, as every clock
+gate of the block does, while the enable pins stay low, so shift neither
+reads nor writes a macro. Capture cycles run with ``scan_en`` low, and each
+gate then follows the scanned-in state of its enable, as the enable pin does.
 
 BIST
 ~~~~
@@ -359,8 +399,9 @@ register in the unit, set one cycle ahead of the work. Inside each unit, each
 pipeline stage of each lane group has a second gate enabled by that stage's
 incoming valid (and the advance signal), which is registered and therefore
 known a cycle ahead. Clock power then follows the data rate, which the
-partial-load target needs. Every gate is a ``vqd_icg`` with its test enable
-on ``scan_en``.
+partial-load target needs. From release 2.0 each macro clock pin has a third
+gate of its own, enabled by that macro's access (see Macro clock gates).
+Every gate is a ``vqd_icg`` with its test enable on ``scan_en``.
 
 Scan
 ~~~~
@@ -457,6 +498,15 @@ layout built as a scripted stage on release 1.0's routed database. ECO 1
 wire from each unit's ``scan_en`` to its wrappers, as the scan section above
 gives. Its reason is finding E1 of the design review, a bench run that fails
 on release 1.0.
+
+Release 2.0 adds a second patch, applied after ECO 1's, which puts a clock
+gate in front of each macro clock pin (see Macro clock gates). Its reason is
+the power record of release 1.0: the macros drew 97% of their full-load
+power with the output stalled and 31% with the input starved. A gate in
+front of a routed tree can be neither balanced nor timed well, so release
+2.0 is a new layout of the patched netlist on release 1.1's floorplan:
+ports, pins, pin order, outline, macro placement, power grid, routing layers
+and the reserved M7 tracks stay as they are.
 
 Floorplan
 ---------
