@@ -236,3 +236,118 @@ the architecture beyond the wrappers and had no second review of its own.
        patched RTL and in the gate-level runs, and every macro is enabled on
        0 of 813 shift edges
 
+
+Release 2.0
+-----------
+
+Release 2.0 gates each macro's clock with its accesses. The clock structure
+changes, so the changed specification had a fresh review of its own, from the
+requirements and the specification only, before the RTL patch. It found no
+case of wrong data or a hang. Its ten findings and what we did with each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 19 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The enable budget did not follow from its own terms (1000 - 30 - 80
+       is 890 ps, not 850) and left out the 20 ps placement term, the gate's
+       setup, launch skew and the derate. Enables launched in another unit
+       (the sign memories' advance register) had no term at all. An 800 ps
+       enable path would pass the written budget and fail sign-off.
+     - medium
+     - The specification gives every term, about 820 ps before the derate,
+       names the enables launched outside their unit, and says that a miss
+       is mended in the RTL patch.
+     - sign-off timing of every enable pin; the enable slack of the clock
+       tree report
+     - PENDING
+   * - G2
+     - A read that loses its edge returns the word of the read before. With
+       solid words every read in a March element expects that word, so a
+       lost read edge is seen only at the first read of an element (4 of 640
+       reads a macro). A gate held open is not seen by the March test or by
+       scan at all.
+     - medium
+     - None in the design: the March test is release 1.0's and stays. The
+       bench's data checks see a lost edge in function, and its edge counts
+       see a gate held open (sign-off fault ``sign_gate_open``). The escape
+       in production test is listed.
+     - bench runs with edge counts; sign-off fault ``sign_gate_open``
+     - PENDING
+   * - G3
+     - A residual codebook load, or the residual lookups of a two-stage
+       tensor that follows, reaches the residual banks while a single-stage
+       tensor is still in use, so "no edge during a single-stage tensor" can
+       fail in a correct design.
+     - medium
+     - The rule is stated per beat, and the count is taken in a run of
+       single-stage tensors with no residual load, over its power window.
+     - bench run ``test=partial`` with edge counts; ``make check-enables``
+     - PENDING
+   * - G4
+     - "With the output stalled no bank is read" holds only once the FIFO
+       and window have filled, and the idle window and the macros' power
+       figure were not defined, so the saving could not be shown.
+     - medium
+     - The specification states the claims in steady state over the bench's
+       power window, and the release record gives the macros' Liberty power
+       per kind in each power run before and after.
+     - power runs ``idle``, ``idle_full``, ``partial`` and ``workload``
+     - PENDING
+   * - G5
+     - The reset term ORed into "every clock gate" would clock every macro
+       in reset, or raise an enable pin, if applied to the macro gates.
+     - low
+     - The rule is narrowed to gates with flops behind them. The macro gates
+       have no reset term.
+     - specification; the RTL patch adds none
+     - fixed in the specification
+   * - G6
+     - The macro gate's clock source and the root gates in BIST were not
+       given. Fed from a lane-group gate, a sign load while the datapath is
+       idle would lose its edge, and BIST would clock no macro.
+     - low
+     - Each macro gate is fed from its unit's root-gated clock, and the
+       roots are open in BIST as in release 1.0.
+     - bench runs ``test=control`` (loads while idle) and ``test=bist``
+     - PENDING
+   * - G7
+     - The FIFO's two gated clocks may be 40 ps apart, and a read and a
+       write of one address in one cycle would have no defined result.
+     - low
+     - No such cycle occurs: a full FIFO takes no write and the memory test
+       uses one port a cycle. The macro model returns X for it, so a bench
+       run would show it.
+     - every bench run with the macro models
+     - PENDING
+   * - G8
+     - The macro's behaviour on an edge with its enables low was not stated,
+       and the claims about scan shift and idle read data rest on it.
+     - low
+     - Stated: contents and read data stay. The edge check counts edges in
+       shift apart.
+     - scan shift check; ``test=scan_keep``
+     - PENDING
+   * - G9
+     - "An all-zero and an all-one word as backgrounds" read as two passes,
+       the second of which would leave every word 1.
+     - low
+     - The text says one pass writing solid words, which ends with every
+       word 0, as the design does.
+     - bench run ``test=bist``
+     - fixed in the specification
+   * - G10
+     - The specification said every change after release is a scripted
+       stage on release 1.0's routed database, which release 2.0 is not.
+     - low
+     - The rule now covers changes that keep the clock structure. Release
+       2.0 is named a new layout, with what it keeps and how that is checked.
+     - sign-off ``frozen``; ``make gates-check-floorplan``
+     - PENDING

@@ -284,8 +284,9 @@ after it the gate that holds the macro's enables low while ``scan_en`` is
 high. From release 2.0 each wrapper also gates its macro's clock (see Macro
 clock gates below). A macro's enable is high only in a cycle in which it is read or written: the
 FIFO macros only when the bypass is not taken, each bank once a lookup or a
-load write, and each sign memory once a block. The residual banks stay
-disabled for the whole of a single-stage tensor. The kit's views of these
+load write, and each sign memory once a block. No residual lookup is issued
+for a beat of a single-stage tensor, so the residual banks stay disabled
+while only single-stage tensors run and no residual codebook is loaded. The kit's views of these
 macros are typical only, so their timing figures are estimates and they
 carry a 10% derate.
 
@@ -299,40 +300,60 @@ chip enable, and the FIFO wrapper gates ``wclk`` with the write enable and
 ``rclk`` with the read enable, which makes 14 gates for the 12 macros. Each
 gate's enable is taken after the BIST multiplexer and before the ``scan_en``
 term of the scan section, so it is the functional request or the memory
-test's registered command. Each gate's test enable is ``scan_en``. The
-wrapper's own flops (the test command and read check registers) stay on the
-unit clock.
+test's registered command. Each gate's test enable is ``scan_en``. The gates
+are fed from their unit's root-gated clock, the clock of the wrapper's own
+flops (the test command and read check registers), and not from a lane-group
+gate. They have no reset term, because no flop sits behind them.
 
-The macros behave exactly as before at their pins in every cycle that
-accesses them, and an idle macro keeps its read data and contents whether it
-is clocked or not, so the change is invisible at the block's ports. It takes
-the macros' clock power with the accesses: with the output stalled no bank
-and no sign memory is read, with the input starved the FIFO halves are
-neither written nor read, and the residual banks get no clock edge at all
-during a single-stage tensor.
+A macro does nothing on an edge with its enables low: its contents and read
+data stay as they were, as in the simulation models. The macros therefore
+behave as before at their pins in every cycle, and the change is invisible at
+the block's ports. The FIFO never reads and writes one address in one cycle,
+since a full FIFO takes no write and the memory test uses one port a cycle,
+so the two gated clocks of a FIFO macro need no relation beyond the timing
+of each port.
 
-The enable is the same signal that drives the macro's enable pin, and it must
-be valid at the gate before the rising edge of the gate's clock pin, less the
-gate's setup time, in the cycle before the access edge. The gate sits one
-gate delay (about 80 ps at SS into the macro's 26 fF clock pin) ahead of the
-macro, and the macro pin is placed at the level of its unit's flops, within
-20 ps of their mean arrival at SS. An enable path therefore has the cycle
-less the 30 ps uncertainty and about 80 ps of lead, so about 850 ps at SS
-from its launching flop's clock edge. An enable that misses this is taken a
-cycle earlier in the RTL, never relaxed by a constraint.
+The gates take the macros' clock power with the accesses. The following hold
+in steady state, once a stall has filled the FIFO and the window or the
+input has drained the pipeline, over the bench's power window of each run:
 
-In BIST mode the gates open for exactly the cycles in which the March test
-reads or writes each macro, and a 128-word macro that has finished waits
-without a clock. In scan shift every gate passes the clock, as every clock
-gate of the block does, while the enable pins stay low, so shift neither
-reads nor writes a macro. Capture cycles run with ``scan_en`` low, and each
-gate then follows the scanned-in state of its enable, as the enable pin does.
+* With the output stalled no bank, sign memory or FIFO port is accessed, so
+  no macro is clocked.
+* With the input starved the FIFO halves are neither written nor read, and
+  no bank or sign memory is accessed.
+* No residual lookup is issued for a beat of a single-stage tensor. In a run
+  of single-stage tensors with no load into a residual codebook, the four
+  residual banks get no clock edge at all.
+
+The enable is the same signal that drives the macro's enable pin. It must be
+valid at the gate's enable pin before the rising edge at the gate's clock pin,
+less the gate's setup time, in the cycle before the access edge. The macro
+pin is placed at the level of its unit's flops, within 20 ps of their mean
+arrival at SS, and the gate sits one gate delay (60 to 100 ps at SS into the
+macro's 26 fF clock pin, by its size) ahead of it. At 1 GHz at SS an enable
+path from a flop at its unit's mean arrival therefore has the period less the
+30 ps uncertainty, up to 120 ps of lead and the gate's setup time, which
+leaves about 820 ps before the 5% derate. A launching flop that is late
+against the mean costs its lateness on top. The sign memory enables start at
+the output buffer's advance register, in another unit, and the FIFO read
+enable at the gather's dispatch ready, so their skew counts too. Sign-off
+times every enable path, and an enable that misses is mended in the RTL
+patch, never by a constraint.
+
+In BIST mode the units' root gates are open as in release 1.0, and the macro
+gates open for exactly the cycles in which the March test reads or writes
+each macro. A 128-word macro that has finished waits without a clock. In scan
+shift every gate passes the clock, as every clock gate of the block does,
+while the enable pins stay low, so shift neither reads nor writes a macro.
+These edges are the only ones without an access. Capture cycles run with
+``scan_en`` low, and each gate then follows the scanned-in state of its
+enable, as the enable pin does.
 
 BIST
 ~~~~
 
-The BIST runs March C- on all twelve macros in parallel, with an all-zero and
-an all-one word as backgrounds:
+The BIST runs one pass of March C- on all twelve macros in parallel, writing
+and reading solid words (all zeros or all ones):
 
 .. code-block:: text
 
@@ -374,8 +395,9 @@ Every register has a synchronous reset or none (data registers behind a
 valid), because the ASAP7 scan flops have no asynchronous reset. The
 synchronizer's second stage already forces the port readies and valids low,
 one cycle before the reset tree reaches the logic, and the synchronized reset
-is ORed into the enable of every clock gate, so that a reset reaches flops
-behind a closed gate. The minimum lengths in the interface note cover the
+is ORed into the enable of every clock gate with flops behind it, so that a
+reset reaches flops behind a closed gate. The macro gates of release 2.0
+have no flops behind them and no reset term. The minimum lengths in the interface note cover the
 synchronizer, the reset tree, the gate opening and the pipeline flush.
 
 .. list-table::
@@ -492,8 +514,9 @@ outline above is fixed with it. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded with that reason.
 
 Release 1.0's RTL and testbench stay as they were released. A change after
-release is an ECO: a patch in ``eco/`` that make applies to a copy, with its
-layout built as a scripted stage on release 1.0's routed database. ECO 1
+release is a patch in ``eco/`` that make applies to a copy. A change that
+leaves the clock structure alone is an ECO, with its layout built as a
+scripted stage on release 1.0's routed database. ECO 1
 (release 1.1) adds the ``scan_en`` gate to the three memory wrappers and the
 wire from each unit's ``scan_en`` to its wrappers, as the scan section above
 gives. Its reason is finding E1 of the design review, a bench run that fails
@@ -504,9 +527,11 @@ gate in front of each macro clock pin (see Macro clock gates). Its reason is
 the power record of release 1.0: the macros drew 97% of their full-load
 power with the output stalled and 31% with the input starved. A gate in
 front of a routed tree can be neither balanced nor timed well, so release
-2.0 is a new layout of the patched netlist on release 1.1's floorplan:
-ports, pins, pin order, outline, macro placement, power grid, routing layers
-and the reserved M7 tracks stay as they are.
+2.0 is a new layout of the patched netlist on release 1.1's floorplan, not
+an ECO. Ports, pins, pin order, outline, macro placement, power grid, routing
+layers and the reserved M7 tracks stay as they are. Its sign-off holds the
+ports, pins, pin order and outline to release 1.1's final layout, and the
+floorplan check holds the rest to the same scripts and settings.
 
 Floorplan
 ---------
