@@ -28,7 +28,8 @@ endef
 FORCE:
 
 .PHONY: all ci signoff signoff-ci synth floorplan place equivalence early check-floorplan cts route final views clean
-all: place equivalence early check-floorplan final eco eco-equivalence views
+all: place equivalence early check-floorplan final eco eco-equivalence gates gates-equivalence gates-early \
+    gates-check-floorplan views
 
 # SYNTHESIS
 NETLIST := $(BUILD)/synth/gurkha_vqd.v
@@ -110,21 +111,32 @@ early: $(RESULTS)/3_place.odb
 signoff-ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 
-# The whole sign-off on the product, release 1.0 with the ECO applied, then
-# the project's own checks on it.
-signoff: final eco eco-synth eco-slack views
+# The whole sign-off on the product, release 2.0, then the project's own
+# checks on it. Its frozen start is release 1.1's final layout, which is
+# built first.
+signoff: eco gates views
 	$(SIGNOFF_PRODUCT) $(SIGNOFF_OPTIONS)
 	$(MAKE) --no-print-directory checks
+
+# Release 1.1's own sign-off, release 1.0 with ECO 1 applied, as make
+# rebuilds it.
+.PHONY: signoff-1.1
+signoff-1.1: final eco eco-synth eco-slack
+	signoff run signoff/gurkha_vqd-eco1.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
 
 # Release 1.0's own sign-off, on its layout as make rebuilds it.
 .PHONY: signoff-1.0
 signoff-1.0: final
 	$(SIGNOFF) $(SIGNOFF_OPTIONS)
 
-# The ECO's RTL, bench, mutants and coverage on the patched copies.
-.PHONY: signoff-eco-ci
+# ECO 1's and release 2.0's RTL, bench, mutants and coverage on their
+# patched copies.
+.PHONY: signoff-eco-ci signoff-gates-ci
 signoff-eco-ci: eco-sources
-	$(SIGNOFF_PRODUCT) --only design,bench,mutants,coverage --out $(BUILD)/signoff-eco-ci
+	signoff run signoff/gurkha_vqd-eco1.toml -j $(THREADS) --only design,bench,mutants,coverage --out $(BUILD)/signoff-eco-ci
+
+signoff-gates-ci: gates-sources
+	$(SIGNOFF_PRODUCT) --only design,bench,mutants,coverage --out $(BUILD)/signoff-gates-ci
 
 # FLOORPLAN AND SCAN RULES
 check-floorplan: $(RESULTS)/3_place.odb
@@ -270,13 +282,129 @@ $(ECO_EQUIVALENCE)/passed: $(ECO_RESULTS)/6_final.gds $(ECO_DESIGN) $(NETLIST) $
 	tail -3 $(ECO_EQUIVALENCE)/run.log
 	touch $@
 
+# RELEASE 2.0: MACRO CLOCK GATES
+# A gate in front of each macro clock pin. Its RTL and bench are copies of
+# release 1.0's with ECO 1's patches and then the gate patches applied, in
+# build/gates/src. The patched RTL is synthesized and laid out again as the
+# flow variant gates, with release 1.0's floorplan, pin, macro and grid
+# scripts unchanged and clock-tree hooks of its own.
+GATES         := $(BUILD)/gates
+GATES_SRC     := $(GATES)/src
+GATES_DESIGN  := $(GATES)/design.json
+GATES_PATCHES := $(ECO_PATCHES) eco/macro_gates_rtl.patch eco/macro_gates_bench.patch
+GATES_RTL     := $(addprefix $(GATES_SRC)/,$(RTL_FILES))
+GATES_NETLIST := $(GATES)/synth/gurkha_vqd.v
+GATES_RESULTS := $(FLOW_BUILD)/results/asap7/gurkha_vqd/gates
+GATES_LOGS    := $(FLOW_BUILD)/logs/asap7/gurkha_vqd/gates
+GATES_REPORTS := $(FLOW_BUILD)/reports/asap7/gurkha_vqd/gates
+LAYOUT_GATES   = $(LAYOUT) DESIGN_CONFIG=$(CURDIR)/flow/gates.mk FLOW_VARIANT=gates
+
+.PHONY: gates-sources gates-synth gates-floorplan gates-place gates-cts gates-route gates gates-equivalence gates-early \
+    gates-check-floorplan
+
+$(STAMPS)/gates-sources: FORCE
+	$(call stamp,$@,$(GATES_PATCHES) design.json $(RTL_FILES) $(shell find tb -type f | sort) scripts/eco_design.py)
+
+$(GATES_DESIGN): $(STAMPS)/gates-sources
+	rm -rf $(GATES_SRC) && mkdir -p $(GATES_SRC)
+	cp -r rtl tb design.json $(GATES_SRC)/
+	for patch in $(GATES_PATCHES); do patch -p1 -s -d $(GATES_SRC) < $$patch; done
+	python3 scripts/eco_design.py $(GATES_SRC) > $@
+
+gates-sources: $(GATES_DESIGN)
+
+$(STAMPS)/gates-synth: FORCE $(GATES_DESIGN)
+	$(call stamp,$@,$(GATES_RTL) tools/synth.tcl constraints/flow.sdc constraints/clocks.sdc constraints/ports.sdc)
+
+$(GATES_NETLIST): $(STAMPS)/gates-synth
+	@mkdir -p $(@D)
+	rm -rf $(GATES)/synth/stages
+	$(call SYNTHESIZE,$@.tmp,$(GATES)/synth/stages,constraints/flow.sdc,$(GATES_RTL)) > $(GATES)/synth/synth.log 2>&1 || { tail -20 $(GATES)/synth/synth.log; exit 1; }
+	mv $@.tmp $@
+	$(call SYNTH_SUMMARY,$(GATES)/synth/synth.log)
+
+gates-synth: $(GATES_NETLIST)
+
+# The variant's stages are those of release 1.0 above, each redone when its
+# inputs' content changes.
+$(STAMPS)/gates-floorplan: FORCE $(GATES_NETLIST)
+	$(call stamp,$@,$(GATES_NETLIST) flow/gates.mk $(filter-out $(NETLIST),$(FLOORPLAN_INPUTS)))
+
+$(GATES_RESULTS)/2_floorplan.odb: $(STAMPS)/gates-floorplan
+	@mkdir -p $(GATES_RESULTS)
+	cp $(GATES_NETLIST) $(GATES_RESULTS)/1_2_yosys.v
+	cp constraints/flow.sdc $(GATES_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_GATES) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	    do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+gates-floorplan: $(GATES_RESULTS)/2_floorplan.odb
+
+$(STAMPS)/gates-place: FORCE $(GATES_RESULTS)/2_floorplan.odb
+	$(call stamp,$@,$(GATES_RESULTS)/2_floorplan.odb $(filter-out $(RESULTS)/2_floorplan.odb,$(PLACE_INPUTS)))
+
+$(GATES_RESULTS)/3_place.odb: $(STAMPS)/gates-place
+	$(LAYOUT_GATES) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	    do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call LAYOUT_SCRIPT,flow/export.tcl,DATABASE=$@ PREFIX=$(GATES_RESULTS)/3_place) > $(GATES_LOGS)/3_6_export.log
+
+gates-place: $(GATES_RESULTS)/3_place.odb
+
+$(STAMPS)/gates-cts: FORCE $(GATES_RESULTS)/3_place.odb
+	$(call stamp,$@,$(GATES_RESULTS)/3_place.odb flow/pre_cts_gates.tcl flow/post_cts_gates.tcl)
+
+$(GATES_RESULTS)/4_cts.odb: $(STAMPS)/gates-cts
+	$(LAYOUT_GATES) do-4_1_cts do-4_cts
+
+gates-cts: $(GATES_RESULTS)/4_cts.odb
+
+$(STAMPS)/gates-route: FORCE $(GATES_RESULTS)/4_cts.odb
+	$(call stamp,$@,$(GATES_RESULTS)/4_cts.odb)
+
+$(GATES_RESULTS)/5_route.odb: $(STAMPS)/gates-route
+	$(LAYOUT_GATES) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+gates-route: $(GATES_RESULTS)/5_route.odb
+
+$(STAMPS)/gates-final: FORCE $(GATES_RESULTS)/5_route.odb
+	$(call stamp,$@,$(GATES_RESULTS)/5_route.odb flow/pre_final.tcl)
+
+$(GATES_RESULTS)/6_final.gds: $(STAMPS)/gates-final
+	$(LAYOUT_GATES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+gates: $(GATES_RESULTS)/6_final.gds
+
+# The placed netlist of the variant against the patched RTL, as for release
+# 1.0 above, and the early sign-off and floorplan rules on its placement.
+GATES_EQUIVALENCE := $(GATES)/equivalence
+
+gates-equivalence: $(GATES_EQUIVALENCE)/passed
+
+$(GATES_EQUIVALENCE)/passed: $(GATES_RESULTS)/3_place.odb $(EQUIVALENCE_JOB)
+	rm -rf $(GATES_EQUIVALENCE) && mkdir -p $(GATES_EQUIVALENCE)/in
+	$(call REFERENCE,$(GATES_EQUIVALENCE)/in/ref.v,$(GATES_RTL),$(addprefix --lib ,$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS))) > $(GATES_EQUIVALENCE)/ref.log 2>&1
+	cp $(GATES_RESULTS)/3_place_functional.v $(GATES_EQUIVALENCE)/in/placed.v
+	cp -r $(GATES)/synth/stages $(GATES_EQUIVALENCE)/in/stages
+	$(EQUIVALENCE_JOB) $(SLOW_LIBS) > $(GATES_EQUIVALENCE)/job.yaml
+	cd $$(realpath $(GATES_EQUIVALENCE)) && { $(call PROVE,job.yaml) > run.log 2>&1 || { tail -20 run.log; exit 1; }; }
+	tail -3 $(GATES_EQUIVALENCE)/run.log
+	touch $@
+
+gates-early: $(GATES_RESULTS)/3_place.odb $(GATES_DESIGN)
+	signoff run signoff/gurkha_vqd-gates.toml -j $(THREADS) --early $(GATES_RESULTS)/3_place.def --out $(BUILD)/signoff-gates-early
+
+gates-check-floorplan: $(GATES_RESULTS)/3_place.odb
+	$(call LAYOUT_SCRIPT,scripts/check_floorplan.tcl,DATABASE=$(GATES_RESULTS)/2_floorplan.odb CONFIG=flow/config.mk)
+	$(call LAYOUT_SCRIPT,scripts/check_floorplan.tcl,DATABASE=$(GATES_RESULTS)/3_place.odb CONFIG=flow/config.mk)
+
 # PRODUCT
-# From release 1.1 on the ECO layout is the product: the hand-off views, the
-# whole sign-off and the own checks take it.
-PRODUCT        := $(ECO_RESULTS)
-PRODUCT_LOGS   := $(ECO_LOGS)
-PRODUCT_CONFIG := signoff/gurkha_vqd-eco1.toml
-PRODUCT_NAME   := gurkha_vqd-eco1
+# From release 2.0 on the gated layout is the product: the hand-off views,
+# the whole sign-off and the own checks take it.
+PRODUCT        := $(GATES_RESULTS)
+PRODUCT_LOGS   := $(GATES_LOGS)
+PRODUCT_CONFIG := signoff/gurkha_vqd-gates.toml
+PRODUCT_NAME   := gurkha_vqd-gates
+PRODUCT_SRC    := $(GATES_SRC)
+PRODUCT_DESIGN := $(GATES_DESIGN)
 
 # VIEWS
 # Hand-off views from the final layout: the GDS, LEF abstract, netlist and
@@ -396,7 +524,8 @@ prove-mutant:
 
 # CI
 # Each step runs even when an earlier one fails, and the tally ends the log.
-CI_STEPS = signoff-ci signoff-eco-ci eco-before prove prove-cases place equivalence early check-floorplan
+CI_STEPS = signoff-ci signoff-eco-ci signoff-gates-ci eco-before gates-before prove prove-cases gates-place gates-equivalence \
+    gates-early gates-check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -465,12 +594,14 @@ $(CLOCK_TREE)/clock_tree_%.log: FORCE
 CELL_MODELS   := $(CHECKS)/cells/asap7sc7p5t.v
 MACRO_MODELS  := models/vqd_fault_pkg.sv models/fakeram7_256x32.sv models/fakeram7_128x64.sv models/fakeregfile_128x64.sv
 BENCH_FILES   ?= $(filter-out $(MACRO_MODELS),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
-CHECK_RTL     ?= $(ECO_RTL)
-CHECK_BENCH   ?= $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+CHECK_RTL     ?= $(addprefix $(PRODUCT_SRC)/,$(RTL_FILES))
+CHECK_BENCH   ?= $(addprefix $(PRODUCT_SRC)/,$(BENCH_FILES))
+ECO_BENCH     := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 RTL_SOURCES    = $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_RTL) $(CHECK_BENCH)
 NETLIST_MODELS = $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST)
 
-$(ECO_RTL) $(addprefix $(ECO_SRC)/,$(BENCH_FILES)): $(ECO_DESIGN) ;
+$(ECO_RTL) $(ECO_BENCH): $(ECO_DESIGN) ;
+$(GATES_RTL) $(addprefix $(GATES_SRC)/,$(BENCH_FILES)): $(GATES_DESIGN) ;
 
 $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(@D)
@@ -493,7 +624,7 @@ check-enables: $(CHECKS)/rtl/workload.log $(CHECKS)/rtl/partial.log $(CHECKS)/sc
 # POWER RATIOS
 # Sign-off's power check runs once for each workload, which the
 # configuration takes from its [vars], and the ratios come from its figures.
-$(BUILD)/power-%/report.json: $(PRODUCT)/6_final.gds $(ECO_DESIGN)
+$(BUILD)/power-%/report.json: $(PRODUCT)/6_final.gds $(PRODUCT_DESIGN)
 	$(SIGNOFF_PRODUCT) --only power -D workload=test=$* --out $(BUILD)/power-$*
 
 POWER_RUNS := workload idle idle_full partial
@@ -517,8 +648,8 @@ $(CHECKS)/gate/bench-%.log: $(NETLIST_MODELS) $(CHECK_BENCH)
 	$(call SIMULATE,$(CHECKS)/gate/bench.f,gurkha_vqd_tb,$(call RANDOM_START,1,gurkha_vqd) +test=$*) > $@.run 2>&1 || { tail -5 $@.run; exit 1; }
 	mv $@.run $@
 
-$(CHECKS)/gate/%.vcd: $(CHECKS)/gate/bench-%.log $(ECO_DESIGN)
-	$(call file_list,$(CHECKS)/gate/dump.f,$(NETLIST_MODELS) $(CHECK_BENCH) $(ECO_SRC)/tb/power/vqd_power_dump.sv)
+$(CHECKS)/gate/%.vcd: $(CHECKS)/gate/bench-%.log $(PRODUCT_DESIGN)
+	$(call file_list,$(CHECKS)/gate/dump.f,$(NETLIST_MODELS) $(CHECK_BENCH) $(PRODUCT_SRC)/tb/power/vqd_power_dump.sv)
 	$(call SIMULATE,$(CHECKS)/gate/dump.f,vqd_power_dump,$(call RANDOM_START,1,gurkha_vqd) +test=$* \
 	    +dump_from_ns=$$(python3 scripts/figure.py $< window_start_ns) +dump_to_ns=$$(python3 scripts/figure.py $< window_end_ns) \
 	    +dump_file=$@) > $(CHECKS)/gate/dump-$*.log 2>&1
@@ -632,8 +763,8 @@ ECO_BEFORE := $(CHECKS)/eco-before
 
 eco-before: $(ECO_DESIGN) $(CELL_MODELS) $(wildcard tests/cases/*.hex)
 	$(NEED_SIMULATOR)
-	$(call file_list,$(ECO_BEFORE)/release.f,$(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(CHECK_BENCH))
-	$(call file_list,$(ECO_BEFORE)/patched.f,$(CELL_MODELS) $(MACRO_MODELS) $(ECO_RTL) $(CHECK_BENCH))
+	$(call file_list,$(ECO_BEFORE)/release.f,$(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(ECO_BENCH))
+	$(call file_list,$(ECO_BEFORE)/patched.f,$(CELL_MODELS) $(MACRO_MODELS) $(ECO_RTL) $(ECO_BENCH))
 	@$(call expect_fail,$(call SIMULATE,$(ECO_BEFORE)/release.f,gurkha_vqd_tb,+test=scan_keep),$(ECO_BEFORE)/release.log,^BENCH FAIL scan_keep)
 	$(call SIMULATE,$(ECO_BEFORE)/patched.f,gurkha_vqd_tb,+test=scan_keep) > $(ECO_BEFORE)/patched.log 2>&1 || { tail -5 $(ECO_BEFORE)/patched.log; exit 1; }
 	grep '^BENCH PASS' $(ECO_BEFORE)/patched.log
