@@ -17,11 +17,13 @@ estimate_parasitics -placement
 
 # MACRO GATE TAPS
 # On a leaf net, a macro's gate would clock the macro one gate delay after
-# the unit's flops. Each gate tries its leaf net and the two nets above it,
-# with each of the sizes below, and keeps the pair that brings the macro's
-# clock pin nearest the mean arrival of its unit's flops. Higher nets are
-# left alone, because a long wire to one of them delays the whole unit.
-# Arrivals are those of the slow corner.
+# the unit's flops. Each gate therefore gets a buffer of its own, placed
+# beside the driver of a net higher up its branch, so that the tree above
+# sees one more small load and no long wire. Each gate tries the leaf net
+# alone and a buffer on each of the four nets above it, with each of the
+# gate sizes below, and keeps the pair that brings the macro's clock pin
+# nearest the mean arrival of its unit's flops. Arrivals are those of the
+# slow corner.
 proc rise_arrival {pin} {
     with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
     set found [regexp -all -inline {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text]
@@ -42,58 +44,96 @@ proc unit_mean {unit} {
     return [expr {$total / $count}]
 }
 
+proc output_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
 set gate_sizes [lmap size {2 2p67DC 3 4 4DC 5 5p33DC 6p67DC 8DC} { set size ICGx${size}_ASAP7_75t_R }]
+set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set gate_names [lsort -unique [lmap entry $::macro_gate_pins { lindex $entry 2 }]]
-set moved 0
-# A gate that joins a small unit's tree delays its flops a little, so a
-# second pass places again every gate that the first left more than 8 ps
-# from the mean.
-foreach pass {1 2} {
-    foreach gate_name $gate_names {
-        set gate [$block findInst $gate_name]
-        set clock_iterm [$gate findITerm CLK]
-        set unit [lindex [split $gate_name .] 0]
-        set mean($unit) [unit_mean $unit]
-        set entry [lsearch -exact -inline -index 2 $::macro_gate_pins $gate_name]
-        set macro_pin [get_pins [lindex $entry 0]/[lindex $entry 1]]
-        if {$pass == 1} {
-            set leaf($gate_name) [$clock_iterm getNet]
-        } elseif {abs([rise_arrival $macro_pin] - $mean($unit)) <= 8} {
-            continue
-        }
+set tapped 0
+foreach gate_name $gate_names {
+    set gate [$block findInst $gate_name]
+    set clock_iterm [$gate findITerm CLK]
+    set unit [lindex [split $gate_name .] 0]
+    set mean [unit_mean $unit]
+    set entry [lsearch -exact -inline -index 2 $::macro_gate_pins $gate_name]
+    set macro_pin [get_pins [lindex $entry 0]/[lindex $entry 1]]
+    set leaf($gate_name) [$clock_iterm getNet]
 
-        set branch [list $leaf($gate_name)]
-        while {1} {
-            set driver ""
-            foreach iterm [[lindex $branch end] getITerms] {
-                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-            }
-            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $branch] > 2} break
-            lappend branch [[$driver findITerm A] getNet]
-        }
+    set branch [list $leaf($gate_name)]
+    while {[llength $branch] < 5} {
+        set driver [output_driver [lindex $branch end]]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        lappend branch [[$driver findITerm A] getNet]
+    }
 
-        set best {}
+    set tap [odb::dbInst_create $block $tap_master "clkbuf_macro_gate_$tapped"]
+    set tap_net [odb::dbNet_create $block "clknet_macro_gate_$tapped"]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    set best {}
+    foreach net $branch {
+        set level [lsearch $branch $net]
+        $clock_iterm disconnect
+        [$tap findITerm A] disconnect
+        if {$level == 0} {
+            $clock_iterm connect $net
+        } else {
+            lassign [[output_driver $net] getLocation] x y
+            $tap setLocation $x $y
+            $tap setPlacementStatus PLACED
+            [$tap findITerm A] connect $net
+            $clock_iterm connect $tap_net
+        }
         foreach size $gate_sizes {
             $gate swapMaster [[ord::get_db] findMaster $size]
-            foreach net $branch {
-                $clock_iterm disconnect
-                $clock_iterm connect $net
-                estimate_parasitics -placement
-                set error [expr {[rise_arrival $macro_pin] - $mean($unit)}]
-                if {![llength $best] || abs($error) < abs([lindex $best 0])} {
-                    set best [list $error $size $net [lsearch $branch $net]]
-                }
+            estimate_parasitics -placement
+            set error [expr {[rise_arrival $macro_pin] - $mean}]
+            if {![llength $best] || abs($error) < abs([lindex $best 0])} {
+                set best [list $error $size $level]
             }
         }
-        lassign $best error size net levels
-        $gate swapMaster [[ord::get_db] findMaster $size]
-        $clock_iterm disconnect
-        $clock_iterm connect $net
-        if {$levels && $pass == 1} { incr moved }
-        puts [format "pass %d macro gate %s: %s, %d levels up, %+.1f ps from the unit mean %.1f" $pass $gate_name $size $levels $error $mean($unit)]
+    }
+    lassign $best error size level
+    $gate swapMaster [[ord::get_db] findMaster $size]
+    $clock_iterm disconnect
+    [$tap findITerm A] disconnect
+    if {$level == 0} {
+        $clock_iterm connect $leaf($gate_name)
+        odb::dbInst_destroy $tap
+        odb::dbNet_destroy $tap_net
+        puts [format "macro gate %s: %s on its leaf, %+.1f ps from the unit mean %.1f" $gate_name $size $error $mean]
+    } else {
+        set net [lindex $branch $level]
+        lassign [[output_driver $net] getLocation] x y
+        $tap setLocation $x $y
+        [$tap findITerm A] connect $net
+        $clock_iterm connect $tap_net
+        incr tapped
+        puts [format "macro gate %s: %s behind a buffer %d levels up, %+.1f ps from the unit mean %.1f" $gate_name $size $level $error $mean]
     }
 }
-puts "Macro gates moved up their branches: $moved"
+puts "Macro gates behind buffers of their own: $tapped"
+
+# A leaf buffer that clocked only a gate now drives nothing, and goes.
+set removed 0
+foreach net_name [lsort -unique [lmap gate_name $gate_names { $leaf($gate_name) getName }]] {
+    set net [$block findNet $net_name]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} break
+        set above [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        set net $above
+    }
+}
+puts "Clock buffers left without loads and removed: $removed"
 estimate_parasitics -placement
 
 # TIMING REPAIR
