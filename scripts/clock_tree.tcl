@@ -249,6 +249,7 @@ foreach gate $gates {
         continue
     }
     lassign [spread $arrivals] low mean high skew
+    set unit_mean($label) $mean
     lappend unit_skews [list $skew "$unit ($label)"]
     puts [format "%-10s %-11s %6d %7.1f %7.1f %7.1f %7.1f %6.1f %7.1f %7.1f" $label $unit [llength $arrivals] \
         [lindex $gclk 1] $low $mean $high $skew {*}$slack]
@@ -283,6 +284,16 @@ foreach key [array names under *,macros] {
     foreach pin $under($key) { set macro_gate([lindex [split $pin /] 0]) [lindex [split $key ,] 0] }
 }
 
+# A macro clock pin's level is its arrival less the mean of its unit's flops.
+# MACRO_LEVEL_PS, where given, bounds it either way. Where a clock gate of
+# its own drives the pin, the setup and hold slack of that gate's enable are
+# listed too.
+set level_limit [expr {[info exists ::env(MACRO_LEVEL_PS)] ? $::env(MACRO_LEVEL_PS) : ""}]
+set levels {}
+set macro_gate_setup {}
+set macro_gate_hold {}
+set level_lines {}
+
 puts ""
 puts "MACROS"
 puts [format "%-44s %-10s %7s %8s %7s %7s %7s %8s %7s %7s" macro gate clock launch diff setup hold capture diff setup]
@@ -311,13 +322,43 @@ foreach macro $macros {
     }
 
     set times {}
+    set unit_gate [expr {[info exists macro_gate($macro)] ? $macro_gate($macro) : ""}]
     foreach pin $clock_pins {
         set arrival [rise_arrival $pin]
         if {![llength $arrival]} {
             lappend faults "macro clock pin [get_full_name $pin] has no clock arrival"
-        } else {
-            lappend times [lindex $arrival 1]
+            continue
         }
+        lappend times [lindex $arrival 1]
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set own_gate [expr {[llength $driver] == 1 && [string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]}]
+        set gate_slacks {}
+        if {$own_gate} {
+            set enable [get_pins [instance_of $driver]/ENA]
+            foreach side {max min} {
+                set value [get_property $enable slack_$side]
+                if {![string is double -strict $value] || abs($value) > 1e6} {
+                    lappend faults "the gate of macro clock pin [get_full_name $pin] has no [dict get {max setup min hold} $side] check on its enable"
+                    set value 0
+                } elseif {$value < 0} {
+                    lappend faults [format "the gate of macro clock pin %s misses its enable's %s check by %.1f ps" [get_full_name $pin] [dict get {max setup min hold} $side] [expr {-$value}]]
+                }
+                lappend gate_slacks $value
+            }
+            lappend macro_gate_setup [lindex $gate_slacks 0]
+            lappend macro_gate_hold [lindex $gate_slacks 1]
+        }
+        if {$unit_gate eq "" || ![info exists unit_mean($unit_gate)]} {
+            lappend faults "macro clock pin [get_full_name $pin] is under no unit with flops"
+            continue
+        }
+        set level [expr {[lindex $arrival 1] - $unit_mean($unit_gate)}]
+        lappend levels $level
+        if {$level_limit ne "" && abs($level) > $level_limit} {
+            lappend faults [format "macro clock pin %s lies %+.1f ps from its unit's mean, beyond %s ps" [get_full_name $pin] $level $level_limit]
+        }
+        lappend level_lines [format "%-50s %-10s %8.1f %8.1f %+7.1f %8s %8s" [get_full_name $pin] $unit_gate [lindex $arrival 1] \
+            $unit_mean($unit_gate) $level {*}[expr {$own_gate ? [lmap value $gate_slacks { format %.1f $value }] : {- -}}]]
     }
     if {![llength $clock_pins]} { lappend faults "macro $macro has no clock pin" }
     set clock_time [expr {[llength $times] == [llength $clock_pins] && [llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : ""}]
@@ -372,6 +413,11 @@ puts ""
 puts "MACRO PARTNERS"
 puts [join $partner_lines \n]
 
+puts ""
+puts "MACRO CLOCK PINS AGAINST THEIR UNITS"
+puts [format "%-50s %-10s %8s %8s %7s %8s %8s" pin unit arrival mean level "gate su" "gate ho"]
+puts [join $level_lines \n]
+
 # VERDICT
 puts ""
 foreach fault $faults { puts "FAIL $fault" }
@@ -393,4 +439,10 @@ lappend summary [format "enable slack at least %.1f setup and %.1f hold" $worst_
 lappend summary [format "%d macros at %.1f to %.1f, partners %+.1f to %+.1f" [llength $macro_arrivals] \
     [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] \
     [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+lappend summary [format "%d macro clock pins %+.1f to %+.1f from their units' means%s" [llength $levels] \
+    [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels] [expr {$level_limit eq "" ? "" : " (limit $level_limit)"}]]
+if {[llength $macro_gate_setup]} {
+    lappend summary [format "%d macro gates, enable slack at least %.1f setup and %.1f hold" [llength $macro_gate_setup] \
+        [tcl::mathfunc::min {*}$macro_gate_setup] [tcl::mathfunc::min {*}$macro_gate_hold]]
+}
 puts "PASS clock tree at $corner (ps): [join $summary {; }]"
