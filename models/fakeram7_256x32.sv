@@ -61,6 +61,17 @@ module fakeram7_256x32 (
     end
   end
 
+  // CLOCK EDGES
+  int clk_pin;
+
+  initial begin
+    clk_pin = vqd_fault_pkg::clock_enter($sformatf("%m"), "clk");
+  end
+
+  always @(posedge clk) begin
+    vqd_fault_pkg::clock_edge(clk_pin, ce_in);
+  end
+
   final begin
     $display("MACRO %m enable_cycles %0d reads %0d writes %0d", enable_cycles, reads, writes);
   end

@@ -76,6 +76,23 @@ module fakeregfile_128x64 (
     end
   end
 
+  // CLOCK EDGES
+  int wclk_pin;
+  int rclk_pin;
+
+  initial begin
+    wclk_pin = vqd_fault_pkg::clock_enter($sformatf("%m"), "wclk");
+    rclk_pin = vqd_fault_pkg::clock_enter($sformatf("%m"), "rclk");
+  end
+
+  always @(posedge wclk) begin
+    vqd_fault_pkg::clock_edge(wclk_pin, wen_in);
+  end
+
+  always @(posedge rclk) begin
+    vqd_fault_pkg::clock_edge(rclk_pin, ren_in);
+  end
+
   final begin
     $display("MACRO %m enable_cycles %0d reads %0d writes %0d", enable_cycles, reads, writes);
   end

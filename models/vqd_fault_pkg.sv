@@ -37,4 +37,45 @@ package vqd_fault_pkg;
     return 1'b0;
   endfunction
 
+  // MACRO CLOCK EDGES
+  // Each macro model enters its clock pins here at time 0 and reports every
+  // rising edge. Edges are counted only while the testbench holds the window
+  // open, and edges while it marks scan shift are counted apart.
+  // verilator lint_off UNUSEDSIGNAL
+  bit     clock_window = 1'b0;
+  bit     clock_shift  = 1'b0;
+  string  clock_path [$];
+  string  clock_pin [$];
+  longint clock_edges [$];
+  longint clock_idle [$];      // enable low at the edge
+  longint clock_unknown [$];   // enable neither high nor low
+  longint clock_shifted [$];
+  // verilator lint_on UNUSEDSIGNAL
+
+  function automatic int clock_enter(string path, string pin);
+    clock_path.push_back(path);
+    clock_pin.push_back(pin);
+    clock_edges.push_back(0);
+    clock_idle.push_back(0);
+    clock_unknown.push_back(0);
+    clock_shifted.push_back(0);
+    return clock_path.size() - 1;
+  endfunction
+
+  function automatic void clock_edge(int pin, logic enable);
+    if (!clock_window) begin
+      return;
+    end
+    if (clock_shift) begin
+      clock_shifted[pin]++;
+    end else begin
+      clock_edges[pin]++;
+      if (enable === 1'b0) begin
+        clock_idle[pin]++;
+      end else if (enable !== 1'b1) begin
+        clock_unknown[pin]++;
+      end
+    end
+  endfunction
+
 endpackage

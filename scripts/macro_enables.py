@@ -5,6 +5,7 @@ import sys
 
 MACRO_LINE = re.compile(r"^MACRO (\S+) enable_cycles (\d+) reads (\d+) writes (\d+)$")
 SHIFT_LINE = re.compile(r"^SHIFT MACRO (\S+) edges (\d+) enabled (\d+) unknown (\d+)$")
+CLOCK_LINE = re.compile(r"^MACRO CLOCK (\S+) (\S+) edges (\d+) idle (\d+) unknown (\d+) shift (\d+)$")
 
 # Macro roles by instance path, in the order of the table
 ROLES = [
@@ -14,6 +15,7 @@ ROLES = [
     ("sign", re.compile(r"\.u_signflip\.u_sign\d\.u_macro$")),
 ]
 COUNTS = {"fifo": 2, "stage1": 4, "residual": 4, "sign": 2}
+PINS = {"fifo": ("wclk", "rclk"), "stage1": ("clk",), "residual": ("clk",), "sign": ("clk",)}
 
 
 def read_case(path):
@@ -30,7 +32,7 @@ def read_macros(path, text, prefix, line_format, problems):
     """Counts of each macro from the lines that start with prefix, by role."""
     macros = {}
     for line in text.splitlines():
-        if not line.startswith(prefix):
+        if not line.startswith(prefix) or line.startswith("MACRO CLOCK "):
             continue
         match = line_format.match(line)
         if not match:
@@ -49,9 +51,13 @@ def read_macros(path, text, prefix, line_format, problems):
     return macros
 
 
+def bench_passed(text):
+    return re.search(r"^BENCH PASS$", text, re.M) and not re.search(r"^BENCH FAIL", text, re.M)
+
+
 def read_log(path, problems):
     text = open(path).read()
-    if not re.search(r"^BENCH PASS$", text, re.M) or re.search(r"^BENCH FAIL", text, re.M):
+    if not bench_passed(text):
         problems.append(f"{path}: the bench run did not pass")
     return read_macros(path, text, "MACRO", MACRO_LINE, problems)
 
@@ -122,12 +128,60 @@ def check_shift(log, problems):
         print(f"{short:<58} {edges:>7} {enabled:>7} {unknown:>7}  {'; '.join(faults) or 'ok'}")
 
 
+def check_clocks(name, log, single_stage, problems):
+    """Edges at each macro clock pin in the run's window: none without an access."""
+    text = open(log).read()
+    if not bench_passed(text):
+        problems.append(f"{name}: {log}: the bench run did not pass")
+    pins = {}
+    for line in text.splitlines():
+        if not line.startswith("MACRO CLOCK"):
+            continue
+        match = CLOCK_LINE.match(line)
+        if not match:
+            problems.append(f"{name}: unparsed line: {line}")
+            continue
+        path_name, pin = match.group(1), match.group(2)
+        role = next((role for role, pattern in ROLES if pattern.search(path_name)), None)
+        if role is None or pin not in PINS[role]:
+            problems.append(f"{name}: no macro clock pin {pin} of {path_name} is expected")
+            continue
+        if (path_name, pin) in pins:
+            problems.append(f"{name}: two lines for {path_name} {pin}")
+        pins[(path_name, pin)] = (role, *map(int, match.groups()[2:]))
+    for role, count in COUNTS.items():
+        for pin in PINS[role]:
+            found = sum(1 for (_, seen), entry in pins.items() if entry[0] == role and seen == pin)
+            if found != count:
+                problems.append(f"{name}: {found} {role} {pin} pins in its MACRO CLOCK lines, expected {count}")
+
+    print(f"\n{name} macro clocks: {log}{', single-stage' if single_stage else ''}")
+    print(f"{'macro pin':<63} {'edges':>7} {'idle':>7} {'unknown':>7} {'shift':>7}  verdict")
+    order = [role for role, _ in ROLES]
+    for (path_name, pin), (role, edges, idle, unknown, shift) in sorted(
+            pins.items(), key=lambda item: (order.index(item[1][0]), item[0])):
+        faults = []
+        if idle:
+            faults.append(f"{idle} clock edges without an access")
+        if unknown:
+            faults.append(f"{unknown} clock edges with the enable unknown")
+        if role == "residual" and single_stage and edges + shift:
+            faults.append(f"residual bank clocked {edges + shift} times in a single-stage run")
+        problems.extend(f"{name}: {path_name} {pin}: {fault}" for fault in faults)
+        short = f"{path_name.split('.dut.')[-1]} {pin}"
+        print(f"{short:<63} {edges:>7} {idle:>7} {unknown:>7} {shift:>7}  {'; '.join(faults) or 'ok'}")
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--run", nargs=3, action="append", default=[], metavar=("NAME", "LOG", "CASE"))
 parser.add_argument("--shift", metavar="LOG", help="scan shift log, whose macros must stay disabled in the window")
+parser.add_argument("--clocks", nargs=2, action="append", default=[], metavar=("NAME", "LOG"),
+                    help="bench run whose macro clock pins may have no edge without an access")
+parser.add_argument("--single-stage", action="append", default=[], metavar="NAME",
+                    help="a --clocks run of single-stage tensors, whose residual banks get no clock edge")
 arguments = parser.parse_args()
-if not arguments.run and not arguments.shift:
-    parser.error("give --run, --shift or both")
+if not arguments.run and not arguments.shift and not arguments.clocks:
+    parser.error("give --run, --shift, --clocks or more than one")
 
 problems = []
 single_stage_runs = 0
@@ -144,10 +198,23 @@ if arguments.shift:
     except OSError as error:
         problems.append(f"shift: cannot read {arguments.shift}: {error}")
 
+clock_names = [name for name, _ in arguments.clocks]
+for name, log in arguments.clocks:
+    try:
+        check_clocks(name, log, name in arguments.single_stage, problems)
+    except OSError as error:
+        problems.append(f"{name}: cannot read {log}: {error}")
+for name in arguments.single_stage:
+    if name not in clock_names:
+        problems.append(f"single-stage run {name} is not among the --clocks runs")
+if arguments.clocks and not arguments.single_stage:
+    problems.append("no single-stage run was named among the --clocks runs")
+
 print()
 for problem in problems:
     print(f"FAIL {problem}")
 verdict = "FAIL" if problems else "PASS"
-checked = ([f"{len(arguments.run)} runs"] if arguments.run else []) + (["the scan shift window"] if arguments.shift else [])
+checked = ([f"{len(arguments.run)} runs"] if arguments.run else []) + (["the scan shift window"] if arguments.shift else []) \
+    + ([f"the macro clocks of {len(arguments.clocks)} runs"] if arguments.clocks else [])
 print(f"{verdict} macro enables: {' and '.join(checked)}, {len(problems)} faults")
 sys.exit(1 if problems else 0)
