@@ -427,10 +427,10 @@ $(VIEWS)/gurkha_vqd.lef: $(PRODUCT)/6_final.gds flow/views.tcl $(VIEW_SDC)
 	$(call WRITE_VIEWS,bist,SS,0)
 	cp $(PRODUCT)/6_final.gds $(VIEWS)/gurkha_vqd.gds
 
-# The picture of the placed floorplan, drawn by OpenROAD itself.
-$(VIEWS)/gurkha_vqd.png: $(RESULTS)/3_place.odb scripts/layout_picture.tcl
+# The picture of the product's placed floorplan, drawn by OpenROAD itself.
+$(VIEWS)/gurkha_vqd.png: $(PRODUCT)/3_place.odb scripts/layout_picture.tcl
 	@mkdir -p $(VIEWS)
-	DEF=$(RESULTS)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(LOGS)/7_picture.log 2>&1
+	DEF=$(PRODUCT)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(PRODUCT_LOGS)/7_picture.log 2>&1
 
 # The ECO's picture: the macros, the 26 new cells and the 52 nets that reach
 # them, with every other cell and wire left out.
@@ -571,8 +571,9 @@ check-vt:
 	$(call LAYOUT_SCRIPT,scripts/vt_mix.tcl,DATABASE=$(CHECK_DB))
 
 # CLOCK TREE REPORT
-# Insertion delay and skew of both clocks, the enable slack of the root and
-# cfg_clk gates, and each macro's clock against its partner flops. It reads
+# Insertion delay and skew of both clocks, the enable slack of the root,
+# cfg_clk and macro gates, and each macro's clock against its partner flops
+# and against its unit's mean, within 20 ps at SS. It reads
 # the final layout with the parasitics that sign-off extracted from it, at SS
 # and then at FF, one corner a session.
 CLOCK_TREE         := $(BUILD)/clocktree
@@ -584,7 +585,7 @@ check-clock-tree: $(CLOCK_TREE)/clock_tree_SS.log $(CLOCK_TREE)/clock_tree_FF.lo
 
 $(CLOCK_TREE)/clock_tree_%.log: FORCE
 	@mkdir -p $(@D)
-	$(call LAYOUT_SCRIPT,scripts/clock_tree.tcl,CORNER=$* DATABASE=$(CHECK_DB) SPEF=$(SIGNOFF_PARASITICS)/$*.spef) > $@.run 2>&1 \
+	$(call LAYOUT_SCRIPT,scripts/clock_tree.tcl,CORNER=$* $(if $(filter SS,$*),MACRO_LEVEL_PS=20) DATABASE=$(CHECK_DB) SPEF=$(SIGNOFF_PARASITICS)/$*.spef) > $@.run 2>&1 \
 	    || { grep '^FAIL' $@.run || tail -5 $@.run; exit 1; }
 	mv $@.run $@
 
@@ -617,9 +618,14 @@ $(CHECKS)/rtl/%.log: $(RTL_SOURCES) $(wildcard tests/cases/*.hex)
 	$(call SIMULATE,$(CHECKS)/rtl/files.f,gurkha_vqd_tb,+test=$*) > $@.run 2>&1 || { tail -5 $@.run; exit 1; }
 	mv $@.run $@
 
-check-enables: $(CHECKS)/rtl/workload.log $(CHECKS)/rtl/partial.log $(CHECKS)/scan/shift.log
+# From release 2.0 the runs also count the edges at every macro clock pin,
+# none of which may come without an access.
+CLOCK_RUNS := workload idle idle_full partial bist scan_keep
+
+check-enables: $(foreach run,$(CLOCK_RUNS),$(CHECKS)/rtl/$(run).log) $(CHECKS)/scan/shift.log
 	python3 scripts/macro_enables.py --run workload $(CHECKS)/rtl/workload.log tests/cases/workload.desc.hex \
-	    --run partial $(CHECKS)/rtl/partial.log tests/cases/partial.desc.hex --shift $(CHECKS)/scan/shift.log
+	    --run partial $(CHECKS)/rtl/partial.log tests/cases/partial.desc.hex --shift $(CHECKS)/scan/shift.log \
+	    $(foreach run,$(CLOCK_RUNS),--clocks $(run) $(CHECKS)/rtl/$(run).log) --single-stage partial
 
 # POWER RATIOS
 # Sign-off's power check runs once for each workload, which the
@@ -721,10 +727,14 @@ check-cases: $(CELL_MODELS)
 	$(call LAYOUT_SCRIPT,tests/cases/clock_tree/macro_clock_open.tcl,DATABASE=$(CHECK_DB) OUTPUT=$(CLOCK_TREE)/macro_clock_open) >> $(CASES)/build.log 2>&1
 	@$(call expect_fail,$(call LAYOUT_SCRIPT,scripts/clock_tree.tcl,CORNER=SS DATABASE=$(CLOCK_TREE)/macro_clock_open.odb SPEF=$(SIGNOFF_PARASITICS)/SS.spef),\
 	    $(CASES)/clock_tree.log,^FAIL macro clock pin u_signflip.u_sign0.u_macro/clk has no clock arrival)
+	@$(call expect_fail,$(call LAYOUT_SCRIPT,scripts/clock_tree.tcl,CORNER=SS MACRO_LEVEL_PS=20 DATABASE=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef),\
+	    $(CASES)/clock_tree_level.log,^FAIL macro clock pin .* beyond 20 ps)
 	@$(call expect_fail,python3 scripts/macro_enables.py --run partial tests/cases/macro_enables/partial_residual_on.log \
 	    tests/cases/partial.desc.hex,$(CASES)/macro_enables.log,^FAIL macro enables)
 	@$(call expect_fail,python3 scripts/macro_enables.py --shift tests/cases/macro_enables/shift_enabled.log,\
 	    $(CASES)/macro_enables_shift.log,^FAIL macro enables)
+	@$(call expect_fail,python3 scripts/macro_enables.py $(foreach run,$(CLOCK_RUNS),--clocks $(run) tests/cases/macro_enables/ungated_$(run).log) \
+	    --single-stage partial,$(CASES)/macro_clocks.log,^FAIL idle_full: .*u_sign1.u_macro clk: 2000 clock edges without an access)
 	@$(call expect_fail,python3 scripts/power_ratio.py $(addprefix tests/cases/power_ratio/,full.log idle.log idle_full.log partial.log),\
 	    $(CASES)/power_ratio.log,^FAIL power ratio partial)
 	@$(call expect_fail,python3 scripts/power_ratio.py $(addprefix tests/cases/power_ratio/,full.log idle.log idle_full_high.log partial_ok.log),\
@@ -769,6 +779,23 @@ eco-before: $(ECO_DESIGN) $(CELL_MODELS) $(wildcard tests/cases/*.hex)
 	$(call SIMULATE,$(ECO_BEFORE)/patched.f,gurkha_vqd_tb,+test=scan_keep) > $(ECO_BEFORE)/patched.log 2>&1 || { tail -5 $(ECO_BEFORE)/patched.log; exit 1; }
 	grep '^BENCH PASS' $(ECO_BEFORE)/patched.log
 	@echo "PASS eco before: test=scan_keep fails on release 1.0's RTL and passes on the patched RTL"
+
+# RELEASE 2.0'S FAILING TEST
+# The release 2.0 bench counts the macro clock edges. Its idle run must fail
+# on release 1.1's RTL, whose FIFO macros are clocked on every cycle of the
+# window, and pass on the gated RTL.
+.PHONY: gates-before
+GATES_BEFORE := $(CHECKS)/gates-before
+GATES_BENCH  := $(addprefix $(GATES_SRC)/,$(BENCH_FILES))
+
+gates-before: $(GATES_DESIGN) $(ECO_DESIGN) $(CELL_MODELS) $(wildcard tests/cases/*.hex)
+	$(NEED_SIMULATOR)
+	$(call file_list,$(GATES_BEFORE)/release.f,$(CELL_MODELS) $(MACRO_MODELS) $(ECO_RTL) $(GATES_BENCH))
+	$(call file_list,$(GATES_BEFORE)/patched.f,$(CELL_MODELS) $(MACRO_MODELS) $(GATES_RTL) $(GATES_BENCH))
+	@$(call expect_fail,$(call SIMULATE,$(GATES_BEFORE)/release.f,gurkha_vqd_tb,+test=idle),$(GATES_BEFORE)/release.log,^BENCH FAIL .*clock edges without an access)
+	$(call SIMULATE,$(GATES_BEFORE)/patched.f,gurkha_vqd_tb,+test=idle) > $(GATES_BEFORE)/patched.log 2>&1 || { tail -5 $(GATES_BEFORE)/patched.log; exit 1; }
+	grep '^BENCH PASS' $(GATES_BEFORE)/patched.log
+	@echo "PASS gates before: test=idle fails on release 1.1's RTL and passes on the gated RTL"
 
 # BENCH EXPECTATIONS
 # Each +inject value makes one of the bench's own expectations wrong, so its
