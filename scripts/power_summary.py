@@ -23,6 +23,7 @@ def read_run(folder):
     figures = {name: float(value) for name, value in report["figures"].items() if name.endswith("_mw")}
     cells = defaultdict(float)
     macros = defaultdict(float)
+    residual = 0.0
     count = 0
     with open(f"{folder}/power/instances.tsv") as table:
         for row in csv.DictReader(table, delimiter="\t"):
@@ -30,12 +31,15 @@ def read_run(folder):
             powers = {kind: 1e3 * float(row[f"{kind}_w"]) for kind in ("internal", "switching", "leakage", "total")}
             if row["cell"] in MACROS:
                 macros[row["cell"]] += powers["total"]
+                if ".g_stage[1]." in row["instance"]:
+                    residual += powers["total"]
             else:
                 for kind, value in powers.items():
                     cells[kind] += value
     if count == 0:
         raise ValueError("the power by instance is empty")
     layout = {path: digest for path, digest in report["inputs"].items() if path.endswith((".def", ".odb"))}
+    macros["residual"] = residual
     return workload, figures, cells, macros, layout
 
 
@@ -67,8 +71,21 @@ for folder, workload, figures, cells, macros, _ in runs:
 # Liberty gives each macro's internal and leakage power from its pins'
 # activity. The limits add a fixed figure for each macro kind on top.
 print()
-print(f"{'workload':<18} " + " ".join(f"{MACRO_NAMES[macro]:>15}" for macro in MACROS) + f" {'fixed':>8}")
+print(f"{'workload':<18} " + " ".join(f"{MACRO_NAMES[macro]:>15}" for macro in MACROS) + f" {'residual banks':>15} {'all':>8} {'fixed':>8}")
 for folder, workload, figures, cells, macros, _ in runs:
-    fixed = figures["macro_power_mw"] - sum(macros.values())
-    print(f"{workload:<18} " + " ".join(f"{macros[macro]:>15.2f}" for macro in MACROS) + f" {fixed:>8.2f}")
+    liberty = sum(macros[macro] for macro in MACROS)
+    fixed = figures["macro_power_mw"] - liberty
+    print(f"{workload:<18} " + " ".join(f"{macros[macro]:>15.2f}" for macro in MACROS) + f" {macros['residual']:>15.3f} {liberty:>8.2f} {fixed:>8.2f}")
+
+# MACROS AGAINST FULL LOAD
+# The Liberty power of all macros in each run, and of the residual banks,
+# as a share of the full-load run's.
+full = next((run for run in runs if run[1] == "test=workload"), None)
+if full is not None:
+    print()
+    full_all = sum(full[4][macro] for macro in MACROS)
+    for folder, workload, figures, cells, macros, _ in runs:
+        liberty = sum(macros[macro] for macro in MACROS)
+        print(f"{workload:<18} macros {100.0 * liberty / full_all:6.1f}% of full load, "
+              f"residual banks {100.0 * macros['residual'] / full[4]['residual']:6.1f}%")
 print(f"PASS power summary: {len(runs)} runs, mW at the typical corner")
