@@ -53,7 +53,8 @@ the DEF and checks that the run then fails::
 - ``root_gates``, ``lane_gates`` and ``other_gates`` end at the enables of
   the nine unit root gates, of the lane-group gates of decode, Hadamard, sign
   flip, BF16 and output buffer, and of all other gates (gather, intake,
-  control and the cfg_clk gate).
+  control and the cfg_clk gate). From release 2.0 ``macro_gates`` ends at
+  the 14 gates of the macro clock pins, which ``other_gates`` leaves out.
 - ``synchronizers`` ends at any ``vqd_sync`` stage, and ``reset_tree`` starts
   at the two reset registers and the last synchronizer stage of each reset.
 - ``block`` takes every path.

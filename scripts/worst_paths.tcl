@@ -99,16 +99,17 @@ dict for {class ports} $port_classes { dict set classes $class {} }
 
 dict set classes root_gates [list [list -to [gate_enables root_gates {u_clkrst\.g_root\[\d\]\.u_root_icg\.u_gate}]]]
 dict set classes lane_gates [list [list -to [gate_enables lane_gates {u_(decode|hadamard|signflip|bf16|outbuf)\.g_(gate|group)\[\d\]\.u_\w+_gate\.u_gate}]]]
-dict set classes other_gates [list [list -to [gate_enables other_gates {(u_clkrst\.u_cfg_icg|u_(gather|intake|ctrl)\..*)\.u_gate}]]]
+dict set classes other_gates [list [list -to [gate_enables other_gates {(u_clkrst\.u_cfg_icg|u_ctrl\..*|u_gather\.(g_stage\[\d\]\.g_bank\[\d\]\.u_queue|u_window)\..*|u_intake\.u_(ir|issue)_gate_\w+)\.u_gate}]]]
+dict set classes macro_gates [list [list -to [gate_enables macro_gates {u_(gather|intake|signflip)\..*\.u_(macro|write|read)_gate\.u_gate}]]]
 dict set classes synchronizers [list [list -to [register_inputs synchronizers {u_\w+\.u_\w+_sync\.stage\[\d\].*}]]]
 set reset_sources [get_cells -quiet -regexp {u_clkrst\.(core_rst|cfg_rst|u_(core|cfg)_rst_sync\.stage\[1\])\$.*}]
 if {[llength $reset_sources] != 4} { lappend missing "reset_tree: [llength $reset_sources] of the 4 reset registers found" }
 dict set classes reset_tree [list [list -from $reset_sources]]
 dict set classes block [list {}]
 
-# Every clock gate must fall in one of the three gate classes.
+# Every clock gate must fall in one of the gate classes.
 set gates 0
-foreach class {root_gates lane_gates other_gates} {
+foreach class {root_gates lane_gates other_gates macro_gates} {
     incr gates [llength [lindex [dict get $classes $class] 0 1]]
 }
 set all_gates [llength [get_pins -quiet -of_objects [get_cells *] -filter "lib_pin_name == ENA"]]
