@@ -267,7 +267,7 @@ case of wrong data or a hang. Its ten findings and what we did with each:
        is mended in the RTL patch.
      - sign-off timing of every enable pin; the enable slack of the clock
        tree report
-     - PENDING
+     - fixed in the specification; gates-2: every enable pin met sign-off, the macro gates' enables keep 70.0 ps or more at SS
    * - G2
      - A read that loses its edge returns the word of the read before. With
        solid words every read in a March element expects that word, so a
@@ -280,7 +280,7 @@ case of wrong data or a hang. Its ten findings and what we did with each:
        see a gate held open (sign-off fault ``sign_gate_open``). The escape
        in production test is listed.
      - bench runs with edge counts; sign-off fault ``sign_gate_open``
-     - PENDING
+     - listed in the README; gates-2: the bench failed on ``sign_gate_open``
    * - G3
      - A residual codebook load, or the residual lookups of a two-stage
        tensor that follows, reaches the residual banks while a single-stage
@@ -290,7 +290,7 @@ case of wrong data or a hang. Its ten findings and what we did with each:
      - The rule is stated per beat, and the count is taken in a run of
        single-stage tensors with no residual load, over its power window.
      - bench run ``test=partial`` with edge counts; ``make check-enables``
-     - PENDING
+     - fixed in gates-2: 0 residual-bank edges in ``test=partial`` (1,536 of 1,536 without an access on release 1.1)
    * - G4
      - "With the output stalled no bank is read" holds only once the FIFO
        and window have filled, and the idle window and the macros' power
@@ -300,7 +300,7 @@ case of wrong data or a hang. Its ten findings and what we did with each:
        power window, and the release record gives the macros' Liberty power
        per kind in each power run before and after.
      - power runs ``idle``, ``idle_full``, ``partial`` and ``workload``
-     - PENDING
+     - fixed in gates-2: macros at 5.1% of full load in both stalls, against 97% and 31% in rc-1
    * - G5
      - The reset term ORed into "every clock gate" would clock every macro
        in reset, or raise an enable pin, if applied to the macro gates.
@@ -317,7 +317,7 @@ case of wrong data or a hang. Its ten findings and what we did with each:
      - Each macro gate is fed from its unit's root-gated clock, and the
        roots are open in BIST as in release 1.0.
      - bench runs ``test=control`` (loads while idle) and ``test=bist``
-     - PENDING
+     - fixed in gates-2: ``test=control`` and ``test=bist`` pass, with every BIST access clocked
    * - G7
      - The FIFO's two gated clocks may be 40 ps apart, and a read and a
        write of one address in one cycle would have no defined result.
@@ -326,7 +326,7 @@ case of wrong data or a hang. Its ten findings and what we did with each:
        uses one port a cycle. The macro model returns X for it, so a bench
        run would show it.
      - every bench run with the macro models
-     - PENDING
+     - fixed: no X read in any bench run of gates-2
    * - G8
      - The macro's behaviour on an edge with its enables low was not stated,
        and the claims about scan shift and idle read data rest on it.
@@ -334,7 +334,7 @@ case of wrong data or a hang. Its ten findings and what we did with each:
      - Stated: contents and read data stay. The edge check counts edges in
        shift apart.
      - scan shift check; ``test=scan_keep``
-     - PENDING
+     - fixed in gates-2: the shift window of ``make check-enables`` has 0 enabled edges, and ``test=scan_keep`` passes
    * - G9
      - "An all-zero and an all-one word as backgrounds" read as two passes,
        the second of which would leave every word 1.
@@ -350,4 +350,4 @@ case of wrong data or a hang. Its ten findings and what we did with each:
      - The rule now covers changes that keep the clock structure. Release
        2.0 is named a new layout, with what it keeps and how that is checked.
      - sign-off ``frozen``; ``make gates-check-floorplan``
-     - PENDING
+     - fixed in gates-2: sign-off's ``frozen`` holds ports, pins, pin order and outline, and the floorplan check passes

@@ -17,6 +17,9 @@ patched netlist on release 1.1's floorplan. For the top:
   the same pins and obstructions.
 * Timing views are written again from the new layout. The port budgets are
   unchanged, but every arc's figures change with the new tree and placement.
+  In the views check of run gates-2 the worst setup is +50.7 ps (func at
+  SS, ``s_axis_tvalid``) and the worst hold +21.5 ps (shift at FF,
+  ``s_axil_awaddr[5]``), against +40.4 and +11.1 ps in release 1.1.
 * Idle power falls by the macros' clock power (see Idle power budget).
 
 Release 1.1
@@ -294,17 +297,51 @@ capacitance and not the port's wire.
 Idle power budget
 -----------------
 
-From release 2.0 the macros are clocked only on their accesses. The plan is
+From release 2.0 the macros are clocked only on their accesses. We planned
 that in each of the two stalls the macros draw at most 10% of their
-full-load Liberty power (40.3 mW in release 1.0's record, so at most 4.0 mW),
-and that the residual banks draw at most 1% of theirs during single-stage
-tensors. A stalled slice should then need about 27 mW at the typical corner
-(standard cells about 3 mW, macros at most 4 mW, and the fixed 20 mW that the
-limits add for the macros), or about 0.43 W for 16 slices, against about
-62 mW and 1 W in release 1.1. The release record gives the measured figures.
+full-load Liberty power and the residual banks at most 1% of theirs during
+single-stage tensors. Run gates-2 measured, at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Slice, release 1.1
+     - Slice, release 2.0
+     - 16 slices, release 2.0
+     - Macros' Liberty power, release 2.0
+   * - full load
+     - 90.3 mW
+     - 80.2 mW
+     - 1.28 W
+     - 30.3 mW
+   * - output stalled
+     - 62.1 mW
+     - 24.3 mW
+     - 0.39 W
+     - 1.55 mW (5.1%)
+   * - input starved
+     - 33.6 mW
+     - 22.6 mW
+     - 0.36 W
+     - 1.55 mW (5.1%)
+   * - single-stage, 16 weights a cycle
+     - 73.3 mW
+     - 42.0 mW
+     - 0.67 W
+     - 7.9 mW
+
+The accelerator should budget 25 mW for each stalled slice, or 0.4 W for 16.
+Each slice figure includes the fixed 20 mW that the limits add for the
+macros' arrays, which the stalls do not use, so the real idle figure is
+likely lower. What remains of the macros' Liberty power in a stall is their
+leakage. The residual banks draw 5.2% of their full-load figure in
+single-stage mode, all of it leakage, and so miss the 1% planned.
 
 Releases 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~
+
+The rest of this section is release 1.1's record.
 
 The idle targets count standard-cell power only, and the block meets them
 in both stalls. The macros, whose clock pins follow their units' root gates,

@@ -12,8 +12,8 @@ without taps.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each configuration, as ``signoff run --record`` wrote them: rc-1 for release
-1.0 (``gurkha_vqd``), whose figures equal route-4's, and eco-1 for the ECO
-(``gurkha_vqd-eco1``).
+1.0 (``gurkha_vqd``), whose figures equal route-4's, eco-1 for the ECO
+(``gurkha_vqd-eco1``) and gates-2 for release 2.0 (``gurkha_vqd-gates``).
 
 .. list-table::
    :header-rows: 1
@@ -202,6 +202,86 @@ each configuration, as ``signoff run --record`` wrote them: rc-1 for release
      - 0
      - 9468.2
      - `eco-1.rst`_
+   * - gates-t1
+     - not committed
+     - clock tree of the gated netlist, gates on their leaf nets
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not recorded
+     - `release-2.0.rst`_
+   * - gates-t2
+     - not committed
+     - clock tree built through the gates by the tree builder
+     - -82.7
+     - not read
+     - 1.1
+     - not routed
+     - not routed
+     - not recorded
+     - `release-2.0.rst`_
+   * - gates-t3
+     - not committed
+     - GDS, gates moved up their branches, flow's own report
+     - 8.7
+     - 0.0
+     - not read
+     - 0
+     - 0
+     - not recorded
+     - `release-2.0.rst`_
+   * - gates-t4
+     - not committed
+     - GDS, gates behind buffers of their own, flow's own report
+     - 9.9
+     - 0.0
+     - not read
+     - 0
+     - 0
+     - not recorded
+     - `release-2.0.rst`_
+   * - gates-1
+     - 7dc5829
+     - release 2.0's layout, whole sign-off without the record
+     - 14.1
+     - 0.0
+     - 14.4
+     - 0
+     - 0
+     - 9369.7
+     - `release-2.0.rst`_
+   * - gates-2
+     - af50f5f
+     - release 2.0's layout, whole sign-off with the record, own checks
+     - 14.1
+     - 0.0
+     - 14.4
+     - 0
+     - 0
+     - 9369.7
+     - `release-2.0.rst`_
+   * - release-1.0-again-2
+     - af50f5f
+     - release 1.0's sign-off on its layout as make rebuilds it
+     - 17.7
+     - 0.0
+     - 12.4
+     - 0
+     - 0
+     - 9466.5
+     - `release-2.0.rst`_
+   * - release-1.1-again
+     - e858a6d
+     - release 1.1's sign-off on its layout as make rebuilds it
+     - 17.7
+     - 0.0
+     - 12.4
+     - 0
+     - 0
+     - 9468.2
+     - `release-2.0.rst`_
 
 .. _placement-timing.rst: placement-timing.rst
 .. _power-grid.rst: power-grid.rst
@@ -214,3 +294,4 @@ each configuration, as ``signoff run --record`` wrote them: rc-1 for release
 .. _clock-tree.rst: clock-tree.rst
 .. _views-check.rst: views-check.rst
 .. _eco-1.rst: eco-1.rst
+.. _release-2.0.rst: release-2.0.rst

@@ -37,3 +37,22 @@ gurkha_vqd-eco1,setup_slack_ns,0.017731
 gurkha_vqd-eco1,synth_cells,48060
 gurkha_vqd-eco1,timed_endpoints,76069
 gurkha_vqd-eco1,wire_length_um,383522
+gurkha_vqd-gates,bench_conflict_free_wpc,32
+gurkha_vqd-gates,bench_latency_cycles,17
+gurkha_vqd-gates,bench_partial_wpc,16
+gurkha_vqd-gates,bench_sustained_wpc,26.14
+gurkha_vqd-gates,bench_window_end_ns,15091
+gurkha_vqd-gates,bench_window_start_ns,13211
+gurkha_vqd-gates,cell_area_um2,9369.71
+gurkha_vqd-gates,core_area_um2,25975.8
+gurkha_vqd-gates,die_area_um2,26689.5
+gurkha_vqd-gates,excepted_endpoints,18
+gurkha_vqd-gates,exceptions,6
+gurkha_vqd-gates,hold_slack_ns,0.014413
+gurkha_vqd-gates,max_delays_ns,6
+gurkha_vqd-gates,period_ns,1
+gurkha_vqd-gates,power_mw,80.2451
+gurkha_vqd-gates,setup_slack_ns,0.014131
+gurkha_vqd-gates,synth_cells,47823
+gurkha_vqd-gates,timed_endpoints,76111
+gurkha_vqd-gates,wire_length_um,381598
