@@ -159,8 +159,9 @@ In the committed hooks the CTS hook holds the 14 macro pins out of the tree,
 and the post-CTS hook joins them to their gates, tries each gate on its leaf
 and behind a buffer on each net above it, with nine gate sizes, and keeps
 the pair that puts the macro pin nearest its unit's mean at SS. Two leaf
-buffers that then clocked nothing were removed. The flow's report of the
-product layout:
+buffers that then clocked nothing were removed. The hook's lines for the
+product layout (all 14 gates, with the tree stage's slack and the global
+route, are in ``tools/logs/gates_layout.txt``):
 
 ::
 
@@ -168,8 +169,11 @@ product layout:
     macro gate u_signflip.u_sign1.u_macro_gate.u_gate: ICGx6p67DC_ASAP7_75t_R behind a buffer 3 levels up, +1.5 ps from the unit mean 356.8
     Macro gates behind buffers of their own: 14
     Clock buffers left without loads and removed: 2
-    worst slack max 7.27
-    worst slack min 19.99
+
+The gates take sizes from ``ICGx3`` to ``ICGx8DC`` and sit behind buffers two
+to four levels above their leaves. After repair the tree stage left +7.3 ps
+of setup and +20.0 ps of hold in the flow's own mode, and global routing
+ended with no overflow after four extra iterations.
 
 Clock tree
 ----------
