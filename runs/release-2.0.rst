@@ -378,6 +378,20 @@ A stalled slice now needs 24.3 mW at the typical corner (62.1 mW in rc-1),
 20 mW of it the limits' fixed macro figure, or 0.39 W for 16 slices
 (0.99 W before).
 
+Releases 1.0 and 1.1 again
+--------------------------
+
+Both older releases stay buildable with their own sign-off targets. Run
+release-1.0-again-2, ``make signoff-1.0`` on commit af50f5f, gave SIGNOFF
+PASS with 30 checks passed and its record within bounds. Run
+release-1.1-again, ``make signoff-1.1`` on commit e858a6d, gave SIGNOFF PASS
+with 31 checks passed, the fault ``sign_enable_ungated`` and its record
+among them (setup +17.7 ps at SS, hold +12.4 ps at FF, as eco-1). The
+models' new edge counters leave the benches of both releases unchanged,
+since those never open the count window. From an empty build on a clean
+clone, make rebuilt release 1.0's final DEF (sha256 f8de5c08...), release
+1.1's (894207e9...) and release 2.0's (3ed861f3..., the same as gates-2's).
+
 What was not run
 ----------------
 
