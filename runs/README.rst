@@ -282,6 +282,17 @@ each configuration, as ``signoff run --record`` wrote them: rc-1 for release
      - 0
      - 9468.2
      - `release-2.0.rst`_
+   * - release-2.0
+     - 582f922
+     - release 1.0's layout, ECO 1, release 2.0's layout, release sign-off
+       and own checks from an empty build
+     - 14.1
+     - 0.0
+     - 14.4
+     - 0
+     - 0
+     - 9369.7
+     - `release-2.0.rst`_
 
 .. _placement-timing.rst: placement-timing.rst
 .. _power-grid.rst: power-grid.rst

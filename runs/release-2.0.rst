@@ -378,6 +378,26 @@ A stalled slice now needs 24.3 mW at the typical corner (62.1 mW in rc-1),
 20 mW of it the limits' fixed macro figure, or 0.39 W for 16 slices
 (0.99 W before).
 
+Release run
+-----------
+
+Run release-2.0 is ``make signoff SIGNOFF_OPTIONS=--release`` from an empty
+build folder on a clean clone of commit 582f922, with 8 threads. It built
+the three layouts, signed off release 2.0 as a release and ran every own
+check, in 59 minutes:
+
+::
+
+    PASS  faults       1 of 1 items passed, 100 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS gurkha_vqd-gates: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+``lock`` has nothing to compare in a clone without the locked files; it
+passes in the working repository. Every own check passed with the figures of
+gates-2, since the final DEF is the same. A dry run of ``.ci/run`` on a
+clean clone of the same commit, with 4 threads and an empty home folder,
+passed its 11 steps in 17.5 minutes.
+
 Releases 1.0 and 1.1 again
 --------------------------
 
