@@ -396,6 +396,99 @@ gates-check-floorplan: $(GATES_RESULTS)/3_place.odb
 	$(call LAYOUT_SCRIPT,scripts/check_floorplan.tcl,DATABASE=$(GATES_RESULTS)/2_floorplan.odb CONFIG=flow/config.mk)
 	$(call LAYOUT_SCRIPT,scripts/check_floorplan.tcl,DATABASE=$(GATES_RESULTS)/3_place.odb CONFIG=flow/config.mk)
 
+# RELEASE 3.0: THE 1.1 GHZ SPEED GRADE
+# Release 2.0's function laid out again for a 909 ps core clock, on release
+# 2.0's floorplan, grid and macro placement. Its RTL and bench are release
+# 2.0's patched copies with the grade's patches, if any, applied after them,
+# in build/g1100/src, and its design.json runs the bench at the grade's
+# period. The period reaches the constraints as CORE_PERIOD_PS, which
+# flow/g1100.mk sets for every stage of the flow variant g1100.
+GRADE         := $(BUILD)/g1100
+GRADE_SRC     := $(GRADE)/src
+GRADE_DESIGN  := $(GRADE)/design.json
+GRADE_PATCHES := $(GATES_PATCHES)
+GRADE_PERIOD  := $(shell sed -n 's/^export CORE_PERIOD_PS *= *//p' flow/g1100_period.mk)
+GRADE_RTL     := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
+GRADE_NETLIST := $(GRADE)/synth/gurkha_vqd.v
+GRADE_RESULTS := $(FLOW_BUILD)/results/asap7/gurkha_vqd/g1100
+GRADE_LOGS    := $(FLOW_BUILD)/logs/asap7/gurkha_vqd/g1100
+GRADE_REPORTS := $(FLOW_BUILD)/reports/asap7/gurkha_vqd/g1100
+LAYOUT_GRADE   = $(LAYOUT) DESIGN_CONFIG=$(CURDIR)/flow/g1100.mk FLOW_VARIANT=g1100
+
+.PHONY: grade-sources grade-synth grade-floorplan grade-place grade-cts grade-route grade grade-equivalence grade-early \
+    grade-check-floorplan
+
+$(STAMPS)/grade-sources: FORCE
+	$(call stamp,$@,$(GRADE_PATCHES) design.json flow/g1100_period.mk $(RTL_FILES) $(shell find tb -type f | sort) scripts/eco_design.py)
+
+$(GRADE_DESIGN): $(STAMPS)/grade-sources
+	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
+	cp -r rtl tb design.json $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE_SRC) < $$patch; done
+	python3 scripts/eco_design.py $(GRADE_SRC) --period-ps $(GRADE_PERIOD) > $@
+
+grade-sources: $(GRADE_DESIGN)
+
+$(STAMPS)/grade-synth: FORCE $(GRADE_DESIGN)
+	$(call stamp,$@,$(GRADE_RTL) flow/g1100_period.mk tools/synth.tcl constraints/flow.sdc constraints/clocks.sdc constraints/ports.sdc)
+
+$(GRADE_NETLIST): $(STAMPS)/grade-synth
+	@mkdir -p $(@D)
+	rm -rf $(GRADE)/synth/stages
+	CORE_PERIOD_PS=$(GRADE_PERIOD) $(call SYNTHESIZE,$@.tmp,$(GRADE)/synth/stages,constraints/flow.sdc,$(GRADE_RTL)) \
+	    > $(GRADE)/synth/synth.log 2>&1 || { tail -20 $(GRADE)/synth/synth.log; exit 1; }
+	mv $@.tmp $@
+	$(call SYNTH_SUMMARY,$(GRADE)/synth/synth.log)
+
+grade-synth: $(GRADE_NETLIST)
+
+$(STAMPS)/grade-floorplan: FORCE $(GRADE_NETLIST)
+	$(call stamp,$@,$(GRADE_NETLIST) flow/g1100_period.mk flow/gates.mk $(filter-out $(NETLIST),$(FLOORPLAN_INPUTS)))
+
+$(GRADE_RESULTS)/2_floorplan.odb: $(STAMPS)/grade-floorplan
+	@mkdir -p $(GRADE_RESULTS)
+	cp $(GRADE_NETLIST) $(GRADE_RESULTS)/1_2_yosys.v
+	cp constraints/flow.sdc $(GRADE_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_GRADE) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	    do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+grade-floorplan: $(GRADE_RESULTS)/2_floorplan.odb
+
+$(STAMPS)/grade-place: FORCE $(GRADE_RESULTS)/2_floorplan.odb
+	$(call stamp,$@,$(GRADE_RESULTS)/2_floorplan.odb $(filter-out $(RESULTS)/2_floorplan.odb,$(PLACE_INPUTS)) \
+	    flow/g1100.mk flow/place_g1100.tcl flow/vt_assign.tcl)
+
+$(GRADE_RESULTS)/3_place.odb: $(STAMPS)/grade-place
+	$(LAYOUT_GRADE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	    do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call LAYOUT_SCRIPT,flow/export.tcl,DATABASE=$@ PREFIX=$(GRADE_RESULTS)/3_place) > $(GRADE_LOGS)/3_6_export.log
+
+grade-place: $(GRADE_RESULTS)/3_place.odb
+
+$(STAMPS)/grade-cts: FORCE $(GRADE_RESULTS)/3_place.odb
+	$(call stamp,$@,$(GRADE_RESULTS)/3_place.odb flow/pre_cts_gates.tcl flow/post_cts_gates.tcl flow/post_cts_g1100.tcl flow/vt_assign.tcl flow/g1100.mk)
+
+$(GRADE_RESULTS)/4_cts.odb: $(STAMPS)/grade-cts
+	$(LAYOUT_GRADE) do-4_1_cts do-4_cts
+
+grade-cts: $(GRADE_RESULTS)/4_cts.odb
+
+$(STAMPS)/grade-route: FORCE $(GRADE_RESULTS)/4_cts.odb
+	$(call stamp,$@,$(GRADE_RESULTS)/4_cts.odb flow/pre_grt_g1100.tcl flow/vt_assign.tcl flow/g1100.mk)
+
+$(GRADE_RESULTS)/5_route.odb: $(STAMPS)/grade-route
+	$(LAYOUT_GRADE) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+grade-route: $(GRADE_RESULTS)/5_route.odb
+
+$(STAMPS)/grade-final: FORCE $(GRADE_RESULTS)/5_route.odb
+	$(call stamp,$@,$(GRADE_RESULTS)/5_route.odb flow/pre_final.tcl)
+
+$(GRADE_RESULTS)/6_final.gds: $(STAMPS)/grade-final
+	$(LAYOUT_GRADE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+grade: $(GRADE_RESULTS)/6_final.gds
+
 # PRODUCT
 # From release 2.0 on the gated layout is the product: the hand-off views,
 # the whole sign-off and the own checks take it.

@@ -1,5 +1,15 @@
 # CORE CLOCK
-set core_period [expr {$sdc_mode eq "shift" ? 5000 : 1000}]
+# 1000 ps for the 1.0 GHz part. A speed grade gives its own period in ps as
+# the variable CORE_PERIOD_PS, from the environment in synthesis and layout
+# and as a mode variable in sign-off. Scan shift stays at 5 ns in every grade.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set func_period $::env(CORE_PERIOD_PS)
+} elseif {[info exists ::CORE_PERIOD_PS]} {
+    set func_period $::CORE_PERIOD_PS
+} else {
+    set func_period 1000
+}
+set core_period [expr {$sdc_mode eq "shift" ? 5000 : $func_period}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # CFG CLOCK

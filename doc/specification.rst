@@ -5,8 +5,9 @@ gurkha-vqd is one slice of the accelerator's weight path. It takes lattice
 vector-quantized weights from weight fetch at 4 bits a weight, looks each code
 up in two stages of banked codebooks, adds the scaled residual, undoes the
 randomized Hadamard rotation, and hands 32 BF16 weights a cycle to its matrix
-engine. The slice is hardened flat in ASAP7 at 1.0 GHz and placed 16 times,
-once beside each matrix engine. When the slice stalls, its engine stalls.
+engine. The slice is hardened flat in ASAP7 at 1.0 GHz, from release 3.0
+also as a 1.1 GHz speed grade (see Speed grade of 1.1 GHz), and placed 16
+times, once beside each matrix engine. When the slice stalls, its engine stalls.
 
 The level and the RTL top module are both ``gurkha_vqd``. The ports,
 registers and resets are specified in the interface note, which this
@@ -585,3 +586,167 @@ strap and joins it through via stacks on free M7 tracks. Bumps stand on a
 corner of the die. The static drop limit is 3% at 1.25 times full-load power,
 so 2.4% at full-load power. This limit is the block's whole share: the top's
 own drop between the bumps and the M9 mesh is not counted in it.
+
+Speed grade of 1.1 GHz
+----------------------
+
+From release 3.0 the slice comes in two parts that share one abstract: the
+1.0 GHz part, which is release 2.0's layout, and a 1.1 GHz speed grade. The
+grade is release 2.0's function, RTL and floorplan, laid out again for a
+909 ps core clock. Chip integration picks one GDS for each part. The 1.0 GHz
+part keeps its lower leakage; the grade trades leakage for speed.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - 1.0 GHz part
+     - 1.1 GHz grade
+   * - ``core_clk`` in ``func`` and ``bist``
+     - 1.0 ns
+     - 0.909 ns
+   * - ``cfg_clk``, core_clk divided by two
+     - 2.0 ns
+     - 1.818 ns
+   * - ``core_clk`` in ``shift``
+     - 5.0 ns
+     - 5.0 ns
+
+The constraints are the same files for both parts. They read the core
+clock's period in ps from the variable ``CORE_PERIOD_PS`` (1000 when it is
+not set), which synthesis and each layout stage of the grade take from the
+environment and its sign-off from its modes.
+
+The port budgets are times on the top's wires and in the neighbours, which
+a faster clock does not shorten, so the top keeps the same delays in ps and
+the block takes the whole of the shorter cycle. With 30 ps of setup
+uncertainty, counted from the mean register clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Outside the block
+     - Inside, 1.0 GHz
+     - Inside, 1.1 GHz
+   * - code stream, west edge (core_clk)
+     - 450 ps
+     - 520 ps
+     - 429 ps
+   * - weight output, east edge (core_clk)
+     - 400 ps
+     - 570 ps
+     - 479 ps
+   * - control port, south edge (cfg_clk)
+     - 1,100 ps
+     - 870 ps
+     - 688 ps
+   * - phase, scan and BIST pins (core_clk)
+     - 500 ps
+     - 470 ps
+     - 379 ps
+   * - resets and ``bist_run`` to the first synchronizer stage
+     - none
+     - 1,000 ps
+     - 909 ps
+
+A register-to-register path has 879 ps from the launching clock edge to the
+capture edge less its setup time, against 970 ps in the 1.0 GHz part. Every
+path therefore loses 91 ps, the cfg_clk paths 182 ps, and the port paths
+the whole 91 ps (182 ps on the control port), since the outside part stays.
+
+What each class must gain
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.0's worst paths at SS with its sign-off parasitics (run
+record on worst paths), each class with less than 91 ps of setup slack must
+gain the difference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 2.0 slack
+     - To gain at 909 ps
+   * - Hadamard last stage (strides 8 and 16)
+     - 14.1 ps
+     - 76.9 ps
+   * - Hadamard middle stage (strides 2 and 4)
+     - 21.8 ps
+     - 69.2 ps
+   * - Hadamard cross-beat stage and stride 1
+     - 21.4 ps
+     - 69.6 ps
+   * - decode add
+     - 40.6 ps
+     - 50.4 ps
+   * - ``bist_run`` and the resets to their first synchronizer stage
+     - 56.0 ps
+     - 35.0 ps
+   * - west stream into the intake's root enable
+     - 57.7 ps
+     - 33.3 ps
+   * - macro clock gate enables
+     - 70.3 ps
+     - 20.7 ps
+   * - BF16 conversion
+     - 75.8 ps
+     - 15.2 ps
+   * - decode multiply
+     - 97.2 ps
+     - none (6.2 ps left)
+   * - other clock gate enables
+     - 108.6 ps
+     - none (17.6 ps left)
+
+Every other class has over 150 ps. The Hadamard stages add twice in a
+cycle through ripple chains of full adders 23 to 26 cells deep, with over
+99% of the delay in cells. A full adder's carry at SS takes 46.3 ps in RVT,
+37.2 ps in LVT and 31.4 ps in SLVT, so a chain of a dozen LVT and RVT adders
+moved to SLVT gains about 100 ps. The RTL is changed only where a class is
+still more than about 5% of the period (45 ps) short after Vt and sizing at
+placement. The trial at placement (run record of release 3.0) left every
+class within 10 ps of meeting 909 ps with the plan below, so the grade has
+no RTL change: its latency is 17 cycles, 15.5 ns, and its throughput per
+cycle that of the 1.0 GHz part.
+
+Vt plan
+~~~~~~~
+
+Synthesis maps the RTL for the grade's period with all three thresholds, as
+it does for the 1.0 GHz part. From there on only the grade's Vt script
+moves a cell to SLVT: a logic cell (no register, clock gate, tie cell, clock
+buffer or macro) on the worst path to an end point whose setup slack at SS
+is under a margin, 40 ps at placement with ideal clocks, 15 ps after the
+clock tree and 10 ps at global route. The flow's own timing repairs size
+and buffer cells but change no threshold. SLVT stays at most 32% of the
+logic cells, the specification's limit. At the typical corner, where
+power is taken, an SLVT cell leaks about ten times its LVT twin and a
+hundred times its RVT twin (a full adder 10.2, 1.0 and 0.11 nW in the kit's
+Liberty, averaged over its input states). Each thousand cells moved to SLVT
+from RVT therefore costs about 5 uW, which the idle runs carry in full,
+since a stalled slice's cells still leak: well under 1% of the idle budget.
+
+Layout mode at the grade's period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout's own mode leaves ``scan_en`` free. At 909 ps its 500 ps budget,
+counted from the mean register arrival, ends about 15 ps after the clock
+reaches the gates near the root, whose SE pins no buffer tree can reach in
+that time. Sign-off times ``scan_en`` only as a constant (0 in func and
+bist, 1 in shift at 5 ns), so the grade's layout mode holds it at 0 as func
+does. The scan data paths keep their setup and hold repair.
+
+Power at 1.1 GHz
+~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock. From release 2.0's full load (80.2 mW
+at the typical corner: 29.9 mW of standard cells, 30.3 mW of the macros'
+Liberty power and the limits' fixed 20 mW for the arrays) the grade is
+expected at about 32.9 mW of cells plus the added SLVT leakage, 33.3 mW of
+macro Liberty power and 22 mW fixed (the limits scale the arrays' figures
+with the clock), about 88 mW a slice. A stalled slice is expected at about
+26 mW (24.3 mW at 1.0 GHz), 22 mW of it the fixed figure.

@@ -121,10 +121,20 @@ if {[llength $missing]} {
 }
 
 # TIMING
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
+# A routed layout is read with its sign-off parasitics and propagated
+# clocks. A placed one (PLACED=1) has no tree yet: its wires are estimated
+# from placement with the platform's layer figures, and its clocks are
+# ideal, as the flow times it there.
+if {[info exists ::env(PLACED)] && $::env(PLACED)} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    read_sdc constraints/$mode.sdc
+} else {
+    read_spef $::env(SPEF)
+    set ::clock_tree_built 1
+    read_sdc constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+}
 
 set data_inputs [lmap port [all_inputs -no_clocks] { get_full_name $port }]
 set clock_inputs [lmap port [all_inputs] { expr {[get_full_name $port] in $data_inputs ? [continue] : [get_full_name $port]} }]

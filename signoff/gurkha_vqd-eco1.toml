@@ -7,6 +7,7 @@ patience = 2
 # database.
 [vars]
 workload = "test=workload"
+core_period_ps = "1000"
 
 [files]
 synth = "build/eco/synth/gurkha_vqd.v"

@@ -7,6 +7,7 @@ patience = 2
 # from the patched netlist.
 [vars]
 workload = "test=workload"
+core_period_ps = "1000"
 
 [files]
 synth = "build/gates/synth/gurkha_vqd.v"

@@ -1,15 +1,20 @@
 # MODES
+# Each configuration gives the core clock's period in ps as its variable
+# core_period_ps, which the constraints read as CORE_PERIOD_PS.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 # MACROS
 # The kit's views are typical only and carry the 10% derate. Our models

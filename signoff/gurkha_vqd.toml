@@ -7,6 +7,7 @@ patience = 2
 # steady state, and power is taken inside it.
 [vars]
 workload = "test=workload"
+core_period_ps = "1000"
 
 [files]
 synth = "build/synth/gurkha_vqd.v"
