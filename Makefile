@@ -29,7 +29,7 @@ FORCE:
 
 .PHONY: all ci signoff signoff-ci synth floorplan place equivalence early check-floorplan cts route final views clean
 all: place equivalence early check-floorplan final eco eco-equivalence gates gates-equivalence gates-early \
-    gates-check-floorplan views
+    gates-check-floorplan grade grade-equivalence grade-early grade-check-floorplan views
 
 # SYNTHESIS
 NETLIST := $(BUILD)/synth/gurkha_vqd.v
@@ -111,12 +111,22 @@ early: $(RESULTS)/3_place.odb
 signoff-ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 
-# The whole sign-off on the product, release 2.0, then the project's own
-# checks on it. Its frozen start is release 1.1's final layout, which is
-# built first.
-signoff: eco gates views
-	$(SIGNOFF_PRODUCT) $(SIGNOFF_OPTIONS)
-	$(MAKE) --no-print-directory checks
+# The whole sign-off of release 3.0: each part's views, its sign-off and
+# then the project's own checks on it. The 1.0 GHz part is release 2.0, whose
+# frozen start is release 1.1's final layout; the grade's frozen start is
+# release 2.0's final layout. Both are built first.
+.PHONY: signoff-2.0 signoff-1100
+signoff: signoff-2.0 signoff-1100
+
+signoff-2.0: eco gates
+	$(MAKE) --no-print-directory part-views PART=1000
+	signoff run signoff/gurkha_vqd-gates.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
+	$(MAKE) --no-print-directory checks PART=1000
+
+signoff-1100: gates grade
+	$(MAKE) --no-print-directory part-views PART=1100
+	signoff run signoff/gurkha_vqd-1100.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
+	$(MAKE) --no-print-directory checks PART=1100
 
 # Release 1.1's own sign-off, release 1.0 with ECO 1 applied, as make
 # rebuilds it.
@@ -136,7 +146,7 @@ signoff-eco-ci: eco-sources
 	signoff run signoff/gurkha_vqd-eco1.toml -j $(THREADS) --only design,bench,mutants,coverage --out $(BUILD)/signoff-eco-ci
 
 signoff-gates-ci: gates-sources
-	$(SIGNOFF_PRODUCT) --only design,bench,mutants,coverage --out $(BUILD)/signoff-gates-ci
+	signoff run signoff/gurkha_vqd-gates.toml -j $(THREADS) --only design,bench,mutants,coverage --out $(BUILD)/signoff-gates-ci
 
 # FLOORPLAN AND SCAN RULES
 check-floorplan: $(RESULTS)/3_place.odb
@@ -443,7 +453,7 @@ $(GRADE_NETLIST): $(STAMPS)/grade-synth
 grade-synth: $(GRADE_NETLIST)
 
 $(STAMPS)/grade-floorplan: FORCE $(GRADE_NETLIST)
-	$(call stamp,$@,$(GRADE_NETLIST) flow/g1100_period.mk flow/gates.mk $(filter-out $(NETLIST),$(FLOORPLAN_INPUTS)))
+	$(call stamp,$@,$(GRADE_NETLIST) flow/g1100_period.mk flow/gates.mk constraints/flow.sdc constraints/clocks.sdc constraints/ports.sdc $(filter-out $(NETLIST),$(FLOORPLAN_INPUTS)))
 
 $(GRADE_RESULTS)/2_floorplan.odb: $(STAMPS)/grade-floorplan
 	@mkdir -p $(GRADE_RESULTS)
@@ -489,26 +499,71 @@ $(GRADE_RESULTS)/6_final.gds: $(STAMPS)/grade-final
 
 grade: $(GRADE_RESULTS)/6_final.gds
 
+# The grade's placed netlist against release 2.0's patched RTL, the floorplan
+# rules on its placement, and the early sign-off of its constraints on the
+# synthesized netlist, which CI runs.
+GRADE_EQUIVALENCE := $(GRADE)/equivalence
+
+grade-equivalence: $(GRADE_EQUIVALENCE)/passed
+
+$(GRADE_EQUIVALENCE)/passed: $(GRADE_RESULTS)/3_place.odb $(EQUIVALENCE_JOB)
+	rm -rf $(GRADE_EQUIVALENCE) && mkdir -p $(GRADE_EQUIVALENCE)/in
+	$(call REFERENCE,$(GRADE_EQUIVALENCE)/in/ref.v,$(GRADE_RTL),$(addprefix --lib ,$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS))) > $(GRADE_EQUIVALENCE)/ref.log 2>&1
+	cp $(GRADE_RESULTS)/3_place_functional.v $(GRADE_EQUIVALENCE)/in/placed.v
+	cp -r $(GRADE)/synth/stages $(GRADE_EQUIVALENCE)/in/stages
+	$(EQUIVALENCE_JOB) $(SLOW_LIBS) > $(GRADE_EQUIVALENCE)/job.yaml
+	cd $$(realpath $(GRADE_EQUIVALENCE)) && { $(call PROVE,job.yaml) > run.log 2>&1 || { tail -20 run.log; exit 1; }; }
+	tail -3 $(GRADE_EQUIVALENCE)/run.log
+	touch $@
+
+grade-early: $(GRADE_NETLIST) $(GRADE_DESIGN)
+	signoff run signoff/gurkha_vqd-1100.toml -j $(THREADS) --early $(GRADE_NETLIST) --out $(BUILD)/signoff-1100-early
+
+grade-check-floorplan: $(GRADE_RESULTS)/3_place.odb
+	$(call LAYOUT_SCRIPT,scripts/check_floorplan.tcl,DATABASE=$(GRADE_RESULTS)/2_floorplan.odb CONFIG=flow/config.mk)
+	$(call LAYOUT_SCRIPT,scripts/check_floorplan.tcl,DATABASE=$(GRADE_RESULTS)/3_place.odb CONFIG=flow/config.mk)
+
 # PRODUCT
-# From release 2.0 on the gated layout is the product: the hand-off views,
-# the whole sign-off and the own checks take it.
+# Release 3.0 has two parts: the 1.0 GHz part, which is release 2.0's gated
+# layout, and the 1.1 GHz grade. The hand-off views, the whole sign-off and
+# the own checks take the part that PART names, each in build folders of its
+# own. The grade's scripts read the constraints at its period, and its
+# simulations run at its period.
+PART ?= 1000
+ifeq ($(PART),1100)
+PRODUCT        := $(GRADE_RESULTS)
+PRODUCT_LOGS   := $(GRADE_LOGS)
+PRODUCT_CONFIG := signoff/gurkha_vqd-1100.toml
+PRODUCT_NAME   := gurkha_vqd-1100
+PRODUCT_SRC    := $(GRADE_SRC)
+PRODUCT_DESIGN := $(GRADE_DESIGN)
+PART_DIR       := -1100
+PART_ENV       := CORE_PERIOD_PS=$(GRADE_PERIOD)
+PART_PLUSARGS  := +period_ns=$(shell python3 -c 'print($(GRADE_PERIOD) / 1000)')
+else ifeq ($(PART),1000)
 PRODUCT        := $(GATES_RESULTS)
 PRODUCT_LOGS   := $(GATES_LOGS)
 PRODUCT_CONFIG := signoff/gurkha_vqd-gates.toml
 PRODUCT_NAME   := gurkha_vqd-gates
 PRODUCT_SRC    := $(GATES_SRC)
 PRODUCT_DESIGN := $(GATES_DESIGN)
+PART_DIR       :=
+PART_ENV       :=
+PART_PLUSARGS  :=
+else
+$(error PART is 1000 or 1100, not $(PART))
+endif
 
 # VIEWS
 # Hand-off views from the final layout: the GDS, LEF abstract, netlist and
 # SPEF, an SDC for each mode, and Liberty at SS and FF for func and shift,
 # each mode and corner written in a session of its own. BIST has no Liberty
 # of its own, because its arcs are exactly those of func.
-VIEWS := $(BUILD)/views
+VIEWS := $(BUILD)/views$(PART_DIR)
 VIEW_SDC := $(foreach mode,func shift bist,constraints/views_$(mode).sdc) constraints/clocks.sdc constraints/ports.sdc
 
 # $(call WRITE_VIEWS,mode,corner,liberty 1 or 0)
-WRITE_VIEWS = $(call LAYOUT_SCRIPT,flow/views.tcl,MODE=$(1) CORNER=$(2) LIBERTY=$(3) RESULTS=$(PRODUCT) VIEWS=$(VIEWS)) \
+WRITE_VIEWS = $(call LAYOUT_SCRIPT,flow/views.tcl,MODE=$(1) CORNER=$(2) LIBERTY=$(3) RESULTS=$(PRODUCT) VIEWS=$(VIEWS) $(PART_ENV)) \
     > $(PRODUCT_LOGS)/7_views_$(1)_$(2).log
 
 $(VIEWS)/gurkha_vqd.lef: $(PRODUCT)/6_final.gds flow/views.tcl $(VIEW_SDC)
@@ -531,7 +586,14 @@ $(VIEWS)/eco-1.png: $(ECO_RESULTS)/6_final.gds scripts/eco_picture.tcl
 	@mkdir -p $(VIEWS)
 	DEF=$(ECO_RESULTS)/6_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/eco_picture.tcl > $(ECO_LOGS)/7_picture.log 2>&1
 
-views: $(VIEWS)/gurkha_vqd.lef $(VIEWS)/gurkha_vqd.png $(VIEWS)/eco-1.png
+.PHONY: part-views
+part-views: $(VIEWS)/gurkha_vqd.lef $(VIEWS)/gurkha_vqd.png $(VIEWS)/eco-1.png
+
+# Both parts' views, whose abstracts must have the same pins and outline.
+views:
+	$(MAKE) --no-print-directory part-views PART=1000
+	$(MAKE) --no-print-directory part-views PART=1100
+	python3 scripts/lef_pins.py $(BUILD)/views/gurkha_vqd.lef $(BUILD)/views-1100/gurkha_vqd.lef
 
 # The README's pictures are committed: the same views, 640 pixels wide.
 .PHONY: picture
@@ -546,7 +608,7 @@ picture: $(VIEWS)/gurkha_vqd.png $(VIEWS)/eco-1.png
 # $(VIEWS), one corner a session, BIST on the func views with its own SDC.
 # The control port's address bits 1 and 0 are never read and have no arcs.
 .PHONY: check-views
-VIEWS_CHECK   := $(BUILD)/views-check
+VIEWS_CHECK   := $(BUILD)/views-check$(PART_DIR)
 UNREAD_INPUTS := s_axil_awaddr[0] s_axil_awaddr[1] s_axil_araddr[0] s_axil_araddr[1]
 
 # $(call TIME_TOP,mode,corner,view,work folder)
@@ -618,7 +680,7 @@ prove-mutant:
 # CI
 # Each step runs even when an earlier one fails, and the tally ends the log.
 CI_STEPS = signoff-ci signoff-eco-ci signoff-gates-ci eco-before gates-before prove prove-cases gates-place gates-equivalence \
-    gates-early gates-check-floorplan
+    gates-early gates-check-floorplan grade-early
 
 ci:
 	@passed=0; failed=0; \
@@ -641,7 +703,7 @@ clean:
 .PHONY: checks check-cg check-vt check-power power-estimate check-enables check-scan check-xprop check-abstract check-cases \
     check-bench-cases
 
-CHECKS        := $(BUILD)/checks
+CHECKS        := $(BUILD)/checks$(PART_DIR)
 # They take the product's layout and its patched RTL and bench.
 CHECK_RESULTS ?= $(PRODUCT)
 CHECK_DB      ?= $(CHECK_RESULTS)/6_final.odb
@@ -669,7 +731,7 @@ check-vt:
 # and against its unit's mean, within 20 ps at SS. It reads
 # the final layout with the parasitics that sign-off extracted from it, at SS
 # and then at FF, one corner a session.
-CLOCK_TREE         := $(BUILD)/clocktree
+CLOCK_TREE         := $(BUILD)/clocktree$(PART_DIR)
 SIGNOFF_PARASITICS := $(BUILD)/signoff/$(PRODUCT_NAME)/parasitics
 
 .PHONY: check-clock-tree
@@ -678,7 +740,7 @@ check-clock-tree: $(CLOCK_TREE)/clock_tree_SS.log $(CLOCK_TREE)/clock_tree_FF.lo
 
 $(CLOCK_TREE)/clock_tree_%.log: FORCE
 	@mkdir -p $(@D)
-	$(call LAYOUT_SCRIPT,scripts/clock_tree.tcl,CORNER=$* $(if $(filter SS,$*),MACRO_LEVEL_PS=20) DATABASE=$(CHECK_DB) SPEF=$(SIGNOFF_PARASITICS)/$*.spef) > $@.run 2>&1 \
+	$(call LAYOUT_SCRIPT,scripts/clock_tree.tcl,CORNER=$* $(if $(filter SS,$*),MACRO_LEVEL_PS=20) DATABASE=$(CHECK_DB) SPEF=$(SIGNOFF_PARASITICS)/$*.spef $(PART_ENV)) > $@.run 2>&1 \
 	    || { grep '^FAIL' $@.run || tail -5 $@.run; exit 1; }
 	mv $@.run $@
 
@@ -708,7 +770,7 @@ $(CELL_MODELS): scripts/cell_models.py
 $(CHECKS)/rtl/%.log: $(RTL_SOURCES) $(wildcard tests/cases/*.hex)
 	$(NEED_SIMULATOR)
 	$(call file_list,$(CHECKS)/rtl/files.f,$(RTL_SOURCES))
-	$(call SIMULATE,$(CHECKS)/rtl/files.f,gurkha_vqd_tb,+test=$*) > $@.run 2>&1 || { tail -5 $@.run; exit 1; }
+	$(call SIMULATE,$(CHECKS)/rtl/files.f,gurkha_vqd_tb,+test=$* $(PART_PLUSARGS)) > $@.run 2>&1 || { tail -5 $@.run; exit 1; }
 	mv $@.run $@
 
 # From release 2.0 the runs also count the edges at every macro clock pin,
@@ -723,14 +785,16 @@ check-enables: $(foreach run,$(CLOCK_RUNS),$(CHECKS)/rtl/$(run).log) $(CHECKS)/s
 # POWER RATIOS
 # Sign-off's power check runs once for each workload, which the
 # configuration takes from its [vars], and the ratios come from its figures.
-$(BUILD)/power-%/report.json: $(PRODUCT)/6_final.gds $(PRODUCT_DESIGN)
-	$(SIGNOFF_PRODUCT) --only power -D workload=test=$* --out $(BUILD)/power-$*
+POWER := $(BUILD)/power$(PART_DIR)
+
+$(POWER)-%/report.json: $(PRODUCT)/6_final.gds $(PRODUCT_DESIGN)
+	$(SIGNOFF_PRODUCT) --only power -D workload=test=$* --out $(POWER)-$*
 
 POWER_RUNS := workload idle idle_full partial
 
-check-power: $(foreach run,$(POWER_RUNS),$(BUILD)/power-$(run)/report.json)
+check-power: $(foreach run,$(POWER_RUNS),$(POWER)-$(run)/report.json)
 	python3 scripts/power_ratio.py $^
-	python3 scripts/power_summary.py $(foreach run,$(POWER_RUNS),$(BUILD)/power-$(run))
+	python3 scripts/power_summary.py $(foreach run,$(POWER_RUNS),$(POWER)-$(run))
 
 # POWER ESTIMATE
 # The same ratios without sign-off. Each workload runs twice on the netlist
@@ -744,18 +808,18 @@ TYPICAL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA SIMPLE INVBUF SE
 $(CHECKS)/gate/bench-%.log: $(NETLIST_MODELS) $(CHECK_BENCH)
 	$(NEED_SIMULATOR)
 	$(call file_list,$(CHECKS)/gate/bench.f,$(NETLIST_MODELS) $(CHECK_BENCH))
-	$(call SIMULATE,$(CHECKS)/gate/bench.f,gurkha_vqd_tb,$(call RANDOM_START,1,gurkha_vqd) +test=$*) > $@.run 2>&1 || { tail -5 $@.run; exit 1; }
+	$(call SIMULATE,$(CHECKS)/gate/bench.f,gurkha_vqd_tb,$(call RANDOM_START,1,gurkha_vqd) +test=$* $(PART_PLUSARGS)) > $@.run 2>&1 || { tail -5 $@.run; exit 1; }
 	mv $@.run $@
 
 $(CHECKS)/gate/%.vcd: $(CHECKS)/gate/bench-%.log $(PRODUCT_DESIGN)
 	$(call file_list,$(CHECKS)/gate/dump.f,$(NETLIST_MODELS) $(CHECK_BENCH) $(PRODUCT_SRC)/tb/power/vqd_power_dump.sv)
-	$(call SIMULATE,$(CHECKS)/gate/dump.f,vqd_power_dump,$(call RANDOM_START,1,gurkha_vqd) +test=$* \
+	$(call SIMULATE,$(CHECKS)/gate/dump.f,vqd_power_dump,$(call RANDOM_START,1,gurkha_vqd) +test=$* $(PART_PLUSARGS) \
 	    +dump_from_ns=$$(python3 scripts/figure.py $< window_start_ns) +dump_to_ns=$$(python3 scripts/figure.py $< window_end_ns) \
 	    +dump_file=$@) > $(CHECKS)/gate/dump-$*.log 2>&1
 	grep '^power dump: [0-9]' $(CHECKS)/gate/dump-$*.log
 
 $(CHECKS)/power-%.log: $(CHECKS)/gate/%.vcd scripts/power.tcl
-	$(call LAYOUT_SCRIPT,scripts/power.tcl,LIBERTY="$(TYPICAL_LIBS)" DATABASE=$(CHECK_DB) SDC=constraints/func.sdc \
+	$(call LAYOUT_SCRIPT,scripts/power.tcl,LIBERTY="$(TYPICAL_LIBS)" DATABASE=$(CHECK_DB) SDC=constraints/func.sdc $(PART_ENV) \
 	    SPEF=$(CHECK_SPEF) VCD=$< SCOPE=vqd_power_dump/bench/dut) > $@.run 2>&1 || { tail -5 $@.run; exit 1; }
 	mv $@.run $@
 
@@ -793,7 +857,7 @@ check-xprop: $(NETLIST_MODELS) scripts/xprop_reset/vqd_xprop_reset_tb.sv
 # A small top stacks two copies of the LEF abstract in a column and routes
 # bus wires on M7 alone across both, on the first, a middle and the last
 # reserved track over them and on the nearest reserved tracks beside them.
-ABSTRACT_CHECK := $(BUILD)/abstract-check
+ABSTRACT_CHECK := $(BUILD)/abstract-check$(PART_DIR)
 
 check-abstract:
 	@mkdir -p $(ABSTRACT_CHECK)
@@ -818,7 +882,7 @@ check-cases: $(CELL_MODELS)
 	@$(call expect_fail,$(call LAYOUT_SCRIPT,scripts/vt_mix.tcl,DATABASE=$(CASES)/slvt_swap.odb),$(CASES)/vt_mix.log,^FAIL vt mix)
 	@mkdir -p $(CLOCK_TREE)
 	$(call LAYOUT_SCRIPT,tests/cases/clock_tree/macro_clock_open.tcl,DATABASE=$(CHECK_DB) OUTPUT=$(CLOCK_TREE)/macro_clock_open) >> $(CASES)/build.log 2>&1
-	@$(call expect_fail,$(call LAYOUT_SCRIPT,scripts/clock_tree.tcl,CORNER=SS DATABASE=$(CLOCK_TREE)/macro_clock_open.odb SPEF=$(SIGNOFF_PARASITICS)/SS.spef),\
+	@$(call expect_fail,$(call LAYOUT_SCRIPT,scripts/clock_tree.tcl,CORNER=SS DATABASE=$(CLOCK_TREE)/macro_clock_open.odb SPEF=$(SIGNOFF_PARASITICS)/SS.spef $(PART_ENV)),\
 	    $(CASES)/clock_tree.log,^FAIL macro clock pin u_signflip.u_sign0.u_macro/clk has no clock arrival)
 	@$(call expect_fail,$(call LAYOUT_SCRIPT,scripts/clock_tree.tcl,CORNER=SS MACRO_LEVEL_PS=20 DATABASE=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef),\
 	    $(CASES)/clock_tree_level.log,^FAIL macro clock pin .* beyond 20 ps)
@@ -842,6 +906,9 @@ check-cases: $(CELL_MODELS)
 	$(call LAYOUT_SCRIPT,tests/cases/abstract_crossing/east_edge.tcl,ABSTRACT=$(VIEWS)/gurkha_vqd.lef OUTPUT=$(ABSTRACT_CHECK)/east_edge.lef) >> $(CASES)/build.log 2>&1
 	@$(call expect_fail,$(call LAYOUT_SCRIPT,scripts/abstract_crossing.tcl,ABSTRACT=$(ABSTRACT_CHECK)/east_edge.lef WORK_DIR=$(ABSTRACT_CHECK)/east_edge),\
 	    $(CASES)/abstract_east.log,^FAIL abstract crossing: .*violations)
+	sed '0,/^ *RECT /s/RECT [0-9.-]* /RECT 1.000 /' $(VIEWS)/gurkha_vqd.lef > $(ABSTRACT_CHECK)/pin_moved.lef
+	@$(call expect_fail,python3 scripts/lef_pins.py $(VIEWS)/gurkha_vqd.lef $(ABSTRACT_CHECK)/pin_moved.lef,\
+	    $(CASES)/lef_pins.log,^FAIL abstract pins: pin .* differs)
 	@mkdir -p $(VIEWS_CHECK)
 	tclsh tests/cases/check_views/late_output.tcl $(VIEWS)/gurkha_vqd_func_SS.lib $(VIEWS_CHECK)/late_output.lib >> $(CASES)/build.log 2>&1
 	@$(call expect_fail,$(call TIME_TOP,func,SS,$(VIEWS_CHECK)/late_output.lib,$(VIEWS_CHECK)/late_output),\
@@ -920,13 +987,13 @@ check-bench-cases: $(RTL_SOURCES) $(wildcard tests/cases/*.hex)
 # final DEF has no rule here, so these targets never rebuild the layout.
 .PHONY: report-paths report-paths-case
 
-PATHS          := $(BUILD)/paths
+PATHS          := $(BUILD)/paths$(PART_DIR)
 PATHS_SESSIONS := func_SS bist_SS func_FF bist_FF
 PATHS_INPUTS   := $(PRODUCT)/6_final.def $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef scripts/worst_paths.tcl \
     constraints/func.sdc constraints/bist.sdc constraints/clocks.sdc constraints/ports.sdc
 
 # $(call worst_paths,mode,corner,checks,def,output prefix)
-worst_paths = MODE=$(1) CORNER=$(2) CHECKS="$(3)" DEF=$(4) SPEF=$(SIGNOFF_PARASITICS)/$(2).spef OUTPUT=$(5) \
+worst_paths = MODE=$(1) CORNER=$(2) CHECKS="$(3)" DEF=$(4) SPEF=$(SIGNOFF_PARASITICS)/$(2).spef OUTPUT=$(5) $(PART_ENV) \
     openroad -exit -no_init -no_splash -threads 4 scripts/worst_paths.tcl
 
 $(PATHS)/%.tsv: $(PATHS_INPUTS)

@@ -44,7 +44,10 @@ if {$sdc_mode eq "shift"} {
 
 # ASYNCHRONOUS INPUTS
 # The resets and bist_run may change in any cycle and each enters through a
-# two-stage synchronizer, so only the wire to the first stage is bounded to one
-# period and it has no hold check.
-set_max_delay -ignore_clock_latency $core_period -from $async_inputs
+# two-stage synchronizer, so only the wire to the first stage is bounded and
+# it has no hold check. The bound is 1000 ps in every speed grade, the
+# shift period in shift, because the wire and the top's reset tree stay the
+# same when the clock is faster.
+set async_bound [expr {$sdc_mode eq "shift" ? $core_period : 1000}]
+set_max_delay -ignore_clock_latency $async_bound -from $async_inputs
 set_false_path -hold -from $async_inputs

@@ -649,14 +649,22 @@ uncertainty, counted from the mean register clock arrival:
      - 470 ps
      - 379 ps
    * - resets and ``bist_run`` to the first synchronizer stage
-     - none
-     - 1,000 ps
-     - 909 ps
+     - 500 ps
+     - 1,000 ps bound
+     - 1,000 ps bound
 
 A register-to-register path has 879 ps from the launching clock edge to the
 capture edge less its setup time, against 970 ps in the 1.0 GHz part. Every
 path therefore loses 91 ps, the cfg_clk paths 182 ps, and the port paths
 the whole 91 ps (182 ps on the control port), since the outside part stays.
+
+The asynchronous inputs are the exception. Their wire to the first
+synchronizer stage is bounded, not timed against a capture edge, and the
+bound stays at 1,000 ps in both parts, since the wire and the top's reset
+tree do not change with the clock. Bounded by one period, as in the 1.0 GHz
+part, the path could not meet at 909 ps: the 500 ps outside the block count
+from the mean register clock arrival (about 395 ps at SS), so the signal
+reaches the port 895 ps after the edge.
 
 What each class must gain
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -685,7 +693,7 @@ gain the difference:
      - 50.4 ps
    * - ``bist_run`` and the resets to their first synchronizer stage
      - 56.0 ps
-     - 35.0 ps
+     - none (bound unchanged)
    * - west stream into the intake's root enable
      - 57.7 ps
      - 33.3 ps

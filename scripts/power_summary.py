@@ -5,6 +5,7 @@ import sys
 from collections import defaultdict
 
 MACROS = ("fakeregfile_128x64", "fakeram7_256x32", "fakeram7_128x64")
+VT_SUFFIXES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 MACRO_NAMES = {"fakeregfile_128x64": "intake FIFO", "fakeram7_256x32": "codebook banks", "fakeram7_128x64": "sign memories"}
 
 
@@ -36,6 +37,8 @@ def read_run(folder):
             else:
                 for kind, value in powers.items():
                     cells[kind] += value
+                threshold = VT_SUFFIXES.get(row["cell"].rsplit("_", 1)[-1], "other")
+                cells[f"leakage_{threshold}"] += powers["leakage"]
     if count == 0:
         raise ValueError("the power by instance is empty")
     layout = {path: digest for path, digest in report["inputs"].items() if path.endswith((".def", ".odb"))}
@@ -66,6 +69,17 @@ for folder, workload, figures, cells, macros, _ in runs:
     print(f"{workload:<18} {figures['power_mw']:>8.2f} {standard:>8.2f} {cells['internal']:>9.2f} {cells['switching']:>10.2f} "
           f"{cells['leakage']:>8.3f} {figures['clock_power_mw']:>8.2f} {100.0 * figures['clock_power_mw'] / standard:>7.1f}% "
           f"{figures['macro_power_mw']:>8.2f}")
+
+# LEAKAGE BY THRESHOLD
+# The standard cells' leakage by the threshold of each cell's name; cells
+# outside the three, such as taps and fill, go under other.
+print()
+print(f"{'workload':<18} " + " ".join(f"{name:>9}" for name in ("RVT uW", "LVT uW", "SLVT uW", "other uW", "all uW")))
+for folder, workload, figures, cells, macros, _ in runs:
+    shares = [cells[f"leakage_{name}"] for name in ("RVT", "LVT", "SLVT", "other")]
+    if abs(sum(shares) - cells["leakage"]) > 1e-6:
+        fail(f"{workload}: leakage by threshold does not add up")
+    print(f"{workload:<18} " + " ".join(f"{1e3 * value:>9.1f}" for value in shares + [cells["leakage"]]))
 
 # MACROS
 # Liberty gives each macro's internal and leakage power from its pins'
