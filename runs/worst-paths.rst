@@ -2,10 +2,14 @@ Worst paths by timing class
 ===========================
 
 The run records give the worst slack of each check but not the paths behind
-it. This record names the worst path of each timing class on the final
-layout of rc-1, the release candidate's sign-off run on commit 0cca1c4
-(the route-4 layout), with the parasitics that run extracted. It covers setup at SS in func and bist, and
-hold at SS and at FF in both modes.
+it. This record names the worst path of each timing class on release 2.0's
+final layout, the 1.0 GHz part of release 3.0, as make rebuilds it (DEF
+sha256 3ed861f3..., the layout of runs gates-2 and release-2.0). Run
+paths-2.0 took the parasitics from a timing-only sign-off run of that
+layout at commit d29339e and then ran ``make report-paths``. It covers setup
+at SS in func and bist, and hold at SS and at FF in both modes. The table
+replaces release 1.0's, whose layout and tree release 2.0 replaced, and it
+is the starting point of the 1.1 GHz grade's budgets in the specification.
 
 Method
 ------
@@ -18,14 +22,15 @@ and the mode's constraints, with propagated clocks. OpenROAD takes the
 router's place here because the router's own timer, given the same inputs,
 reported other slacks than sign-off's (16.5 against 17.7 ps at the worst
 setup path), as ``tools/README.rst`` shows. The DEF is read because OpenROAD
-can't open the router's database, and it is the layout that sign-off timed. ``scripts/worst_paths.py`` joins the sessions into the table
-below.
+can't open the router's database, and it is the layout that sign-off timed.
+``scripts/worst_paths.py`` joins the sessions into the table below. With
+``PLACED=1`` the script reads a placed DEF instead, with wires estimated
+from placement and ideal clocks; the grade's trial used it.
 
-The block's worst slacks equal the sign-off run's (setup 17.7 ps at SS, hold
-34.8 ps at SS and 12.4 ps at FF). So does the worst slack at the end point
-of every class, except the two that are taken only through a macro's read
-(``codebook_read`` and ``sign_flip``), whose end registers have worse paths
-from other sources.
+The block's worst setup and hold slacks at SS equal gates-2's sign-off
+figures (setup 14.1 ps, hold 39.2 ps). At FF the table's worst hold is
+15.6 ps against sign-off's 14.4 ps; the cause of that 1.2 ps was not
+looked into.
 
 The classes are found by instance name, and the port groups by the edge of
 their pin shapes in the layout. A pattern that matches nothing, a port off
@@ -40,8 +45,7 @@ the DEF and checks that the run then fails::
   four-to-one return mux to the window slot registers (``g_slot[*].stored``).
 - ``hadamard_cross``, ``hadamard_middle`` and ``hadamard_last`` end at
   ``crossed_q`` (cross-beat add and stride 1), ``middle_q`` (strides 2 and 4)
-  and ``result_q`` (strides 8 and 16). The middle stage was not asked for,
-  but it holds the block's worst path.
+  and ``result_q`` (strides 8 and 16).
 - ``decode_multiply`` and ``decode_add`` end at ``product`` and ``lane_q``
   of ``u_decode``.
 - ``sign_flip`` runs from a sign memory's read to the lane registers of
@@ -79,115 +83,111 @@ session.
 Results
 -------
 
-Func and bist give the same path in every class. Only the hold ``near``
-counts of the whole block differ, because bist holds the memory wrappers'
-``test_sel`` constant. The table is ``build/paths/worst_paths.txt`` as
-``make report-paths`` wrote it.
+Func and bist give the same path in every class, except the hold paths of
+the macro gates, which bist takes from the memory test's registers, and the
+hold ``near`` counts of the whole block, because bist holds the memory
+wrappers' ``test_sel`` constant. The table is ``build/paths/worst_paths.txt``
+as ``make report-paths`` wrote it.
 
 ::
 
     check  corner  mode        class            slack ps  data ps  depth  cell %  wire %  macro %  near   start                                                         end
-    setup  SS      func, bist  codebook_read    410.8     466.2    2      22.0    26.6    51.4     0      u_gather.g_stage[1].g_bank[1].u_ram.u_macro/clk               u_gather.u_window.g_entry[3].g_slot[6].stored[2]$_DFF_P_/D
-    setup  SS      func, bist  hadamard_cross   27.2      867.9    23     99.6    0.4     0.0      52     u_decode.g_group[1].g_lane[3].lane_q[1]$_DFF_P_/CLK           u_hadamard.g_stride1[11].crossed_q[15]$_DFF_P_/D
-    setup  SS      func, bist  hadamard_middle  17.7      886.4    23     99.7    0.3     0.0      49     u_hadamard.g_stride1[1].crossed_q[0]$_DFF_P_/CLK              u_hadamard.g_stride4[5].middle_q[17]$_DFF_P_/D
-    setup  SS      func, bist  hadamard_last    20.0      883.4    26     99.7    0.3     0.0      64     u_hadamard.g_stride4[18].middle_q[0]$_DFF_P_/CLK              u_hadamard.g_stride16[26].result_q[19]$_DFF_P_/D
-    setup  SS      func, bist  decode_multiply  97.1      800.9    17     98.9    1.1     0.0      0      u_decode.fetch_scale[2]$_DFF_P_/CLK                           u_decode.g_group[2].product[3][10]$_DFF_P_/D
-    setup  SS      func, bist  decode_add       36.1      883.6    21     99.6    0.4     0.0      5      u_decode.g_group[1].negate[6]$_DFF_P_/CLK                     u_decode.g_group[1].g_lane[6].lane_q[14]$_DFF_P_/D
-    setup  SS      func, bist  sign_flip        246.8     604.3    4      58.0    2.3     39.7     0      u_signflip.u_sign0.u_macro/clk                                u_signflip.g_lane[17].lane_q[20]$_DFF_P_/D
-    setup  SS      func, bist  bf16             97.8      821.3    13     99.4    0.6     0.0      0      u_signflip.g_lane[29].lane_q[1]$_DFF_P_/CLK                   u_bf16.g_lane[29].norm_sticky$_DFF_P_/D
-    setup  SS      func, bist  west_stream      45.0      384.8    12     96.1    3.9     0.0      1      s_axis_tvalid                                                 u_intake.root_en$_DFF_P_/D
-    setup  SS      func, bist  east_output      128.3     192.7    5      92.0    8.0     0.0      0      out_ready                                                     u_outbuf.g_gate[0].u_out_gate.u_gate/ENA
-    setup  SS      func, bist  south_control    405.7     400.9    8      98.7    1.3     0.0      0      s_axil_awvalid                                                u_ctrl.u_slave.req_addr[13]$_DFFE_PP_/D
-    setup  SS      func, bist  south_test       59.5      37.0     1      82.4    17.6    0.0      0      core_rst_n                                                    u_clkrst.u_core_rst_sync.stage[0]$_DFF_P_/D
-    setup  SS      func, bist  root_gates       230.2     451.4    6      94.8    5.2     0.0      0      u_clkrst.u_core_rst_sync.stage[1]$_DFF_P_/CLK                 u_clkrst.g_root[4].u_root_icg.u_gate/ENA
-    setup  SS      func, bist  lane_gates       128.3     192.7    5      92.0    8.0     0.0      0      out_ready                                                     u_outbuf.g_gate[0].u_out_gate.u_gate/ENA
-    setup  SS      func, bist  other_gates      88.6      692.3    19     97.9    2.1     0.0      0      u_intake.issue_data[16]$_DFF_P_/CLK                           u_intake.u_issue_gate_low.u_gate/ENA
-    setup  SS      func, bist  synchronizers    59.5      37.0     1      82.4    17.6    0.0      0      core_rst_n                                                    u_clkrst.u_core_rst_sync.stage[0]$_DFF_P_/D
-    setup  SS      func, bist  reset_tree       228.2     581.3    8      92.8    7.2     0.0      0      u_clkrst.core_rst$_DFF_P_/CLK                                 u_gather.g_stage[0].g_bank[3].u_queue.u_control_gate.u_gate/ENA
-    setup  SS      func, bist  block            17.7      886.4    23     99.7    0.3     0.0      171    u_hadamard.g_stride1[1].crossed_q[0]$_DFF_P_/CLK              u_hadamard.g_stride4[5].middle_q[17]$_DFF_P_/D
-    hold   SS      func, bist  codebook_read    231.8     237.0    1      16.0    1.3     82.8     0      u_gather.g_stage[0].g_bank[0].u_ram.u_macro/clk               u_gather.u_window.g_entry[6].g_slot[1].stored[2]$_DFF_P_/D
-    hold   SS      func, bist  hadamard_cross   66.1      112.5    3      99.4    0.6     0.0      0      u_hadamard.g_hold[30].first_q[2]$_DFF_P_/CLK                  u_hadamard.g_stride1[31].crossed_q[2]$_DFF_P_/D
-    hold   SS      func, bist  hadamard_middle  46.2      95.8     2      98.8    1.2     0.0      5      u_hadamard.g_stride1[6].crossed_q[1]$_DFF_P_/CLK              u_hadamard.g_stride4[2].middle_q[1]$_DFF_P_/D
-    hold   SS      func, bist  hadamard_last    41.8      93.5     3      99.4    0.6     0.0      29     u_hadamard.g_stride4[7].middle_q[1]$_DFF_P_/CLK               u_hadamard.g_stride16[31].result_q[1]$_DFF_P_/D
-    hold   SS      func, bist  decode_multiply  83.4      126.9    2      99.5    0.5     0.0      0      u_decode.g_group[2].base2[12]$_DFF_P_/CLK                     u_decode.g_group[2].product[3][0]$_DFF_P_/D
-    hold   SS      func, bist  decode_add       58.6      100.0    2      99.5    0.5     0.0      3      u_decode.g_group[1].scale_term[1]$_DFF_P_/CLK                 u_decode.g_group[1].g_lane[2].lane_q[1]$_DFF_P_/D
-    hold   SS      func, bist  sign_flip        274.8     252.3    2      21.2    1.0     77.8     0      u_signflip.u_sign1.u_macro/clk                                u_signflip.g_lane[23].lane_q[20]$_DFF_P_/D
-    hold   SS      func, bist  bf16             57.1      116.7    1      99.0    1.0     0.0      6      u_signflip.g_lane[0].lane_q[20]$_DFF_P_/CLK                   u_bf16.g_lane[0].norm_sign$_DFF_P_/D
-    hold   SS      func, bist  west_stream      64.6      126.1    4      93.1    6.9     0.0      1      s_axis_tlast                                                  u_intake.frame_err$_SDFF_PP0_/D
-    hold   SS      func, bist  east_output      40.0      91.4     3      95.2    4.8     0.0      2      out_ready                                                     u_outbuf.skid_full$_DFF_P_/D
-    hold   SS      func, bist  south_control    83.6      124.6    4      95.0    5.0     0.0      0      s_axil_wdata[20]                                              u_ctrl.u_slave.req_data[20]$_DFFE_PP_/D
-    hold   SS      func, bist  south_test       36.5      106.9    2      66.2    33.8    0.0      2      scan_in[1]                                                    u_ctrl.u_slave.req_data[2]$_DFFE_PP_/SI
-    hold   SS      func, bist  root_gates       220.9     112.7    1      99.7    0.3     0.0      0      u_bist.root_en$_DFF_P_/CLK                                    u_clkrst.g_root[8].u_root_icg.u_gate/ENA
-    hold   SS      func, bist  lane_gates       191.9     95.7     3      91.1    8.9     0.0      0      out_ready                                                     u_outbuf.g_gate[3].u_skid_gate.u_gate/ENA
-    hold   SS      func, bist  other_gates      194.1     135.5    1      98.5    1.5     0.0      0      u_outbuf.out_stall$_DFF_P_/CLK                                u_ctrl.u_counters.g_event[2].u_count_icg.u_gate/ENA
-    hold   SS      func, bist  synchronizers    62.9      108.1    1      96.6    3.4     0.0      1      u_clkrst.u_core_rst_sync.stage[0]$_DFF_P_/CLK                 u_clkrst.u_core_rst_sync.stage[1]$_DFF_P_/D
-    hold   SS      func, bist  reset_tree       82.0      148.3    2      97.5    2.5     0.0      0      u_clkrst.core_rst$_DFF_P_/CLK                                 u_gather.g_stage[1].g_bank[1].u_queue.return_valid$_DFF_P_/D
-    hold   SS      func        block            34.8      101.0    1      95.0    5.0     0.0      4025   u_intake.out_set$_DFFE_PP_/CLK                                u_gather.g_stage[1].g_bank[3].u_queue.g_slot[5].set_q$_DFF_P_/D
-    hold   SS      bist        block            34.8      101.0    1      95.0    5.0     0.0      4022   u_intake.out_set$_DFFE_PP_/CLK                                u_gather.g_stage[1].g_bank[3].u_queue.g_slot[5].set_q$_DFF_P_/D
-    hold   FF      func, bist  codebook_read    206.3     219.8    1      9.4     1.3     89.3     0      u_gather.g_stage[0].g_bank[0].u_ram.u_macro/clk               u_gather.u_window.g_entry[3].g_slot[0].stored[8]$_DFF_P_/D
-    hold   FF      func, bist  hadamard_cross   30.8      61.4     3      98.7    1.3     0.0      15     u_hadamard.g_hold[30].first_q[2]$_DFF_P_/CLK                  u_hadamard.g_stride1[31].crossed_q[2]$_DFF_P_/D
-    hold   FF      func, bist  hadamard_middle  24.4      53.6     2      97.8    2.2     0.0      24     u_hadamard.g_stride1[6].crossed_q[1]$_DFF_P_/CLK              u_hadamard.g_stride4[2].middle_q[1]$_DFF_P_/D
-    hold   FF      func, bist  hadamard_last    22.6      54.3     3      98.7    1.3     0.0      48     u_hadamard.g_stride4[7].middle_q[1]$_DFF_P_/CLK               u_hadamard.g_stride16[31].result_q[1]$_DFF_P_/D
-    hold   FF      func, bist  decode_multiply  37.7      66.3     2      98.9    1.1     0.0      1      u_decode.g_group[2].base2[12]$_DFF_P_/CLK                     u_decode.g_group[2].product[3][0]$_DFF_P_/D
-    hold   FF      func, bist  decode_add       23.1      58.0     1      99.5    0.5     0.0      223    u_decode.g_group[2].element[7][0]$_DFF_P_/CLK                 u_decode.g_group[2].g_lane[7].lane_q[8]$_DFF_P_/D
-    hold   FF      func, bist  sign_flip        230.0     225.7    2      11.9    1.2     86.9     0      u_signflip.u_sign1.u_macro/clk                                u_signflip.g_lane[23].lane_q[20]$_DFF_P_/D
-    hold   FF      func, bist  bf16             23.2      56.6     1      97.8    2.2     0.0      163    u_signflip.g_lane[0].lane_q[20]$_DFF_P_/CLK                   u_bf16.g_lane[0].norm_sign$_DFF_P_/D
-    hold   FF      func, bist  west_stream      30.0      62.7     4      91.7    8.3     0.0      3      s_axis_tlast                                                  u_intake.frame_err$_SDFF_PP0_/D
-    hold   FF      func, bist  east_output      24.8      48.3     3      92.9    7.1     0.0      4      out_ready                                                     u_outbuf.skid_full$_DFF_P_/D
-    hold   FF      func, bist  south_control    36.7      63.5     4      89.7    10.3    0.0      31     s_axil_bready                                                 u_ctrl.u_slave.s_axil_bvalid$_DFFE_PP_/D
-    hold   FF      func, bist  south_test       13.6      52.4     2      62.8    37.2    0.0      16     scan_in[1]                                                    u_ctrl.u_slave.req_data[2]$_DFFE_PP_/SI
-    hold   FF      func, bist  root_gates       102.0     53.0     1      99.3    0.7     0.0      0      u_bist.root_en$_DFF_P_/CLK                                    u_clkrst.g_root[8].u_root_icg.u_gate/ENA
-    hold   FF      func, bist  lane_gates       99.2      54.2     3      86.1    13.9    0.0      0      out_ready                                                     u_outbuf.g_gate[3].u_skid_gate.u_gate/ENA
-    hold   FF      func, bist  other_gates      81.2      62.5     1      96.5    3.5     0.0      0      u_outbuf.out_stall$_DFF_P_/CLK                                u_ctrl.u_counters.g_event[2].u_count_icg.u_gate/ENA
-    hold   FF      func, bist  synchronizers    28.4      52.4     1      92.8    7.2     0.0      2      u_clkrst.u_core_rst_sync.stage[0]$_DFF_P_/CLK                 u_clkrst.u_core_rst_sync.stage[1]$_DFF_P_/D
-    hold   FF      func, bist  reset_tree       28.6      73.6     2      94.6    5.4     0.0      5      u_clkrst.core_rst$_DFF_P_/CLK                                 u_gather.g_stage[1].g_bank[1].u_queue.return_valid$_DFF_P_/D
-    hold   FF      func        block            12.4      107.4    3      95.0    5.0     0.0      16259  u_gather.g_stage[1].g_bank[2].u_ram.test_addr[7]$_DFF_P_/CLK  u_gather.g_stage[1].g_bank[2].u_ram.u_macro/addr_in[7]
-    hold   FF      bist        block            12.4      107.4    3      95.0    5.0     0.0      16117  u_gather.g_stage[1].g_bank[2].u_ram.test_addr[7]$_DFF_P_/CLK  u_gather.g_stage[1].g_bank[2].u_ram.u_macro/addr_in[7]
+    setup  SS      func, bist  codebook_read    453.4     464.9    2      22.0    26.5    51.6     0      u_gather.g_stage[1].g_bank[3].u_ram.u_macro/clk               u_gather.u_window.g_entry[5].g_slot[5].stored[3]$_DFF_P_/D
+    setup  SS      func, bist  hadamard_cross   21.4      871.6    23     99.6    0.4     0.0      44     u_decode.g_group[0].g_lane[1].lane_q[1]$_DFF_P_/CLK           u_hadamard.g_stride1[1].crossed_q[15]$_DFF_P_/D
+    setup  SS      func, bist  hadamard_middle  21.8      888.2    24     99.7    0.3     0.0      37     u_hadamard.g_stride1[28].crossed_q[0]$_DFF_P_/CLK             u_hadamard.g_stride4[26].middle_q[17]$_DFF_P_/D
+    setup  SS      func, bist  hadamard_last    14.1      893.1    25     99.7    0.3     0.0      60     u_hadamard.g_stride4[7].middle_q[0]$_DFF_P_/CLK               u_hadamard.g_stride16[23].result_q[19]$_DFF_P_/D
+    setup  SS      func, bist  decode_multiply  97.2      812.8    15     99.7    0.3     0.0      0      u_decode.g_group[1].base2[29]$_DFF_P_/CLK                     u_decode.g_group[1].product[7][10]$_DFF_P_/D
+    setup  SS      func, bist  decode_add       40.6      878.5    21     99.7    0.3     0.0      1      u_decode.g_group[3].product[4][0]$_DFF_P_/CLK                 u_decode.g_group[3].g_lane[4].lane_q[14]$_DFF_P_/D
+    setup  SS      func, bist  sign_flip        306.3     604.2    4      58.0    2.3     39.7     0      u_signflip.u_sign0.u_macro/clk                                u_signflip.g_lane[11].lane_q[20]$_DFF_P_/D
+    setup  SS      func, bist  bf16             75.8      838.3    13     99.4    0.6     0.0      0      u_signflip.g_lane[21].lane_q[1]$_DFF_P_/CLK                   u_bf16.g_lane[21].norm_sticky$_DFF_P_/D
+    setup  SS      func, bist  west_stream      57.7      385.4    12     93.9    6.1     0.0      0      s_axis_tvalid                                                 u_intake.root_en$_DFF_P_/D
+    setup  SS      func, bist  east_output      151.3     162.9    4      90.3    9.7     0.0      0      out_ready                                                     u_outbuf.g_gate[1].u_skid_gate.u_gate/ENA
+    setup  SS      func, bist  south_control    383.6     440.8    10     96.9    3.1     0.0      0      s_axil_awvalid                                                u_ctrl.u_slave.state[1]$_DFFE_PP_/D
+    setup  SS      func, bist  south_test       56.0      35.3     1      88.2    11.8    0.0      0      bist_run                                                      u_bist.u_run_sync.stage[0]$_DFF_P_/D
+    setup  SS      func, bist  root_gates       210.3     417.2    6      95.7    4.3     0.0      0      u_clkrst.u_core_rst_sync.stage[1]$_DFF_P_/CLK                 u_clkrst.g_root[1].u_root_icg.u_gate/ENA
+    setup  SS      func, bist  lane_gates       151.3     162.9    4      90.3    9.7     0.0      0      out_ready                                                     u_outbuf.g_gate[1].u_skid_gate.u_gate/ENA
+    setup  SS      func, bist  other_gates      108.6     681.8    16     98.3    1.7     0.0      0      u_intake.issue_data[0]$_DFF_P_/CLK                            u_gather.g_stage[0].g_bank[2].u_queue.g_slot[2].u_gate.u_gate/ENA
+    setup  SS      func, bist  macro_gates      70.3      699.5    18     96.6    3.4     0.0      0      u_intake.issue_data[0]$_DFF_P_/CLK                            u_intake.u_fifo_high.u_read_gate.u_gate/ENA
+    setup  SS      func, bist  synchronizers    56.0      35.3     1      88.2    11.8    0.0      0      bist_run                                                      u_bist.u_run_sync.stage[0]$_DFF_P_/D
+    setup  SS      func, bist  reset_tree       202.4     707.6    10     95.6    4.4     0.0      0      u_clkrst.core_rst$_DFF_P_/CLK                                 u_bist.element[2]$_DFFE_PP_/D
+    setup  SS      func, bist  block            14.1      893.1    25     99.7    0.3     0.0      142    u_hadamard.g_stride4[7].middle_q[0]$_DFF_P_/CLK               u_hadamard.g_stride16[23].result_q[19]$_DFF_P_/D
+    hold   SS      func, bist  codebook_read    184.2     238.0    1      15.6    2.0     82.4     0      u_gather.g_stage[0].g_bank[1].u_ram.u_macro/clk               u_gather.u_window.g_entry[7].g_slot[1].stored[23]$_DFF_P_/D
+    hold   SS      func, bist  hadamard_cross   80.1      128.6    3      98.8    1.2     0.0      0      u_hadamard.g_hold[24].first_q[2]$_DFF_P_/CLK                  u_hadamard.g_stride1[25].crossed_q[2]$_DFF_P_/D
+    hold   SS      func, bist  hadamard_middle  53.4      110.8    3      98.7    1.3     0.0      15     u_hadamard.g_stride1[1].crossed_q[2]$_DFF_P_/CLK              u_hadamard.g_stride4[7].middle_q[2]$_DFF_P_/D
+    hold   SS      func, bist  hadamard_last    52.5      99.1     3      99.5    0.5     0.0      17     u_hadamard.g_stride4[18].middle_q[1]$_DFF_P_/CLK              u_hadamard.g_stride16[10].result_q[1]$_DFF_P_/D
+    hold   SS      func, bist  decode_multiply  101.9     139.9    2      94.5    5.5     0.0      0      u_decode.g_group[3].base2[20]$_DFF_P_/CLK                     u_decode.g_group[3].product[5][0]$_DFF_P_/D
+    hold   SS      func, bist  decode_add       62.8      110.4    1      99.7    0.3     0.0      4      u_decode.g_group[1].element[3][1]$_DFF_P_/CLK                 u_decode.g_group[1].g_lane[3].lane_q[9]$_DFF_P_/D
+    hold   SS      func, bist  sign_flip        208.9     255.9    2      21.5    1.8     76.7     0      u_signflip.u_sign1.u_macro/clk                                u_signflip.g_lane[7].lane_q[20]$_DFF_P_/D
+    hold   SS      func, bist  bf16             56.8      104.3    1      99.9    0.1     0.0      16     u_bf16.g_lane[29].norm_sign$_DFF_P_/CLK                       u_bf16.g_lane[29].pack_q[15]$_DFF_P_/D
+    hold   SS      func, bist  west_stream      51.4      164.7    5      93.3    6.7     0.0      16     s_axis_tlast                                                  u_intake.ir_last$_DFF_P_/D
+    hold   SS      func, bist  east_output      45.9      106.2    3      93.7    6.3     0.0      3      out_ready                                                     u_outbuf.beat_out$_DFF_P_/D
+    hold   SS      func, bist  south_control    88.4      120.5    3      97.7    2.3     0.0      0      s_axil_wvalid                                                 u_ctrl.u_slave.s_axil_awready$_SDFF_PP0_/D
+    hold   SS      func, bist  south_test       41.7      117.4    2      76.2    23.8    0.0      6      scan_in[2]                                                    u_ctrl.u_slave.req_data[19]$_DFFE_PP_/SI
+    hold   SS      func, bist  root_gates       228.1     120.9    1      98.5    1.5     0.0      0      u_bist.root_en$_DFF_P_/CLK                                    u_clkrst.g_root[8].u_root_icg.u_gate/ENA
+    hold   SS      func, bist  lane_gates       203.1     103.8    3      91.1    8.9     0.0      0      out_ready                                                     u_outbuf.g_gate[3].u_out_gate.u_gate/ENA
+    hold   SS      func, bist  other_gates      163.8     98.0     3      87.3    12.7    0.0      0      s_axis_tvalid                                                 u_intake.u_ir_gate_high.u_gate/ENA
+    hold   SS      func        macro_gates      209.7     136.9    2      99.4    0.6     0.0      0      u_gather.g_stage[0].g_bank[3].u_ram.test_ce$_DFF_P_/CLK       u_gather.g_stage[0].g_bank[3].u_ram.u_macro_gate.u_gate/ENA
+    hold   SS      bist        macro_gates      210.5     145.5    2      99.4    0.6     0.0      0      u_intake.u_fifo_low.test_ren$_DFF_P_/CLK                      u_intake.u_fifo_low.u_read_gate.u_gate/ENA
+    hold   SS      func, bist  synchronizers    91.6      104.4    1      99.9    0.1     0.0      0      u_clkrst.u_cfg_rst_sync.stage[0]$_DFF_P_/CLK                  u_clkrst.u_cfg_rst_sync.stage[1]$_DFF_P_/D
+    hold   SS      func, bist  reset_tree       47.0      78.8     0      99.5    0.5     0.0      3      u_clkrst.u_core_rst_sync.stage[1]$_DFF_P_/CLK                 u_clkrst.core_rst$_DFF_P_/D
+    hold   SS      func        block            39.2      109.2    1      99.8    0.2     0.0      5793   u_gather.u_window.g_entry[3].g_slot[0].stored[1]$_DFF_P_/CLK  u_decode.g_group[0].base1[1]$_DFF_P_/D
+    hold   SS      bist        block            39.2      109.2    1      99.8    0.2     0.0      5790   u_gather.u_window.g_entry[3].g_slot[0].stored[1]$_DFF_P_/CLK  u_decode.g_group[0].base1[1]$_DFF_P_/D
+    hold   FF      func, bist  codebook_read    182.7     222.1    1      9.3     2.4     88.3     0      u_gather.g_stage[0].g_bank[1].u_ram.u_macro/clk               u_gather.u_window.g_entry[7].g_slot[1].stored[23]$_DFF_P_/D
+    hold   FF      func, bist  hadamard_cross   37.7      69.3     3      97.5    2.5     0.0      24     u_hadamard.g_hold[24].first_q[2]$_DFF_P_/CLK                  u_hadamard.g_stride1[25].crossed_q[2]$_DFF_P_/D
+    hold   FF      func, bist  hadamard_middle  24.2      59.0     2      99.1    0.9     0.0      115    u_hadamard.g_stride1[2].crossed_q[1]$_DFF_P_/CLK              u_hadamard.g_stride4[2].middle_q[1]$_DFF_P_/D
+    hold   FF      func, bist  hadamard_last    27.9      59.8     4      98.8    1.2     0.0      69     u_hadamard.g_stride4[23].middle_q[0]$_DFF_P_/CLK              u_hadamard.g_stride16[23].result_q[1]$_DFF_P_/D
+    hold   FF      func, bist  decode_multiply  46.4      76.3     2      97.1    2.9     0.0      0      u_decode.g_group[2].base2[16]$_DFF_P_/CLK                     u_decode.g_group[2].product[4][0]$_DFF_P_/D
+    hold   FF      func, bist  decode_add       26.7      54.6     1      99.3    0.7     0.0      201    u_decode.g_group[1].element[3][1]$_DFF_P_/CLK                 u_decode.g_group[1].g_lane[3].lane_q[9]$_DFF_P_/D
+    hold   FF      func, bist  sign_flip        192.5     225.0    2      12.0    0.8     87.2     0      u_signflip.u_sign1.u_macro/clk                                u_signflip.g_lane[23].lane_q[20]$_DFF_P_/D
+    hold   FF      func, bist  bf16             21.3      56.5     1      99.0    1.0     0.0      242    u_signflip.g_lane[16].lane_q[20]$_DFF_P_/CLK                  u_bf16.g_lane[16].norm_sign$_DFF_P_/D
+    hold   FF      func, bist  west_stream      21.3      73.0     4      96.7    3.3     0.0      134    s_axis_tdata[30]                                              u_intake.ir_data[30]$_DFF_P_/D
+    hold   FF      func, bist  east_output      22.2      55.4     3      89.4    10.6    0.0      4      out_ready                                                     u_outbuf.beat_out$_DFF_P_/D
+    hold   FF      func, bist  south_control    39.1      57.4     4      96.4    3.6     0.0      16     s_axil_araddr[8]                                              u_ctrl.u_slave.req_addr[8]$_DFFE_PP_/D
+    hold   FF      func, bist  south_test       16.3      59.9     2      72.3    27.7    0.0      17     scan_in[2]                                                    u_ctrl.u_slave.req_data[19]$_DFFE_PP_/SI
+    hold   FF      func, bist  root_gates       97.5      56.9     1      96.8    3.2     0.0      0      u_bist.root_en$_DFF_P_/CLK                                    u_clkrst.g_root[8].u_root_icg.u_gate/ENA
+    hold   FF      func, bist  lane_gates       102.7     57.9     3      85.5    14.5    0.0      0      out_ready                                                     u_outbuf.g_gate[3].u_out_gate.u_gate/ENA
+    hold   FF      func, bist  other_gates      81.7      52.2     3      83.9    16.1    0.0      0      s_axis_tvalid                                                 u_intake.u_ir_gate_high.u_gate/ENA
+    hold   FF      func        macro_gates      99.7      64.9     2      98.7    1.3     0.0      0      u_gather.g_stage[0].g_bank[3].u_ram.test_ce$_DFF_P_/CLK       u_gather.g_stage[0].g_bank[3].u_ram.u_macro_gate.u_gate/ENA
+    hold   FF      bist        macro_gates      99.8      70.6     2      98.5    1.5     0.0      0      u_intake.u_fifo_low.test_ren$_DFF_P_/CLK                      u_intake.u_fifo_low.u_read_gate.u_gate/ENA
+    hold   FF      func, bist  synchronizers    42.4      51.8     1      99.8    0.2     0.0      1      u_clkrst.u_cfg_rst_sync.stage[0]$_DFF_P_/CLK                  u_clkrst.u_cfg_rst_sync.stage[1]$_DFF_P_/D
+    hold   FF      func, bist  reset_tree       17.9      39.6     0      99.8    0.2     0.0      9      u_clkrst.u_cfg_rst_sync.stage[1]$_DFF_P_/CLK                  u_ctrl.u_slave.s_axil_rresp[1]$_DFFE_PP_/SI
+    hold   FF      func        block            15.6      43.5     0      97.7    2.3     0.0      16830  u_decode.g_group[0].base2[12]$_DFF_P_/CLK                     u_decode.g_group[2].product[7][2]$_DFF_P_/SI
+    hold   FF      bist        block            15.6      43.5     0      97.7    2.3     0.0      16700  u_decode.g_group[0].base2[12]$_DFF_P_/CLK                     u_decode.g_group[2].product[7][2]$_DFF_P_/SI
 
-The worst path of the block, in the Hadamard's middle stage, from
-``build/paths/func_SS.rpt`` (the clock tree and 20 of the 23 cells left
+The worst path of the block, in the Hadamard's last stage, from
+``build/paths/func_SS.rpt`` (the clock tree and 14 of the 25 cells left
 out):
 
 ::
 
-                    31.4    1.8  369.3 ^ u_hadamard.g_stride1[1].crossed_q[0]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_SL)
-         4    2.9   20.4   49.5  418.8 ^ u_hadamard.g_stride1[1].crossed_q[0]$_DFF_P_/QN (SDFHx4_ASAP7_75t_SL)
-         1    1.7   57.5   50.9  625.3 v _066509_/CON (FAx1_ASAP7_75t_R)
-         1    0.6   58.2   44.1  669.3 ^ _066511_/CON (FAx1_ASAP7_75t_R)
-         1    0.5   45.9   36.6 1255.6 ^ _086039_/SN (FAx1_ASAP7_75t_SL)
-                                1255.7   data arrival time
-                    31.0    1.0 1311.1 ^ u_hadamard.g_stride4[5].middle_q[17]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_R)
-                          -30.0 1281.1   clock uncertainty
-                           28.2 1309.3   clock reconvergence pessimism
-                          -35.9 1273.4   library setup time
-                                  17.7   slack (MET)
-
+                    33.6    3.5  387.1 ^ u_hadamard.g_stride4[7].middle_q[0]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_L)
+         4    3.2   23.1   62.1  449.3 ^ u_hadamard.g_stride4[7].middle_q[0]$_DFF_P_/QN (SDFHx4_ASAP7_75t_L)
+         1    1.7   70.3   43.3  588.7 ^ _066957_/CON (FAx1_ASAP7_75t_L)
+         1    1.8   58.4   50.2  638.8 v _066959_/CON (FAx1_ASAP7_75t_R)
+         1    1.9   80.4   46.6  685.4 ^ _066961_/CON (FAx1_ASAP7_75t_L)
+         1    1.5   50.3   34.7  720.1 v _066962_/CON (FAx1_ASAP7_75t_L)
+         2    1.6   73.1   37.5  929.8 ^ _066973_/CON (FAx1_ASAP7_75t_L)
+         1    1.6   19.2   40.4  970.2 ^ _066975_/Y (MAJx2_ASAP7_75t_L)
+         2    1.6   19.1   43.3 1039.8 v _066979_/Y (MAJx2_ASAP7_75t_L)
+         2    1.2   17.4   38.5 1182.7 ^ _066987_/Y (MAJx2_ASAP7_75t_L)
 What limits the block
 ---------------------
 
-The Hadamard limits the block. Its three stages are the three worst classes
-(17.7, 20.0 and 27.2 ps) and hold 165 of the 171 end points within 30 ps of
-the block's worst slack. Each stage adds twice in one cycle through ripple
-chains of full adders, 23 to 26 cells deep, with over 99% of the data path in
-cell delay, loads under 3.5 fF and a fan-out of at most 4, so neither the
-long strides' wires nor the macros set the limit. The codebook read has
-410.8 ps to spare. After the reconvergence credit the clock costs these paths
-another 30 to 47 ps, by which the capture clock arrives ahead of the launch
-clock. If setup had to gain 30 ps, we would first move the full adders of
-the three stages' carry chains to SLVT. The middle-stage path holds 5 RVT and
-10 LVT full adders and the last stage's 13 LVT ones, and the kit's SS tables
-give 46.3 ps (RVT), 37.2 ps (LVT) and 31.4 ps (SLVT) from CI to CON at 40 ps
-slew and 1.44 fF, which is well over 30 ps on each path. SLVT is at 6.97% of
-the cells against its limit of 32%. Each LVT full adder moved adds about
-9 nW of leakage at TT, against the 1.49 mW that the partial-load ratio of
-route-4 (14.22 of 29.93 mW) can still take. The RTL, the latency of 17
-cycles and the floorplan stay as they are.
+The Hadamard limits the block, as it did in release 1.0. Its three stages
+are the three worst classes (14.1, 21.4 and 21.8 ps) and hold 141 of the 142
+end points within 30 ps of the block's worst slack. Each stage adds twice in
+one cycle through ripple chains of full adders, 23 to 25 cells deep, with
+over 99% of the data path in cell delay, so neither the long strides' wires
+nor the macros set the limit. The worst path holds 12 full adders and 6
+majority gates, all LVT but one RVT adder. Its capture clock arrives 71.6 ps
+ahead of its launch clock, of which the reconvergence credit gives back
+34.8 ps. Next come decode's adds (40.6 ps), the west stream into the
+intake's root enable (57.7 ps) and ``bist_run`` into its synchronizer
+(56.0 ps). The macro gates' enables have 70.3 ps, the codebook read 453.4 ps.
 
-The same 30 ps would also take in five decode adds (36.1 ps) and the path
-from ``s_axis_tvalid`` to the intake's ``root_en`` (45.0 ps). Letting each
-lane group's stage gates share more of their clock branch would give back
-part of the skew. Pipelining the butterfly further is an RTL change and
-costs a cycle for each stage that is split.
+For the 1.1 GHz grade every register path loses 91 ps. The specification
+gives what each class must gain from this table and the Vt plan that gains
+it. The grade's own table is in the release 3.0 record.
 
 Not checked
 -----------
@@ -196,13 +196,6 @@ Not checked
 - The macros have typical-only views with a 10% derate, so the
   ``codebook_read`` and ``sign_flip`` rows are estimates.
 - Those two rows hold only the paths through the macro's read. Other paths
-  end at the same registers and are worse: the sign-off run reports 377.6 ps
-  of setup slack at the codebook row's end point and 209.1 ps at the sign
-  flip's.
+  end at the same registers and can be worse.
 - The SS and FF parasitics of the sign-off run are one extraction, so the
   FF rows differ from the SS rows by the cells alone.
-- The gain of an SLVT carry chain is estimated from the kit's tables and was
-  not run. Faster cells would also shorten the stages' short paths, which
-  have 22.6 to 30.8 ps of hold slack at FF.
-- The block's worst hold at FF (12.4 ps) is a BIST address into a codebook
-  bank, which lies in no class but ``block``.

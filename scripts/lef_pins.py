@@ -18,9 +18,9 @@ def read_abstract(path):
     outline = {}
     for key in ("SIZE", "ORIGIN"):
         found = re.search(rf"^\s*{key} (.*?) ;", body, re.M)
-        if not found:
-            raise ValueError(f"{path}: macro {name} has no {key}")
-        outline[key] = found.group(1).split()
+        outline[key] = found.group(1).split() if found else []
+    if not outline["SIZE"]:
+        raise ValueError(f"{path}: macro {name} has no SIZE")
     pins = {}
     for pin, pin_body in re.findall(r"^\s*PIN (\S+)$(.*?)^\s*END \1$", body, re.M | re.S):
         layer = None
@@ -54,7 +54,7 @@ if first[0] != second[0]:
     faults.append(f"macro {first[0]} against {second[0]}")
 for key in ("SIZE", "ORIGIN"):
     if first[1][key] != second[1][key]:
-        faults.append(f"{key} {' '.join(first[1][key])} against {' '.join(second[1][key])}")
+        faults.append(f"{key} {' '.join(first[1][key]) or 'none'} against {' '.join(second[1][key]) or 'none'}")
 for pin in sorted(set(first[2]) | set(second[2])):
     if pin not in second[2]:
         faults.append(f"pin {pin} only in {sys.argv[1]}")
