@@ -5,6 +5,28 @@ gurkha_vqd is placed 16 times, once beside each matrix engine, as a flat hard
 macro. These notes list what the accelerator top must provide and what it
 gets. Port behaviour and registers are in the interface note.
 
+Release 3.0
+-----------
+
+Release 3.0 comes in two parts with one abstract. The 1.0 GHz part is
+release 2.0's layout, unchanged. The 1.1 GHz grade is the same function and
+RTL laid out again for a 909 ps core clock on the same floorplan. Chip
+integration picks one GDS for each part. For the top:
+
+* Pins, pin order, outline, macro placement, power grid, routing layers and
+  the reserved M7 tracks are the same in both parts. ``make views`` checks
+  that the two LEF abstracts have the same pins, shapes and size.
+* Port behaviour, registers, latency in cycles (17) and weights per cycle
+  are the same. At 1.1 GHz the latency is 15.5 ns and a conflict-free
+  stream gives 35.2 G weights a second.
+* The port budgets are the same in ps (Clocks and timing budgets below), so
+  the top's wires and neighbours keep their delays and the block takes the
+  whole of the shorter cycle.
+* Each part has its own timing views, SDC and SPEF, in ``build/views`` and
+  ``build/views-1100``.
+* The grade leaks more: 12.3% of its logic cells are SLVT against 7.4% in
+  the 1.0 GHz part. Its power is in Idle power budget below.
+
 Release 2.0
 -----------
 
@@ -99,10 +121,12 @@ Clocks and timing budgets
    * - Signal
      - Requirement from the top
    * - ``core_clk``
-     - 1.0 GHz, one tree for the block's whole clock pin
+     - 1.0 GHz, or 1.1 GHz for the grade, one tree for the block's whole
+       clock pin
    * - ``cfg_phase``
      - high in every core_clk cycle that begins with a rising edge of the
-       top's 500 MHz cfg_clk, from a register at the divider, 500 ps budget
+       top's cfg_clk (500 MHz, or 550 MHz for the grade), from a register at
+       the divider, 500 ps budget
    * - code stream
      - 450 ps of core_clk each way on the west edge
    * - weight output
@@ -113,7 +137,9 @@ Clocks and timing budgets
      - asynchronous; held low for the minimum lengths of the interface note
 
 The Liberty views time every port against the block's clock at its
-reference register, as the hand-off views section below gives.
+reference register, as the hand-off views section below gives. The budgets
+are the same in ps for both parts. The resets and ``bist_run`` are bounded
+at 1,000 ps to their first synchronizer stage in both parts.
 
 Test
 ----
@@ -144,7 +170,9 @@ Software sequence
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views`` from the routed layout.
+``make views`` writes the 1.0 GHz part's views into ``build/views`` and the
+1.1 GHz grade's into ``build/views-1100``, each from its routed layout, with
+the same file names.
 Each mode and corner is written in a session of its own, with only that
 corner's libraries loaded and no port drivers. The power reports and the
 netlist runs come from ``make signoff``. Nothing here is committed: every
@@ -200,19 +228,21 @@ file is built again from the repository.
      - as for func
    * - ``build/power-workload``, ``build/power-idle``,
        ``build/power-idle_full``, ``build/power-partial``, power reports
-       from the routed netlist
+       from the routed netlist (``build/power-1100-*`` for the grade)
      - func
      - TT
      - ``check-power``
      - all macro power: Liberty's clock-pin energy and the fixed figures of
        the limits; the standard-cell figures are not estimates
-   * - ``build/signoff/gurkha_vqd/gatesim/final``, the bench on the routed
+   * - ``build/signoff/gurkha_vqd-gates/gatesim/final`` and
+       ``build/signoff/gurkha_vqd-1100/gatesim/final``, the bench on the routed
        netlist, the BIST run with its planted faults among them
      - func, bist
      - no delays
      - ``signoff``
      - none; the macro models are our own
-   * - ``build/checks/scan/shift.log``, scan shift through all 16 chains of
+   * - ``build/checks/scan/shift.log`` and
+       ``build/checks-1100/scan/shift.log``, scan shift through all 16 chains of
        the routed netlist
      - shift
      - no delays
@@ -244,16 +274,26 @@ Each view's library comment gives the same early and late arrivals.
      - core_clk mean
      - cfg_clk, early to late
      - cfg_clk mean
-   * - SS
-     - 295.3 to 351.6 ps
-     - 323.5 ps
-     - 293.5 to 345.0 ps
-     - 319.8 ps
-   * - FF
-     - 160.8 to 189.0 ps
-     - 174.9 ps
-     - 160.5 to 187.4 ps
-     - 174.0 ps
+   * - SS, 1.0 GHz part
+     - 299.8 to 358.2 ps
+     - 329.0 ps
+     - 307.3 to 358.6 ps
+     - 332.9 ps
+   * - FF, 1.0 GHz part
+     - 163.6 to 190.8 ps
+     - 177.2 ps
+     - 163.9 to 191.7 ps
+     - 177.8 ps
+   * - SS, 1.1 GHz grade
+     - 304.4 to 356.1 ps
+     - 330.2 ps
+     - 303.8 to 358.9 ps
+     - 331.3 ps
+   * - FF, 1.1 GHz grade
+     - 161.8 to 190.6 ps
+     - 176.2 ps
+     - 163.0 to 191.1 ps
+     - 177.0 ps
 
 Using the views in a top
 ~~~~~~~~~~~~~~~~~~~~~~~~

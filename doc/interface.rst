@@ -18,12 +18,12 @@ Clocks and resets
      - Description
    * - ``core_clk``
      - in
-     - 1.0 GHz. Every register of the block is clocked by it or by a gated
-       copy of it.
+     - 1.0 GHz, or 1.1 GHz in the speed grade. Every register of the block
+       is clocked by it or by a gated copy of it.
    * - ``cfg_phase``
      - in
      - High in each core_clk cycle that begins with a rising edge of the
-       accelerator's 500 MHz cfg_clk. It must toggle every cycle while the
+       accelerator's cfg_clk, core_clk divided by two (500 or 550 MHz). It must toggle every cycle while the
        block is in use.
    * - ``core_rst_n``
      - in

@@ -730,7 +730,8 @@ moves a cell to SLVT: a logic cell (no register, clock gate, tie cell, clock
 buffer or macro) on the worst path to an end point whose setup slack at SS
 is under a margin, 40 ps at placement with ideal clocks, 15 ps after the
 clock tree and 10 ps at global route. The flow's own timing repairs size
-and buffer cells but change no threshold. SLVT stays at most 32% of the
+and buffer cells but swap no threshold, and the buffers they add take
+whichever threshold the repair picks, SLVT included. SLVT stays at most 32% of the
 logic cells, the specification's limit. At the typical corner, where
 power is taken, an SLVT cell leaks about ten times its LVT twin and a
 hundred times its RVT twin (a full adder 10.2, 1.0 and 0.11 nW in the kit's

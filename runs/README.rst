@@ -13,7 +13,9 @@ without taps.
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each configuration, as ``signoff run --record`` wrote them: rc-1 for release
 1.0 (``gurkha_vqd``), whose figures equal route-4's, eco-1 for the ECO
-(``gurkha_vqd-eco1``) and gates-2 for release 2.0 (``gurkha_vqd-gates``).
+(``gurkha_vqd-eco1``), gates-2 for release 2.0 (``gurkha_vqd-gates``),
+whose figures rc3-1 wrote again unchanged, and rc3-1 for the 1.1 GHz grade
+(``gurkha_vqd-1100``).
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +295,69 @@ each configuration, as ``signoff run --record`` wrote them: rc-1 for release
      - 0
      - 9369.7
      - `release-2.0.rst`_
+   * - paths-2.0
+     - d29339e
+     - worst path of each class on release 2.0's layout, timing-only
+       sign-off run for the parasitics
+     - 14.1
+     - 0.0
+     - 15.6
+     - not read
+     - not read
+     - not read
+     - `worst-paths.rst`_
+   * - g1100-t1
+     - not committed
+     - 1.1 GHz grade, placement with release 2.0's flow at 909 ps
+     - -50.0
+     - -684.8
+     - -8.0
+     - not routed
+     - not routed
+     - not recorded
+     - `release-3.0.rst`_
+   * - g1100-t2
+     - not committed
+     - the same with the Vt script before the placement repair
+     - -10.2
+     - -33.9
+     - -8.0
+     - not routed
+     - not routed
+     - not recorded
+     - `release-3.0.rst`_
+   * - g1100-t3
+     - not committed
+     - g1100-t2's placement through the tree, with the repair's threshold
+       swaps on and ``scan_en`` free
+     - -121.9
+     - -31,078.9
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - `release-3.0.rst`_
+   * - g1100-1
+     - f5508bf
+     - the grade's layout to GDS, whole sign-off without the record
+     - 21.9
+     - 0.0
+     - 13.0
+     - 0
+     - 0
+     - 9580.3
+     - `release-3.0.rst`_
+   * - g1100-2, rc3-1
+     - 2ecf732
+     - ``make signoff`` with the record: release 2.0's layout and the
+       grade's (g1100-2), whole sign-off of each part and every own check
+     - 20.1
+     - 0.0
+     - 12.8
+     - 0
+     - 0
+     - 9590.0
+     - `release-3.0.rst`_
 
 .. _placement-timing.rst: placement-timing.rst
 .. _power-grid.rst: power-grid.rst
@@ -306,3 +371,4 @@ each configuration, as ``signoff run --record`` wrote them: rc-1 for release
 .. _views-check.rst: views-check.rst
 .. _eco-1.rst: eco-1.rst
 .. _release-2.0.rst: release-2.0.rst
+.. _release-3.0.rst: release-3.0.rst

@@ -11,6 +11,7 @@ set count(R) 0
 set count(SL) 0
 foreach kind {tap fill decap macro} { set left_out($kind) 0 }
 set unknown {}
+set slvt_cells [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -31,8 +32,9 @@ foreach inst [$block getInsts] {
         incr left_out(fill)
         continue
     }
-    if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} {
+    if {[regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $name -> function vt]} {
         incr count($vt)
+        if {$vt eq "SL"} { dict incr slvt_cells $function }
     } else {
         lappend unknown "[$inst getName] ($name)"
     }
@@ -42,6 +44,9 @@ set total [expr {$count(L) + $count(R) + $count(SL)}]
 foreach vt {L R SL} {
     puts [format "%-3s %7d cells %6.2f%%" $vt $count($vt) [expr {$total ? 100.0 * $count($vt) / $total : 0}]]
 }
+# SLVT BY CELL
+set ranked [lsort -stride 2 -index 1 -integer -decreasing $slvt_cells]
+puts "SLVT by cell: [join [lmap {function cells} [lrange $ranked 0 19] { set x "$function $cells" }] {, }]"
 puts [format "left out: %d taps, %d fill, %d decaps, %d macros" $left_out(tap) $left_out(fill) $left_out(decap) $left_out(macro)]
 foreach cell [lrange $unknown 0 9] { puts "FAIL no threshold in the master of $cell" }
 if {$total == 0} {
