@@ -23,6 +23,11 @@ export VT_PLACE_MARGIN_PS    = 40
 
 # CLOCK TREE
 # Release 2.0's hooks, with the Vt assignment ahead of the timing repair.
+# A macro gate's tap goes at most three levels up its branch: in run
+# g1100-2 a tap four levels up sat 64 um from its gate, and the routed
+# clock reached the macro 32.6 ps before its unit's mean where the
+# placement estimate had put it on the mean.
+export MACRO_TAP_LEVELS = 3
 export POST_CTS_TCL     = $(PROJECT_DIR)/flow/post_cts_g1100.tcl
 export VT_CTS_MARGIN_PS = 15
 

@@ -20,7 +20,7 @@ estimate_parasitics -placement
 # the unit's flops. Each gate therefore gets a buffer of its own, placed
 # beside the driver of a net higher up its branch, so that the tree above
 # sees one more small load and no long wire. Each gate tries the leaf net
-# alone and a buffer on each of the four nets above it, with each of the
+# alone and a buffer on each of the four nets above it (MACRO_TAP_LEVELS), with each of the
 # gate sizes below, and keeps the pair that brings the macro's clock pin
 # nearest the mean arrival of its unit's flops. Arrivals are those of the
 # slow corner.
@@ -51,6 +51,7 @@ proc output_driver {net} {
     return ""
 }
 
+set tap_levels [expr {[info exists ::env(MACRO_TAP_LEVELS)] ? $::env(MACRO_TAP_LEVELS) : 4}]
 set gate_sizes [lmap size {2 2p67DC 3 4 4DC 5 5p33DC 6p67DC 8DC} { set size ICGx${size}_ASAP7_75t_R }]
 set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set gate_names [lsort -unique [lmap entry $::macro_gate_pins { lindex $entry 2 }]]
@@ -65,7 +66,7 @@ foreach gate_name $gate_names {
     set leaf($gate_name) [$clock_iterm getNet]
 
     set branch [list $leaf($gate_name)]
-    while {[llength $branch] < 5} {
+    while {[llength $branch] <= $tap_levels} {
         set driver [output_driver [lindex $branch end]]
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
         lappend branch [[$driver findITerm A] getNet]
