@@ -595,7 +595,8 @@ views:
 	$(MAKE) --no-print-directory part-views PART=1100
 	python3 scripts/lef_pins.py $(BUILD)/views/gurkha_vqd.lef $(BUILD)/views-1100/gurkha_vqd.lef
 
-# The README's pictures are committed: the same views, 640 pixels wide.
+# The README's pictures are committed: the same views, 640 pixels wide, of
+# the part that PART names (the grade's for doc/layout.png).
 .PHONY: picture
 picture: $(VIEWS)/gurkha_vqd.png $(VIEWS)/eco-1.png
 	convert $(VIEWS)/gurkha_vqd.png -resize 640x -colors 64 doc/layout.png

@@ -14,8 +14,8 @@ without taps.
 each configuration, as ``signoff run --record`` wrote them: rc-1 for release
 1.0 (``gurkha_vqd``), whose figures equal route-4's, eco-1 for the ECO
 (``gurkha_vqd-eco1``), gates-2 for release 2.0 (``gurkha_vqd-gates``),
-whose figures rc3-1 wrote again unchanged, and rc3-1 for the 1.1 GHz grade
-(``gurkha_vqd-1100``).
+whose figures rc3-1 wrote again unchanged, and g1100-3 for the 1.1 GHz
+grade (``gurkha_vqd-1100``).
 
 .. list-table::
    :header-rows: 1
@@ -350,13 +350,25 @@ whose figures rc3-1 wrote again unchanged, and rc3-1 for the 1.1 GHz grade
    * - g1100-2, rc3-1
      - 2ecf732
      - ``make signoff`` with the record: release 2.0's layout and the
-       grade's (g1100-2), whole sign-off of each part and every own check
+       grade's (g1100-2), whole sign-off of each part (both passed) and the
+       own checks, which stopped at the grade's clock-tree report
      - 20.1
      - 0.0
      - 12.8
      - 0
      - 0
      - 9590.0
+     - `release-3.0.rst`_
+   * - g1100-3
+     - 882d027
+     - the grade's layout with macro gate taps at most three levels up,
+       whole sign-off with the record
+     - 19.2
+     - 0.0
+     - 13.2
+     - 0
+     - 0
+     - 9573.7
      - `release-3.0.rst`_
 
 .. _placement-timing.rst: placement-timing.rst

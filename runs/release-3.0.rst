@@ -154,9 +154,19 @@ tree and at global route. Three runs shaped it.
   repair of its tree. Run g1100-2 repairs that hold after the tree with
   ``scan_en`` free and ``-allow_setup_violations``, which added 38 hold
   buffers on the ``scan_en`` tree and left every other slack as it was.
+- Run rc3-1 signed off g1100-2 with SIGNOFF PASS, but the own clock-tree
+  check on its sign-off parasitics found the clock of sign memory 1
+  32.6 ps before its unit's mean at SS, beyond the 20 ps bound. Release
+  2.0's hook had hung that macro's gate on a tap four levels up its branch,
+  placed beside the branch's root 64 um from the gate, where the placement
+  estimate had put the macro on the mean (-0.0 ps). Run g1100-3 allows taps
+  at most three levels up (``MACRO_TAP_LEVELS``, four in release 2.0). The
+  hook's estimate for sign memory 1 is then +26.8 ps, and the sign-off
+  parasitics give +12.3 ps; every macro pin lies from -3.3 to +19.6 ps of
+  its unit's mean.
 
 The router's logs of these runs are excerpted in
-``tools/logs/g1100_layout.txt``. In g1100-2 the script moved 1,425 cells at
+``tools/logs/g1100_layout.txt``. In g1100-2 and g1100-3 the script moved 1,425 cells at
 placement (worst end point -11.1 to +33.8 ps), 37 after the tree and none
 at global route. The flow's final report gives +13.1 ps of setup, and the
 detailed router left no violation. No ECO stage was needed.

@@ -24,19 +24,19 @@ gurkha_vqd-1100,bench_partial_wpc,16
 gurkha_vqd-1100,bench_sustained_wpc,26.14
 gurkha_vqd-1100,bench_window_end_ns,13717.7
 gurkha_vqd-1100,bench_window_start_ns,12008.8
-gurkha_vqd-1100,cell_area_um2,9590.01
+gurkha_vqd-1100,cell_area_um2,9573.71
 gurkha_vqd-1100,core_area_um2,25975.8
 gurkha_vqd-1100,die_area_um2,26689.5
 gurkha_vqd-1100,excepted_endpoints,18
 gurkha_vqd-1100,exceptions,6
-gurkha_vqd-1100,hold_slack_ns,0.012826
+gurkha_vqd-1100,hold_slack_ns,0.013191
 gurkha_vqd-1100,max_delays_ns,6
 gurkha_vqd-1100,period_ns,0.909
-gurkha_vqd-1100,power_mw,90.3096
-gurkha_vqd-1100,setup_slack_ns,0.020108
+gurkha_vqd-1100,power_mw,90.215
+gurkha_vqd-1100,setup_slack_ns,0.019243
 gurkha_vqd-1100,synth_cells,49118
 gurkha_vqd-1100,timed_endpoints,76111
-gurkha_vqd-1100,wire_length_um,394637
+gurkha_vqd-1100,wire_length_um,393882
 gurkha_vqd-eco1,bench_conflict_free_wpc,32
 gurkha_vqd-eco1,bench_latency_cycles,17
 gurkha_vqd-eco1,bench_partial_wpc,16
