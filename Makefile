@@ -86,17 +86,23 @@ MACRO_LIBS := $(foreach macro,fakeregfile_128x64 fakeram7_256x32 fakeram7_128x64
 SLOW_LIBS  := $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA SIMPLE INVBUF SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(MACRO_LIBS)
 EQUIVALENCE_BUILD := $(BUILD)/equivalence
 
+# $(call prove_equal,folder,RTL files,netlist,synthesis stages): the netlist
+# against the RTL, each in the folder's in/, run where the folder really is
+define prove_equal
+rm -rf $(1) && mkdir -p $(1)/in
+$(call REFERENCE,$(1)/in/ref.v,$(2),$(addprefix --lib ,$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS))) > $(1)/ref.log 2>&1
+cp $(3) $(1)/in/placed.v
+cp -r $(4) $(1)/in/stages
+$(EQUIVALENCE_JOB) $(SLOW_LIBS) > $(1)/job.yaml
+cd $$(realpath $(1)) && { $(call PROVE,job.yaml) > run.log 2>&1 || { tail -20 run.log; exit 1; }; }
+tail -3 $(1)/run.log
+touch $@
+endef
+
 equivalence: $(EQUIVALENCE_BUILD)/passed
 
 $(EQUIVALENCE_BUILD)/passed: $(RESULTS)/3_place.odb $(EQUIVALENCE_JOB)
-	rm -rf $(EQUIVALENCE_BUILD) && mkdir -p $(EQUIVALENCE_BUILD)/in
-	$(call REFERENCE,$(EQUIVALENCE_BUILD)/in/ref.v,$(RTL_FILES),$(addprefix --lib ,$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS))) > $(EQUIVALENCE_BUILD)/ref.log 2>&1
-	cp $(RESULTS)/3_place_functional.v $(EQUIVALENCE_BUILD)/in/placed.v
-	cp -r $(BUILD)/synth/stages $(EQUIVALENCE_BUILD)/in/stages
-	$(EQUIVALENCE_JOB) $(SLOW_LIBS) > $(EQUIVALENCE_BUILD)/job.yaml
-	cd $$(realpath $(EQUIVALENCE_BUILD)) && { $(call PROVE,job.yaml) > run.log 2>&1 || { tail -20 run.log; exit 1; }; }
-	tail -3 $(EQUIVALENCE_BUILD)/run.log
-	touch $@
+	$(call prove_equal,$(EQUIVALENCE_BUILD),$(RTL_FILES),$(RESULTS)/3_place_functional.v,$(BUILD)/synth/stages)
 
 # SIGN-OFF
 # SIGNOFF_OPTIONS=--release runs the release bars, and --record writes the
@@ -292,6 +298,45 @@ $(ECO_EQUIVALENCE)/passed: $(ECO_RESULTS)/6_final.gds $(ECO_DESIGN) $(NETLIST) $
 	tail -3 $(ECO_EQUIVALENCE)/run.log
 	touch $@
 
+# $(call variant_stages,name,results,layout command variable,logs,more place inputs,
+# tree inputs,more route inputs): the stages of a flow variant from placement to
+# the GDS merge, each redone when its inputs' content changes
+define variant_stages
+$$(STAMPS)/$(1)-place: FORCE $(2)/2_floorplan.odb
+	$$(call stamp,$$@,$(2)/2_floorplan.odb $$(filter-out $$(RESULTS)/2_floorplan.odb,$$(PLACE_INPUTS))$(5))
+
+$(2)/3_place.odb: $$(STAMPS)/$(1)-place
+	$$($(3)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	    do-3_5_place_dp do-3_place do-3_place.sdc
+	$$(call LAYOUT_SCRIPT,flow/export.tcl,DATABASE=$$@ PREFIX=$(2)/3_place) > $(4)/3_6_export.log
+
+$(1)-place: $(2)/3_place.odb
+
+$$(STAMPS)/$(1)-cts: FORCE $(2)/3_place.odb
+	$$(call stamp,$$@,$(2)/3_place.odb $(6))
+
+$(2)/4_cts.odb: $$(STAMPS)/$(1)-cts
+	$$($(3)) do-4_1_cts do-4_cts
+
+$(1)-cts: $(2)/4_cts.odb
+
+$$(STAMPS)/$(1)-route: FORCE $(2)/4_cts.odb
+	$$(call stamp,$$@,$(2)/4_cts.odb$(7))
+
+$(2)/5_route.odb: $$(STAMPS)/$(1)-route
+	$$($(3)) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(1)-route: $(2)/5_route.odb
+
+$$(STAMPS)/$(1)-final: FORCE $(2)/5_route.odb
+	$$(call stamp,$$@,$(2)/5_route.odb flow/pre_final.tcl)
+
+$(2)/6_final.gds: $$(STAMPS)/$(1)-final
+	$$($(3)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(1): $(2)/6_final.gds
+endef
+
 # RELEASE 2.0: MACRO CLOCK GATES
 # A gate in front of each macro clock pin. Its RTL and bench are copies of
 # release 1.0's with ECO 1's patches and then the gate patches applied, in
@@ -349,39 +394,7 @@ $(GATES_RESULTS)/2_floorplan.odb: $(STAMPS)/gates-floorplan
 
 gates-floorplan: $(GATES_RESULTS)/2_floorplan.odb
 
-$(STAMPS)/gates-place: FORCE $(GATES_RESULTS)/2_floorplan.odb
-	$(call stamp,$@,$(GATES_RESULTS)/2_floorplan.odb $(filter-out $(RESULTS)/2_floorplan.odb,$(PLACE_INPUTS)))
-
-$(GATES_RESULTS)/3_place.odb: $(STAMPS)/gates-place
-	$(LAYOUT_GATES) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
-	    do-3_5_place_dp do-3_place do-3_place.sdc
-	$(call LAYOUT_SCRIPT,flow/export.tcl,DATABASE=$@ PREFIX=$(GATES_RESULTS)/3_place) > $(GATES_LOGS)/3_6_export.log
-
-gates-place: $(GATES_RESULTS)/3_place.odb
-
-$(STAMPS)/gates-cts: FORCE $(GATES_RESULTS)/3_place.odb
-	$(call stamp,$@,$(GATES_RESULTS)/3_place.odb flow/pre_cts_gates.tcl flow/post_cts_gates.tcl)
-
-$(GATES_RESULTS)/4_cts.odb: $(STAMPS)/gates-cts
-	$(LAYOUT_GATES) do-4_1_cts do-4_cts
-
-gates-cts: $(GATES_RESULTS)/4_cts.odb
-
-$(STAMPS)/gates-route: FORCE $(GATES_RESULTS)/4_cts.odb
-	$(call stamp,$@,$(GATES_RESULTS)/4_cts.odb)
-
-$(GATES_RESULTS)/5_route.odb: $(STAMPS)/gates-route
-	$(LAYOUT_GATES) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-
-gates-route: $(GATES_RESULTS)/5_route.odb
-
-$(STAMPS)/gates-final: FORCE $(GATES_RESULTS)/5_route.odb
-	$(call stamp,$@,$(GATES_RESULTS)/5_route.odb flow/pre_final.tcl)
-
-$(GATES_RESULTS)/6_final.gds: $(STAMPS)/gates-final
-	$(LAYOUT_GATES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-
-gates: $(GATES_RESULTS)/6_final.gds
+$(eval $(call variant_stages,gates,$(GATES_RESULTS),LAYOUT_GATES,$(GATES_LOGS),,flow/pre_cts_gates.tcl flow/post_cts_gates.tcl,))
 
 # The placed netlist of the variant against the patched RTL, as for release
 # 1.0 above, and the early sign-off and floorplan rules on its placement.
@@ -390,14 +403,7 @@ GATES_EQUIVALENCE := $(GATES)/equivalence
 gates-equivalence: $(GATES_EQUIVALENCE)/passed
 
 $(GATES_EQUIVALENCE)/passed: $(GATES_RESULTS)/3_place.odb $(EQUIVALENCE_JOB)
-	rm -rf $(GATES_EQUIVALENCE) && mkdir -p $(GATES_EQUIVALENCE)/in
-	$(call REFERENCE,$(GATES_EQUIVALENCE)/in/ref.v,$(GATES_RTL),$(addprefix --lib ,$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS))) > $(GATES_EQUIVALENCE)/ref.log 2>&1
-	cp $(GATES_RESULTS)/3_place_functional.v $(GATES_EQUIVALENCE)/in/placed.v
-	cp -r $(GATES)/synth/stages $(GATES_EQUIVALENCE)/in/stages
-	$(EQUIVALENCE_JOB) $(SLOW_LIBS) > $(GATES_EQUIVALENCE)/job.yaml
-	cd $$(realpath $(GATES_EQUIVALENCE)) && { $(call PROVE,job.yaml) > run.log 2>&1 || { tail -20 run.log; exit 1; }; }
-	tail -3 $(GATES_EQUIVALENCE)/run.log
-	touch $@
+	$(call prove_equal,$(GATES_EQUIVALENCE),$(GATES_RTL),$(GATES_RESULTS)/3_place_functional.v,$(GATES)/synth/stages)
 
 gates-early: $(GATES_RESULTS)/3_place.odb $(GATES_DESIGN)
 	signoff run signoff/gurkha_vqd-gates.toml -j $(THREADS) --early $(GATES_RESULTS)/3_place.def --out $(BUILD)/signoff-gates-early
@@ -464,40 +470,9 @@ $(GRADE_RESULTS)/2_floorplan.odb: $(STAMPS)/grade-floorplan
 
 grade-floorplan: $(GRADE_RESULTS)/2_floorplan.odb
 
-$(STAMPS)/grade-place: FORCE $(GRADE_RESULTS)/2_floorplan.odb
-	$(call stamp,$@,$(GRADE_RESULTS)/2_floorplan.odb $(filter-out $(RESULTS)/2_floorplan.odb,$(PLACE_INPUTS)) \
-	    flow/g1100.mk flow/place_g1100.tcl flow/vt_assign.tcl)
-
-$(GRADE_RESULTS)/3_place.odb: $(STAMPS)/grade-place
-	$(LAYOUT_GRADE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
-	    do-3_5_place_dp do-3_place do-3_place.sdc
-	$(call LAYOUT_SCRIPT,flow/export.tcl,DATABASE=$@ PREFIX=$(GRADE_RESULTS)/3_place) > $(GRADE_LOGS)/3_6_export.log
-
-grade-place: $(GRADE_RESULTS)/3_place.odb
-
-$(STAMPS)/grade-cts: FORCE $(GRADE_RESULTS)/3_place.odb
-	$(call stamp,$@,$(GRADE_RESULTS)/3_place.odb flow/pre_cts_gates.tcl flow/post_cts_gates.tcl flow/post_cts_g1100.tcl flow/vt_assign.tcl flow/g1100.mk)
-
-$(GRADE_RESULTS)/4_cts.odb: $(STAMPS)/grade-cts
-	$(LAYOUT_GRADE) do-4_1_cts do-4_cts
-
-grade-cts: $(GRADE_RESULTS)/4_cts.odb
-
-$(STAMPS)/grade-route: FORCE $(GRADE_RESULTS)/4_cts.odb
-	$(call stamp,$@,$(GRADE_RESULTS)/4_cts.odb flow/pre_grt_g1100.tcl flow/vt_assign.tcl flow/g1100.mk)
-
-$(GRADE_RESULTS)/5_route.odb: $(STAMPS)/grade-route
-	$(LAYOUT_GRADE) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-
-grade-route: $(GRADE_RESULTS)/5_route.odb
-
-$(STAMPS)/grade-final: FORCE $(GRADE_RESULTS)/5_route.odb
-	$(call stamp,$@,$(GRADE_RESULTS)/5_route.odb flow/pre_final.tcl)
-
-$(GRADE_RESULTS)/6_final.gds: $(STAMPS)/grade-final
-	$(LAYOUT_GRADE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-
-grade: $(GRADE_RESULTS)/6_final.gds
+$(eval $(call variant_stages,grade,$(GRADE_RESULTS),LAYOUT_GRADE,$(GRADE_LOGS), flow/g1100.mk flow/place_g1100.tcl flow/vt_assign.tcl,\
+    flow/pre_cts_gates.tcl flow/post_cts_gates.tcl flow/post_cts_g1100.tcl flow/vt_assign.tcl flow/g1100.mk,\
+    flow/pre_grt_g1100.tcl flow/vt_assign.tcl flow/g1100.mk))
 
 # The grade's placed netlist against release 2.0's patched RTL, the floorplan
 # rules on its placement, and the early sign-off of its constraints on the
@@ -507,14 +482,7 @@ GRADE_EQUIVALENCE := $(GRADE)/equivalence
 grade-equivalence: $(GRADE_EQUIVALENCE)/passed
 
 $(GRADE_EQUIVALENCE)/passed: $(GRADE_RESULTS)/3_place.odb $(EQUIVALENCE_JOB)
-	rm -rf $(GRADE_EQUIVALENCE) && mkdir -p $(GRADE_EQUIVALENCE)/in
-	$(call REFERENCE,$(GRADE_EQUIVALENCE)/in/ref.v,$(GRADE_RTL),$(addprefix --lib ,$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS))) > $(GRADE_EQUIVALENCE)/ref.log 2>&1
-	cp $(GRADE_RESULTS)/3_place_functional.v $(GRADE_EQUIVALENCE)/in/placed.v
-	cp -r $(GRADE)/synth/stages $(GRADE_EQUIVALENCE)/in/stages
-	$(EQUIVALENCE_JOB) $(SLOW_LIBS) > $(GRADE_EQUIVALENCE)/job.yaml
-	cd $$(realpath $(GRADE_EQUIVALENCE)) && { $(call PROVE,job.yaml) > run.log 2>&1 || { tail -20 run.log; exit 1; }; }
-	tail -3 $(GRADE_EQUIVALENCE)/run.log
-	touch $@
+	$(call prove_equal,$(GRADE_EQUIVALENCE),$(GRADE_RTL),$(GRADE_RESULTS)/3_place_functional.v,$(GRADE)/synth/stages)
 
 grade-early: $(GRADE_NETLIST) $(GRADE_DESIGN)
 	signoff run signoff/gurkha_vqd-1100.toml -j $(THREADS) --early $(GRADE_NETLIST) --out $(BUILD)/signoff-1100-early
