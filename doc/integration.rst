@@ -24,7 +24,7 @@ integration picks one GDS for each part. For the top:
   whole of the shorter cycle.
 * Each part has its own timing views, SDC and SPEF, in ``build/views`` and
   ``build/views-1100``.
-* The grade leaks more: 12.3% of its logic cells are SLVT against 7.4% in
+* The grade leaks more: 12.4% of its logic cells are SLVT against 7.4% in
   the 1.0 GHz part. Its power is in Idle power budget below.
 
 Release 2.0
@@ -377,6 +377,39 @@ macros' arrays, which the stalls do not use, so the real idle figure is
 likely lower. What remains of the macros' Liberty power in a stall is their
 leakage. The residual banks draw 5.2% of their full-load figure in
 single-stage mode, all of it leakage, and so miss the 1% planned.
+
+The 1.1 GHz grade, run release-3.0, at the typical corner with the bench
+at 909 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Slice, 1.1 GHz grade
+     - 16 slices
+     - Macros' Liberty power
+   * - full load
+     - 90.2 mW
+     - 1.44 W
+     - 33.2 mW
+   * - output stalled
+     - 26.7 mW
+     - 0.43 W
+     - 1.55 mW (4.7%)
+   * - input starved
+     - 24.8 mW
+     - 0.40 W
+     - 1.55 mW (4.7%)
+   * - single-stage, 16 weights a cycle
+     - 47.0 mW
+     - 0.75 W
+     - 8.6 mW
+
+An accelerator built with the grade should budget 27 mW for each stalled
+slice, or 0.43 W for 16, of which the limits' fixed figure for the arrays
+is 22 mW a slice. The grade's added SLVT leakage is about 36 uW a stalled
+slice. Its residual banks draw 4.8% of their full-load figure in
+single-stage mode, all of it leakage.
 
 Releases 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~

@@ -370,6 +370,38 @@ grade (``gurkha_vqd-1100``).
      - 0
      - 9573.7
      - `release-3.0.rst`_
+   * - release-1.0-again-3
+     - 2ecf732
+     - release 1.0's sign-off on its layout as make rebuilds it, with the
+       constraints' period variable
+     - 17.7
+     - 0.0
+     - 12.4
+     - 0
+     - 0
+     - 9466.5
+     - `release-3.0.rst`_
+   * - release-1.1-again-2
+     - 54761a4
+     - release 1.1's sign-off on its layout as make rebuilds it
+     - 17.7
+     - 0.0
+     - 12.4
+     - 0
+     - 0
+     - 9468.2
+     - `release-3.0.rst`_
+   * - release-3.0
+     - 3da0104
+     - releases 1.0 to 2.0 and the grade from an empty build, release
+       sign-off of both parts and every own check; the grade's figures
+     - 19.2
+     - 0.0
+     - 13.2
+     - 0
+     - 0
+     - 9573.7
+     - `release-3.0.rst`_
 
 .. _placement-timing.rst: placement-timing.rst
 .. _power-grid.rst: power-grid.rst

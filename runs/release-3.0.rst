@@ -162,7 +162,7 @@ tree and at global route. Three runs shaped it.
   estimate had put the macro on the mean (-0.0 ps). Run g1100-3 allows taps
   at most three levels up (``MACRO_TAP_LEVELS``, four in release 2.0). The
   hook's estimate for sign memory 1 is then +26.8 ps, and the sign-off
-  parasitics give +12.3 ps; every macro pin lies from -3.3 to +19.6 ps of
+  parasitics give +12.3 ps; every macro pin lies from -18.4 to +19.6 ps of
   its unit's mean.
 
 The router's logs of these runs are excerpted in
@@ -171,3 +171,309 @@ placement (worst end point -11.1 to +33.8 ps), 37 after the tree and none
 at global route. The flow's final report gives +13.1 ps of setup, and the
 detailed router left no violation. No ECO stage was needed.
 
+Sign-off
+--------
+
+Run g1100-3 is ``signoff run signoff/gurkha_vqd-1100.toml --record`` on
+commit 882d027, on the layout that the flow of that commit builds (final
+DEF sha256 02b1f05b...). It gave SIGNOFF PASS with 30 checks passed and none
+pending, the record written:
+
+::
+
+    SIGNOFF PASS gurkha_vqd-1100: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+.. list-table:: Sign-off figures, release 2.0 (gates-2) and the grade (g1100-3)
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz part
+     - 1.1 GHz grade
+   * - Setup at SS, func and bist
+     - +14.1 ps
+     - +19.2 ps
+   * - Setup at SS, shift (200 MHz)
+     - +1.95 ns
+     - +1.96 ns
+   * - Hold at SS and FF
+     - +39.2 ps, +14.4 ps
+     - +28.7 ps, +13.2 ps
+   * - Port register skew (sign-off's figure)
+     - 40.9 ps
+     - 23.4 ps, bound 45.5 ps
+   * - Clock skew
+     - not quoted
+     - 44.7 ps
+   * - Static IR drop at full load
+     - 1.39%
+     - 1.53% (10.7 mV)
+   * - Cells after synthesis, placed logic cells
+     - 47,823, 61,848
+     - 49,118, 62,742
+   * - Standard-cell area
+     - 9,369.7 um2
+     - 9,573.7 um2
+   * - Power in the full-load window, typical corner
+     - 80.2 mW
+     - 90.2 mW
+
+The fault ``sign_gate_open_1100`` (a sign memory's gate held open in the
+grade's copy) fails the bench, and the bench, the mutants and coverage ran
+on the grade's copy at 909 ps with the figures of release 2.0 (throughput
+32, 26.14 and 16 weights a cycle, latency 17 cycles, 99.89% of lines).
+
+Worst paths
+-----------
+
+``make report-paths PART=1100`` on g1100-3's layout and parasitics (setup
+at SS, before and after, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 2.0 at 1,000 ps
+     - Grade at 909 ps
+   * - west_stream
+     - 57.7
+     - 19.2
+   * - hadamard_cross
+     - 21.4
+     - 24.9
+   * - bf16
+     - 75.8
+     - 40.9
+   * - hadamard_middle
+     - 21.8
+     - 41.4
+   * - hadamard_last
+     - 14.1
+     - 41.4
+   * - decode_add
+     - 40.6
+     - 42.6
+   * - decode_multiply
+     - 97.2
+     - 46.2
+   * - other_gates
+     - 108.6
+     - 49.4
+   * - macro_gates
+     - 70.3
+     - 51.3
+   * - synchronizers (1,000 ps bound in both)
+     - 56.0
+     - 60.6
+   * - codebook_read
+     - 453.4
+     - 271.4
+
+Every class gained what the specification asked of it, and more. The
+worst path is now the west stream's ``s_axis_tvalid`` into the intake's
+root enable, 317.4 ps inside the block through 10 cells, against the 429 ps
+that the port leaves; the Hadamard's three stages have 24.9 to 41.4 ps.
+Worst hold is 13.2 ps at FF, into the scan input of a Hadamard hold
+register. The
+report is ``build/paths-1100/worst_paths.txt``.
+
+Vt share
+--------
+
+``make check-vt PART=1100`` on g1100-3: 12.42% of 62,742 logic cells are
+SLVT, 11.06% LVT and 76.52% RVT, against the limit of 32% and 7.40% in
+release 2.0 (12.34% on g1100-2 in run rc3-1). Most SLVT cells are the adder
+chains' full adders (1,850) and majority gates (1,055) and the inverters
+between them. Synthesis mapped 4,841 of its 49,118 cells to SLVT for
+909 ps, the Vt script moved 1,425 cells at placement and 37 after the tree
+(g1100-2), and most of the rest are cells that the repairs added, among
+them 724 SLVT hold buffers. Their leakage is in the power tables below.
+
+Clock tree
+----------
+
+``make check-clock-tree PART=1100`` on g1100-3's sign-off parasitics:
+
+::
+
+    PORT REGISTERS
+    clock     registers      min     mean      max    skew
+    core_clk        665    317.6    340.0    361.8    44.2
+    cfg_clk          93    327.9    334.2    344.7    16.8
+
+The 14 macro clock pins lie from 18.4 ps before (the FIFO's high half,
+write clock) to 19.6 ps after (first-stage bank 2) their units' mean
+arrival at SS, within the 20 ps bound; at FF the check passes as well.
+Sign-off's port skew figure, which holds each port register to the mean,
+is 23.4 ps against its bound of 45.5 ps (5% of the period), and release
+2.0's was 40.9 ps. The gate enables have at least 177.5 ps of setup slack.
+
+Views
+-----
+
+``make check-views PART=1100`` timed the grade's views in a top at 1.1 GHz
+with the same budgets: worst setup +16.0 ps (func at SS,
+``s_axis_tvalid``), worst hold +18.2 ps (shift at FF, ``scan_out[9]``),
+every mode at SS and FF passing. ``make views`` found both parts' LEF
+abstracts equal in 802 pins, their 835 shapes and the outline.
+
+Power
+-----
+
+``make check-power PART=1100`` runs sign-off's power check on the grade for
+each of the four workloads, with the bench at 909 ps, at the typical corner
+(run release-3.0; the 1.0 GHz part's figures are gates-2's, which
+release-3.0 gave again). In mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Slice, 1.0 GHz
+     - Slice, 1.1 GHz
+     - Standard cells, 1.0 / 1.1 GHz
+     - Macros' Liberty power, 1.0 / 1.1 GHz
+   * - full load
+     - 80.2
+     - 90.2
+     - 29.92 / 34.99
+     - 30.32 / 33.23
+   * - input starved (idle)
+     - 22.6
+     - 24.8
+     - 1.07 / 1.29
+     - 1.55 / 1.55
+   * - output stalled (idle_full)
+     - 24.3
+     - 26.7
+     - 2.75 / 3.16
+     - 1.55 / 1.55
+   * - single-stage (partial)
+     - 42.0
+     - 47.0
+     - 14.04 / 16.42
+     - 7.93 / 8.56
+
+Each slice figure includes the limits' fixed figure for the macros' arrays,
+20 mW at 1.0 GHz and 22 mW at 1.1 GHz. Full load rose by 12.4%, close to
+the 10% of the clock and the 88 mW that the specification expected; the
+rest is the grade's larger cells and added hold buffers. The own ratios
+hold: the worse stall draws 9.0% of the full-load standard-cell power
+(limit 15%) and single-stage mode 46.9% (limit 50%). The macros draw 4.7%
+of their full-load Liberty power in both stalls (goal 10%). The residual
+banks draw 0.516 of 10.769 mW in single-stage mode, 4.8%, and miss the 1%
+goal for the reason given in release 2.0's record: the whole figure is their
+constant leakage.
+
+Standard-cell leakage by threshold, in uW at the typical corner, from the
+power of each instance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - RVT
+     - LVT
+     - SLVT
+     - All, 1.1 GHz
+     - All, 1.0 GHz
+   * - full load
+     - 6.8
+     - 5.5
+     - 55.6
+     - 67.8
+     - 63.3
+   * - input starved
+     - 8.4
+     - 8.1
+     - 106.6
+     - 123.0
+     - 90.2
+   * - output stalled
+     - 8.5
+     - 8.5
+     - 110.7
+     - 127.8
+     - 92.2
+   * - single-stage
+     - 7.5
+     - 6.7
+     - 81.4
+     - 95.6
+     - 76.9
+
+Leakage depends on the cells' input states, so it differs by workload.
+SLVT cells give most of it (80% at 1.0 GHz, 82 to 87% in the grade), and the grade's extra SLVT
+costs about 36 uW in a stall, 0.1% of the stalled slice. The grade's idle
+budget is in the integration notes: 27 mW a stalled slice, 0.43 W for 16.
+
+Release run
+-----------
+
+Run release-3.0 is the release run of commit 3da0104 (tag v3.0) from an
+empty build folder on a clean clone, 12 and 6 threads:
+
+- ``make signoff SIGNOFF_OPTIONS=--release`` built releases 1.0, 1.1 and
+  2.0, signed off the 1.0 GHz part as a release and ran every own check on
+  it, all passing with gates-2's figures.
+- ``make signoff-1100 SIGNOFF_OPTIONS=--release`` was started beside it on
+  the same build once release 2.0's layout stood, to finish in time. It
+  built the grade (final DEF sha256 02b1f05b..., g1100-3's), signed it off
+  as a release and ran the own checks.
+- The first make was stopped by a script as it turned to the grade, which
+  the second was signing off. Before it was stopped, it had started a
+  second sign-off of the grade, which emptied the grade's sign-off folder.
+  The grade's own checks that read that folder's parasitics had already
+  passed, except the worst-path report, which then had no parasitics. A
+  parasitics-only sign-off run of the same layout wrote them again, and
+  ``make report-paths prove PART=1100`` finished the grade's checks; the
+  grade's ``report.json`` of the release run is lost, and its log is the
+  record.
+
+::
+
+    SIGNOFF PASS gurkha_vqd-gates: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    SIGNOFF PASS gurkha_vqd-1100: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+Both passed the record (21 of 21 items) and the faults. ``lock`` has
+nothing to compare in a clone; it passes in the working repository. The
+four final DEFs equal those of the earlier runs: release 1.0 f8de5c08...,
+release 1.1 894207e9..., release 2.0 3ed861f3... and the grade 02b1f05b....
+The make of the 1.0 GHz part ran 79 minutes until it was stopped, the
+make of the grade 90 minutes, and the parasitics, worst-path report and proof 14
+minutes more.
+
+Releases 1.0, 1.1 and 2.0 again
+-------------------------------
+
+The constraints now read the period from a variable, and the asynchronous
+inputs' bound is written as 1,000 ps rather than one period, which is the
+same value at 1.0 GHz. Run release-1.0-again-3, ``make signoff-1.0`` on
+commit 2ecf732, gave SIGNOFF PASS with 30 checks passed (setup +17.7 ps at
+SS, hold +12.4 ps at FF, as before). Run release-1.1-again-2, ``make
+signoff-1.1`` on commit 54761a4, gave SIGNOFF PASS with 31 checks passed,
+the fault ``sign_enable_ungated`` and the record among them. Release 2.0's
+part of rc3-1 passed with the figures of gates-2, which it wrote to the
+record again unchanged. From an empty build on a clean clone, make rebuilt
+release 1.0's final DEF (sha256 f8de5c08...), release 1.1's (894207e9...)
+and release 2.0's (3ed861f3...), after the tree hook gained its tap-level
+variable, whose default keeps release 2.0's four levels.
+
+What was not run
+----------------
+
+- The trial runs g1100-t1 to g1100-t3 ran with flow files that were not
+  committed in that form, and their figures are the flow's own.
+- The placed trial tables have ideal clocks and placement estimates of the
+  wires; they judge Vt and sizing, not the final slack.
+- No review of the pipeline was run, because the RTL did not change.
+- The CI dry run of ``.ci/run`` on a clean clone of commit 2ecf732 passed
+  its 12 steps but took 29.7 minutes, on a machine that was running a whole
+  sign-off with 12 threads beside it; it was not repeated alone, so whether
+  CI stays within 20 minutes with the grade's synthesis and early sign-off
+  added is not measured.
+- The grade's bench runs at 909 ps in sign-off. Its own RTL runs (``make
+  check-enables PART=1100``) pass ``+period_ns=0.909`` as well; the bench
+  cases (``make check-bench-cases``) ran on the RTL at 1.0 ns only, since
+  the RTL is release 2.0's.
+- The macros' views are typical only, so every figure through them is an
+  estimate, as in release 2.0.
