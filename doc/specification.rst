@@ -96,7 +96,7 @@ BF16 conversion
 ~~~~~~~~~~~~~~~
 
 The weight is ``z * 2^(EXP_OFFSET - 10)``, with ``EXP_OFFSET`` from -32 to
-+31. For z = 0 the result is ``0x0000``. Otherwise, with m = |z| and p the
++31. For z = 0 the result is ``0x0000``. Otherwise, with ``m = |z|`` and p the
 position of the leading one of m (0 to 19, since m is below 2^20):
 
 * the biased exponent is ``127 + p - 10 + EXP_OFFSET``, between 85 and 167

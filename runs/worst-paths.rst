@@ -170,6 +170,7 @@ out):
          1    1.6   19.2   40.4  970.2 ^ _066975_/Y (MAJx2_ASAP7_75t_L)
          2    1.6   19.1   43.3 1039.8 v _066979_/Y (MAJx2_ASAP7_75t_L)
          2    1.2   17.4   38.5 1182.7 ^ _066987_/Y (MAJx2_ASAP7_75t_L)
+
 What limits the block
 ---------------------
 
