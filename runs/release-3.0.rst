@@ -466,11 +466,12 @@ What was not run
 - The placed trial tables have ideal clocks and placement estimates of the
   wires; they judge Vt and sizing, not the final slack.
 - No review of the pipeline was run, because the RTL did not change.
-- The CI dry run of ``.ci/run`` on a clean clone of commit 2ecf732 passed
-  its 12 steps but took 29.7 minutes, on a machine that was running a whole
-  sign-off with 12 threads beside it; it was not repeated alone, so whether
-  CI stays within 20 minutes with the grade's synthesis and early sign-off
-  added is not measured.
+- CI's time target is missed. A dry run of ``.ci/run`` on a clean clone
+  of commit a380448, alone on the machine with 4 threads and an empty home
+  folder, passed its 12 steps in 29.3 minutes, against 20 asked and 17.5
+  for release 2.0's 11 steps. The time of each step was not logged, so how
+  much of the rise is the grade's synthesis and early sign-off is not
+  known.
 - The grade's bench runs at 909 ps in sign-off. Its own RTL runs (``make
   check-enables PART=1100``) pass ``+period_ns=0.909`` as well; the bench
   cases (``make check-bench-cases``) ran on the RTL at 1.0 ns only, since
