@@ -16,7 +16,8 @@ SYNTH_SUMMARY = grep -E "FLOW-040|worst slack" $(1) || true
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
     OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
-    DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+    DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # $(call LAYOUT_SCRIPT,script,VARIABLE=value ..): a Tcl script of OpenROAD commands
 LAYOUT_SCRIPT = env $(2) $(LAYPNR) -exit -no_init -threads $(THREADS) $(1)
