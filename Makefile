@@ -491,6 +491,88 @@ grade-check-floorplan: $(GRADE_RESULTS)/3_place.odb
 	$(call LAYOUT_SCRIPT,scripts/check_floorplan.tcl,DATABASE=$(GRADE_RESULTS)/2_floorplan.odb CONFIG=flow/config.mk)
 	$(call LAYOUT_SCRIPT,scripts/check_floorplan.tcl,DATABASE=$(GRADE_RESULTS)/3_place.odb CONFIG=flow/config.mk)
 
+# RELEASE 3.1: SPARE CELLS
+# Both parts of release 3.0 laid out again with clusters of spare cells, each
+# on its own part's floorplan, which the variant takes as it stands: flow
+# variant spare for the 1.0 GHz part (from release 2.0's netlist and hooks)
+# and spare1100 for the grade (from g1100's). The grade's repairs may use no
+# SLVT cell.
+SPARE_RESULTS       := $(FLOW_BUILD)/results/asap7/gurkha_vqd/spare
+SPARE_LOGS          := $(FLOW_BUILD)/logs/asap7/gurkha_vqd/spare
+SPARE_GRADE_RESULTS := $(FLOW_BUILD)/results/asap7/gurkha_vqd/spare1100
+SPARE_GRADE_LOGS    := $(FLOW_BUILD)/logs/asap7/gurkha_vqd/spare1100
+LAYOUT_SPARE         = $(LAYOUT) DESIGN_CONFIG=$(CURDIR)/flow/spare.mk FLOW_VARIANT=spare
+LAYOUT_SPARE_GRADE   = $(LAYOUT) DESIGN_CONFIG=$(CURDIR)/flow/spare_1100.mk FLOW_VARIANT=spare1100 \
+    DONT_USE_CELLS="$(LAYOUT_DONT_USE) *_SL"
+SPARE_PLACE_INPUTS   = flow/spare_cells.mk flow/place_spares.tcl flow/spares.tcl
+
+.PHONY: spare-floorplan spare-place spare-cts spare-route spare spare-equivalence spare-early spare-check-floorplan \
+    spare-grade-floorplan spare-grade-place spare-grade-cts spare-grade-route spare-grade spare-grade-equivalence \
+    spare-grade-early spare-grade-check-floorplan
+
+# $(call take_floorplan,from,to): a part's floorplan, copied as the start of its spare variant
+define take_floorplan
+@mkdir -p $(2)
+cp $(addprefix $(1)/,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.sdc) $(2)/
+cp $(1)/2_floorplan.odb $(2)/2_floorplan.odb
+endef
+
+$(STAMPS)/spare-floorplan: FORCE $(GATES_RESULTS)/2_floorplan.odb
+	$(call stamp,$@,$(GATES_RESULTS)/2_floorplan.odb $(GATES_RESULTS)/2_floorplan.sdc)
+
+$(SPARE_RESULTS)/2_floorplan.odb: $(STAMPS)/spare-floorplan
+	$(call take_floorplan,$(GATES_RESULTS),$(SPARE_RESULTS))
+
+spare-floorplan: $(SPARE_RESULTS)/2_floorplan.odb
+
+$(eval $(call variant_stages,spare,$(SPARE_RESULTS),LAYOUT_SPARE,$(SPARE_LOGS), flow/spare.mk $(SPARE_PLACE_INPUTS),\
+    flow/pre_cts_gates.tcl flow/post_cts_gates.tcl flow/spare.mk, flow/pre_grt_spare.tcl flow/macro_gate_trim.tcl flow/spare.mk))
+
+$(STAMPS)/spare-grade-floorplan: FORCE $(GRADE_RESULTS)/2_floorplan.odb
+	$(call stamp,$@,$(GRADE_RESULTS)/2_floorplan.odb $(GRADE_RESULTS)/2_floorplan.sdc)
+
+$(SPARE_GRADE_RESULTS)/2_floorplan.odb: $(STAMPS)/spare-grade-floorplan
+	$(call take_floorplan,$(GRADE_RESULTS),$(SPARE_GRADE_RESULTS))
+
+spare-grade-floorplan: $(SPARE_GRADE_RESULTS)/2_floorplan.odb
+
+$(eval $(call variant_stages,spare-grade,$(SPARE_GRADE_RESULTS),LAYOUT_SPARE_GRADE,$(SPARE_GRADE_LOGS),\
+    flow/spare_1100.mk flow/g1100.mk flow/place_g1100.tcl flow/vt_assign.tcl $(SPARE_PLACE_INPUTS),\
+    flow/pre_cts_gates.tcl flow/post_cts_gates.tcl flow/post_cts_g1100.tcl flow/vt_assign.tcl flow/spare_1100.mk flow/g1100.mk,\
+    flow/pre_grt_spare_1100.tcl flow/pre_grt_g1100.tcl flow/pre_grt_spare.tcl flow/macro_gate_trim.tcl flow/vt_assign.tcl \
+    flow/spare_1100.mk flow/g1100.mk))
+
+# Each placed netlist against its part's patched RTL, the floorplan rules on
+# its placement, and the early sign-off of its placement, which CI runs for
+# the 1.0 GHz part.
+SPARE_EQUIVALENCE       := $(BUILD)/spare/equivalence
+SPARE_GRADE_EQUIVALENCE := $(BUILD)/spare1100/equivalence
+
+spare-equivalence: $(SPARE_EQUIVALENCE)/passed
+
+$(SPARE_EQUIVALENCE)/passed: $(SPARE_RESULTS)/3_place.odb $(EQUIVALENCE_JOB)
+	$(call prove_equal,$(SPARE_EQUIVALENCE),$(GATES_RTL),$(SPARE_RESULTS)/3_place_functional.v,$(GATES)/synth/stages)
+
+spare-grade-equivalence: $(SPARE_GRADE_EQUIVALENCE)/passed
+
+$(SPARE_GRADE_EQUIVALENCE)/passed: $(SPARE_GRADE_RESULTS)/3_place.odb $(EQUIVALENCE_JOB)
+	$(call prove_equal,$(SPARE_GRADE_EQUIVALENCE),$(GRADE_RTL),$(SPARE_GRADE_RESULTS)/3_place_functional.v,$(GRADE)/synth/stages)
+
+spare-early: $(SPARE_RESULTS)/3_place.odb $(GATES_DESIGN)
+	signoff run signoff/gurkha_vqd-spare.toml -j $(THREADS) --early $(SPARE_RESULTS)/3_place.def --out $(BUILD)/signoff-spare-early
+
+spare-grade-early: $(SPARE_GRADE_RESULTS)/3_place.odb $(GRADE_DESIGN)
+	signoff run signoff/gurkha_vqd-1100-spare.toml -j $(THREADS) --early $(SPARE_GRADE_RESULTS)/3_place.def \
+	    --out $(BUILD)/signoff-1100-spare-early
+
+spare-check-floorplan: $(SPARE_RESULTS)/3_place.odb
+	$(call LAYOUT_SCRIPT,scripts/check_floorplan.tcl,DATABASE=$(SPARE_RESULTS)/2_floorplan.odb CONFIG=flow/config.mk)
+	$(call LAYOUT_SCRIPT,scripts/check_floorplan.tcl,DATABASE=$(SPARE_RESULTS)/3_place.odb CONFIG=flow/config.mk)
+
+spare-grade-check-floorplan: $(SPARE_GRADE_RESULTS)/3_place.odb
+	$(call LAYOUT_SCRIPT,scripts/check_floorplan.tcl,DATABASE=$(SPARE_GRADE_RESULTS)/2_floorplan.odb CONFIG=flow/config.mk)
+	$(call LAYOUT_SCRIPT,scripts/check_floorplan.tcl,DATABASE=$(SPARE_GRADE_RESULTS)/3_place.odb CONFIG=flow/config.mk)
+
 # PRODUCT
 # Release 3.0 has two parts: the 1.0 GHz part, which is release 2.0's gated
 # layout, and the 1.1 GHz grade. The hand-off views, the whole sign-off and

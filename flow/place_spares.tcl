@@ -1,0 +1,3 @@
+# SPARES, THEN SCAN CHAINS
+source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
