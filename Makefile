@@ -17,11 +17,13 @@ include tools/tools.mk
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("models/")))'),$(wildcard rtl/*.sv))
 
 # A stage is redone when the content of its inputs changes: each stamp holds a
-# hash of its inputs and is rewritten only when the hash moves.
+# hash of its inputs and is rewritten only when the hash moves. The new hash
+# goes to a file named after the shell's process, so that make runs side by
+# side never read each other's half-written hash.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ echo "$(2)"; cat $(2); } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
+	@{ echo "$(2)"; cat $(2); } | sha256sum > $(1).$$$$; \
+	if cmp -s $(1).$$$$ $(1); then rm $(1).$$$$; else mv $(1).$$$$ $(1); echo "stamp: $(notdir $(1)) changed"; fi
 endef
 
 .PHONY: FORCE
