@@ -649,19 +649,21 @@ prove-mutant:
 # SIMULATION
 
 # CI
-# Each step runs even when an earlier one fails, and the tally ends the log.
-CI_STEPS = signoff-ci signoff-eco-ci signoff-gates-ci eco-before gates-before prove prove-cases gates-place gates-equivalence \
-    gates-early gates-check-floorplan grade-early
+# ci-sources first makes the patched copies and cell models that several
+# lanes read. The lanes then run side by side, each its steps in order, and
+# every step gets CI_THREADS threads, so five lanes of three fill the 15
+# cores. Each step's log is printed whole as it ends, with its time. Every
+# step runs even when another fails, and the times, the total and the tally
+# end the log. CI_PRODUCT is the product's placement and the checks on it.
+CI_THREADS = 3
+CI_PRODUCT = gates-place,gates-equivalence,gates-early,gates-check-floorplan
+CI_LANES   = signoff-ci signoff-eco-ci,eco-before,gates-before signoff-gates-ci $(CI_PRODUCT) grade-early,prove,prove-cases
+
+.PHONY: ci-sources
+ci-sources: eco-sources gates-sources grade-sources cell-models
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@MAKE='$(MAKE)' scripts/ci_lanes.sh $(BUILD)/ci $(CI_THREADS) ci-sources $(CI_LANES)
 
 clean:
 	rm -rf $(BUILD)/synth $(FLOW_BUILD) $(STAMPS) $(EQUIVALENCE_BUILD) $(BUILD)/signoff-early $(VIEWS)
@@ -733,6 +735,9 @@ $(GATES_RTL) $(addprefix $(GATES_SRC)/,$(BENCH_FILES)): $(GATES_DESIGN) ;
 $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(@D)
 	python3 scripts/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
+
+.PHONY: cell-models
+cell-models: $(CELL_MODELS)
 
 # MACRO ENABLES
 # The bench's full-load and single-stage runs on the RTL with the macro
