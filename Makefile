@@ -651,19 +651,24 @@ prove-mutant:
 # CI
 # ci-sources first makes the patched copies and cell models that several
 # lanes read. The lanes then run side by side, each its steps in order, and
-# every step gets CI_THREADS threads, so five lanes of three fill the 15
-# cores. Each step's log is printed whole as it ends, with its time. Every
-# step runs even when another fails, and the times, the total and the tally
-# end the log. CI_PRODUCT is the product's placement and the checks on it.
-CI_THREADS = 3
-CI_PRODUCT = gates-place,gates-equivalence,gates-early,gates-check-floorplan
-CI_LANES   = signoff-ci signoff-eco-ci,eco-before,gates-before signoff-gates-ci $(CI_PRODUCT) grade-early,prove,prove-cases
+# a lane is its thread count, a colon and its steps joined by commas. Each
+# step's log is printed whole as it ends, with its time. Every step runs
+# even when another fails, and the times, the total and the tally end the
+# log.
+#
+# The product's lane gets six threads because its early sign-off is the
+# longest step, and runs a timing session per thread and an audit per two.
+# The lanes then hold 18 threads on the 15 cores while all five run, which
+# a run with 15 left room for (load average 13 at most).
+CI_PRODUCT = 6:gates-place,gates-equivalence,gates-early,gates-check-floorplan
+CI_LANES   = 3:signoff-ci 3:signoff-eco-ci,eco-before,gates-before 3:signoff-gates-ci $(CI_PRODUCT) \
+    3:grade-early,prove,prove-cases
 
 .PHONY: ci-sources
 ci-sources: eco-sources gates-sources grade-sources cell-models
 
 ci:
-	@MAKE='$(MAKE)' scripts/ci_lanes.sh $(BUILD)/ci $(CI_THREADS) ci-sources $(CI_LANES)
+	@MAKE='$(MAKE)' scripts/ci_lanes.sh $(BUILD)/ci 3:ci-sources $(CI_LANES)
 
 clean:
 	rm -rf $(BUILD)/synth $(FLOW_BUILD) $(STAMPS) $(EQUIVALENCE_BUILD) $(BUILD)/signoff-early $(VIEWS)

@@ -1,9 +1,8 @@
 #!/bin/bash
 set -u
 logs=$1
-threads=$2
-first=$3
-shift 3
+first=$2
+shift 2
 make_command=${MAKE:-make}
 
 rm -rf "$logs"
@@ -14,7 +13,7 @@ start=$(date +%s)
 # Its output goes to a log of its own, which is printed whole under a lock
 # when the step ends, so that lanes never mix their lines.
 run_step() {
-    local step=$1 begin status seconds
+    local step=$1 threads=$2 begin status seconds
     begin=$(date +%s)
     if $make_command --no-print-directory "$step" THREADS="$threads" < /dev/null > "$logs/$step.log" 2>&1; then
         status=PASS
@@ -22,7 +21,7 @@ run_step() {
         status=FAIL
     fi
     seconds=$(( $(date +%s) - begin ))
-    echo "$status $seconds" > "$logs/$step.result"
+    echo "$status $seconds $threads" > "$logs/$step.result"
     {
         flock 9
         echo "=== $step"
@@ -32,15 +31,19 @@ run_step() {
 }
 
 # SHARED INPUTS, THEN THE LANES
-run_step "$first"
+# A lane is its thread count, a colon and its steps joined by commas.
+run_step "${first#*:}" "${first%%:*}"
 
-steps=("$first")
+steps=("${first#*:}")
+lane_threads=0
 for lane in "$@"; do
-    IFS=, read -r -a lane_steps <<< "$lane"
+    threads=${lane%%:*}
+    lane_threads=$((lane_threads + threads))
+    IFS=, read -r -a lane_steps <<< "${lane#*:}"
     steps+=("${lane_steps[@]}")
     (
         for step in "${lane_steps[@]}"; do
-            run_step "$step"
+            run_step "$step" "$threads"
         done
     ) &
 done
@@ -52,15 +55,15 @@ passed=0
 failed=0
 echo "=== times"
 for step in "${steps[@]}"; do
-    result=$(cat "$logs/$step.result" 2> /dev/null || echo "FAIL -")
-    read -r status seconds <<< "$result"
-    printf '%-24s %s %6s s\n' "$step" "$status" "$seconds"
+    result=$(cat "$logs/$step.result" 2> /dev/null || echo "FAIL - -")
+    read -r status seconds threads <<< "$result"
+    printf '%-24s %s %6s s on %s threads\n' "$step" "$status" "$seconds" "$threads"
     if [ "$status" = PASS ]; then
         passed=$((passed + 1))
     else
         failed=$((failed + 1))
     fi
 done
-echo "=== total: $(( $(date +%s) - start )) s, $# lanes of $threads threads"
+echo "=== total: $(( $(date +%s) - start )) s, $# lanes of $lane_threads threads in all"
 echo "$passed passed, $failed failed"
 test $failed -eq 0
