@@ -657,9 +657,10 @@ prove-mutant:
 # log.
 #
 # The product's lane gets six threads because its early sign-off is the
-# longest step, and runs a timing session per thread and an audit per two.
-# The lanes then hold 18 threads on the 15 cores while all five run, which
-# a run with 15 left room for (load average 13 at most).
+# longest step. With six it ran its nine timing sessions in two rounds and
+# its three audits in two, against three rounds of each with three. The
+# lanes then hold 18 threads on the 15 cores while all five run, which a
+# run with 15 left room for (load average 13 at most).
 CI_PRODUCT = 6:gates-place,gates-equivalence,gates-early,gates-check-floorplan
 CI_LANES   = 3:signoff-ci 3:signoff-eco-ci,eco-before,gates-before 3:signoff-gates-ci $(CI_PRODUCT) \
     3:grade-early,prove,prove-cases
