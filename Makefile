@@ -17,11 +17,13 @@ include tools/tools.mk
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("models/")))'),$(wildcard rtl/*.sv))
 
 # A stage is redone when the content of its inputs changes: each stamp holds a
-# hash of its inputs and is rewritten only when the hash moves.
+# hash of its inputs and is rewritten only when the hash moves. The new hash
+# goes to a file named after the shell's process, so that make runs side by
+# side never read each other's half-written hash.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ echo "$(2)"; cat $(2); } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
+	@{ echo "$(2)"; cat $(2); } | sha256sum > $(1).$$$$; \
+	if cmp -s $(1).$$$$ $(1); then rm $(1).$$$$; else mv $(1).$$$$ $(1); echo "stamp: $(notdir $(1)) changed"; fi
 endef
 
 .PHONY: FORCE
@@ -729,19 +731,27 @@ prove-mutant:
 # SIMULATION
 
 # CI
-# Each step runs even when an earlier one fails, and the tally ends the log.
-CI_STEPS = signoff-ci signoff-eco-ci signoff-gates-ci eco-before gates-before prove prove-cases gates-place gates-equivalence \
-    gates-early gates-check-floorplan grade-early
+# ci-sources first makes the patched copies and cell models that several
+# lanes read. The lanes then run side by side, each its steps in order, and
+# a lane is its thread count, a colon and its steps joined by commas. Each
+# step's log is printed whole as it ends, with its time. Every step runs
+# even when another fails, and the times, the total and the tally end the
+# log.
+#
+# The product's lane gets six threads because its early sign-off is the
+# longest step. With six it ran its nine timing sessions in two rounds and
+# its three audits in two, against three rounds of each with three. The
+# lanes then hold 18 threads on the 15 cores while all five run, which a
+# run with 15 left room for (load average 13 at most).
+CI_PRODUCT = 6:gates-place,gates-equivalence,gates-early,gates-check-floorplan
+CI_LANES   = 3:signoff-ci 3:signoff-eco-ci,eco-before,gates-before 3:signoff-gates-ci $(CI_PRODUCT) \
+    3:grade-early,prove,prove-cases
+
+.PHONY: ci-sources
+ci-sources: eco-sources gates-sources grade-sources cell-models
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@MAKE='$(MAKE)' scripts/ci_lanes.sh $(BUILD)/ci 3:ci-sources $(CI_LANES)
 
 clean:
 	rm -rf $(BUILD)/synth $(FLOW_BUILD) $(STAMPS) $(EQUIVALENCE_BUILD) $(BUILD)/signoff-early $(VIEWS)
@@ -813,6 +823,9 @@ $(GATES_RTL) $(addprefix $(GATES_SRC)/,$(BENCH_FILES)): $(GATES_DESIGN) ;
 $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(@D)
 	python3 scripts/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
+
+.PHONY: cell-models
+cell-models: $(CELL_MODELS)
 
 # MACRO ENABLES
 # The bench's full-load and single-stage runs on the RTL with the macro
