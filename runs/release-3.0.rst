@@ -199,10 +199,10 @@ pending, the record written:
      - +39.2 ps, +14.4 ps
      - +28.7 ps, +13.2 ps
    * - Port register skew (sign-off's figure)
-     - 40.9 ps
+     - 29.2 ps
      - 23.4 ps, bound 45.5 ps
-   * - Clock skew
-     - not quoted
+   * - Clock skew (sign-off's figure)
+     - 46.6 ps
      - 44.7 ps
    * - Static IR drop at full load
      - 1.39%
@@ -305,7 +305,9 @@ write clock) to 19.6 ps after (first-stage bank 2) their units' mean
 arrival at SS, within the 20 ps bound; at FF the check passes as well.
 Sign-off's port skew figure, which holds each port register to the mean,
 is 23.4 ps against its bound of 45.5 ps (5% of the period), and release
-2.0's was 40.9 ps. The gate enables have at least 177.5 ps of setup slack.
+2.0's is 29.2 ps (run release-3.0). An earlier version of this record gave
+release 2.0's figure as 40.9 ps, which is the spread of its core_clk port
+registers in the own clock-tree report, not sign-off's figure. The gate enables have at least 177.5 ps of setup slack.
 
 Views
 -----
