@@ -730,8 +730,9 @@ moves a cell to SLVT: a logic cell (no register, clock gate, tie cell, clock
 buffer or macro) on the worst path to an end point whose setup slack at SS
 is under a margin, 40 ps at placement with ideal clocks, 15 ps after the
 clock tree and 10 ps at global route. The flow's own timing repairs size
-and buffer cells but swap no threshold, and the buffers they add take
-whichever threshold the repair picks, SLVT included. SLVT stays at most 32% of the
+and buffer cells but swap no threshold. In release 3.0 the buffers they add
+take whichever threshold the repair picks, SLVT included, and from release
+3.1 they take no SLVT cell (see Spare cells). SLVT stays at most 32% of the
 logic cells, the specification's limit. At the typical corner, where
 power is taken, an SLVT cell leaks about ten times its LVT twin and a
 hundred times its RVT twin (a full adder 10.2, 1.0 and 0.11 nW in the kit's
@@ -759,3 +760,168 @@ expected at about 32.9 mW of cells plus the added SLVT leakage, 33.3 mW of
 macro Liberty power and 22 mW fixed (the limits scale the arrays' figures
 with the clock), about 88 mW a slice. A stalled slice is expected at about
 26 mW (24.3 mW at 1.0 GHz), 22 mW of it the fixed figure.
+
+Spare cells
+-----------
+
+From release 3.1 both parts carry clusters of spare gates and scan flops in
+their base layers, so that a fix after tapeout can be made in metal alone.
+Release 3.1 has release 3.0's RTL and function, floorplan, grid, macro
+placement and abstract, and every target of each part.
+
+Likely fixes
+~~~~~~~~~~~~
+
+The mix follows the fixes that this design is most likely to need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Cells it takes
+   * - a reset-length counter beside a reset synchronizer (3 bits,
+       saturating, ORed into the synchronized reset)
+     - 3 flops on the synchronizer's clock, XOR2, XNOR2, AND2, NAND3, OR2,
+       INV
+   * - a term in a handshake or an enable of control or gather
+     - AND2, OR2, NAND2, NOR2, AO21, OAI21, AOI22, INV
+   * - a register's read value (a term into the read multiplexer, or a
+       register bit with its hold path)
+     - AO22, AND2, a flop with AO22 and INV for the hold path
+   * - one bit of one lane's datapath (an inverted or exchanged bit, a
+       select)
+     - XOR2, XNOR2, AO22, BUFx4 to drive a long new wire, the fast pair
+
+Cluster
+~~~~~~~
+
+Every cluster holds the same 25 cells. All are RVT, the threshold of most
+of the logic, except the fast pair (NAND2 and INV), which is LVT in the
+1.0 GHz part and SLVT in the grade, for a fix on a path near its limit.
+A threshold can't change in a metal-only fix, so both are placed now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - Count
+     - Width (um)
+   * - NAND2, NOR2, INV
+     - NAND2x1, NOR2x1, INVx2
+     - 2 each
+     - 1.728
+   * - AND2, OR2, XOR2, XNOR2
+     - AND2x2, OR2x2, XOR2x1, XNOR2x1
+     - 1 each
+     - 1.944
+   * - AO22, AOI22, OAI21, AO21, NAND3
+     - AO22x1, AOI22x1, OAI21x1, AO21x1, NAND3x1
+     - 1 each
+     - 2.376
+   * - buffer
+     - BUFx4
+     - 1
+     - 0.378
+   * - fast pair
+     - NAND2x1, INVx2 (LVT or SLVT)
+     - 1 each
+     - 0.540
+   * - scan flop
+     - SDFHx1
+     - 4
+     - 5.400
+   * - tie
+     - TIELOx1
+     - 3
+     - 0.486
+
+A cluster is 12.852 um of row, 3.47 um2. With about 46 to 50 clusters
+(the count follows the placement, see Places) the spares take about
+160 to 175 um2, 1.7 to 1.8% of the standard-cell area, and add 184 to 200
+flops to the chains.
+
+Names and connections
+~~~~~~~~~~~~~~~~~~~~~
+
+Cluster n is ``spare_c<nn>`` (two digits, in the order of creation below),
+and its cells are ``spare_c<nn>_<function><k>``: ``nand20``, ``nand21``,
+``inv0``, ``fast_nand20``, ``flop0`` to ``flop3``, ``tie0`` to ``tie2``
+and so on. Sign-off prints them as ``spare*``, so a later ``[frozen]``
+table can name them.
+
+- Gate inputs go to two of the cluster's tie cells, at most 20 pins a tie,
+  and gate outputs are left open. Gates, ties and tie nets are kept from
+  the repairs.
+- Each flop's D goes to the third tie, SE to the ``scan_en`` net of its
+  neighbours and SI onto a scan chain. QN drives the next flop of its chain
+  and nothing else.
+- Flops are left free for the tree builder. They take the clock of the
+  nearest register at the root of that register's unit: the output of the
+  unit's root gate in ``u_clkrst``, ``cfg_clk`` for a cfg-domain neighbour,
+  and ``core_clk`` itself beside the root-enable registers and the core
+  reset synchronizer. A spare flop thus lies on the same tree as the logic
+  around it, balanced with it, and runs whenever that unit runs, ahead of
+  its lane-group gates, so that a fix can use it for any stage of the unit
+  with an enable built from spare gates. The clusters beside the two reset
+  synchronizers take the synchronizer's own clock, which runs while the
+  domain is held in reset. A spare flop's D is constant, so its clock pin
+  is its only power beyond leakage.
+
+Scan
+~~~~
+
+The clusters are created after global placement and ahead of the scan
+stitch, so the stitch puts every spare flop on a chain with the rest and the
+16 chains stay balanced to within one flop (for example 759 to 760 flops
+in the 1.0 GHz part). Full scan therefore holds once a fix uses a spare
+flop, as long as its SI and SE stay as they are.
+
+Places
+~~~~~~
+
+Sites are taken from the placement in four steps, by query:
+
+1. a grid of 30 um over the core, starting 15 um in;
+2. a site at every logic cell still more than 30 um (Manhattan) from a
+   site;
+3. a site at every control register still more than 15 um from a site,
+   control registers being every register of control, memory test and
+   clock and reset (the counters aside) and every single register at the
+   top of a datapath unit (valid, first, last and set flags, root enables
+   and the like);
+4. a site 5 um east of the last stage of each reset synchronizer.
+
+A site inside a macro's 5 um halo (widened by half a cluster) moves to the
+nearest free point, and a moved site within 10 um of one already taken is
+dropped. The cells of a cluster go into rows of at most 4 um around their
+site, and detailed placement legalizes them with the rest. No spare lies
+inside a macro halo. Every logic cell of each unit has a cluster within
+30 um, and every control register one within 15 um, which the spare check
+measures on the final layout.
+
+What a metal-only fix can do
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later release that keeps ``base_layers`` can rewire any pin of any cell,
+spares included, on M1 to M7 and their vias. It can't add, move, resize or
+change the threshold of a cell, add a port, move a pin or touch a macro
+pin, and it must keep off the reserved M7 tracks, which the floorplan
+blocks while the block is routed, so that the engine buses still cross.
+M8 and M9 carry the grid and stay as they are. A new wire costs timing like
+any other, so a fix on a path near its limit uses the fast pair and the
+nearest cluster.
+
+Layout of release 3.1
+~~~~~~~~~~~~~~~~~~~~~
+
+Each part is its release 3.0 flow with the spares: flow variant ``spare``
+from release 2.0's netlist and hooks, and ``spare1100`` from ``g1100``,
+each from its own part's floorplan. In the grade, the repairs may use no
+SLVT cell, so that SLVT goes only where the Vt script puts it (release 3.0's
+hold repair added 724 SLVT buffers). In both parts the macro clock gates
+are sized again on the global-route parasitics, ahead of that stage's
+repair, to bring each macro clock pin nearest its unit's mean arrival at
+SS, because the tree's estimate had left release 3.0's grade at 19.6 ps of
+the 20 ps bound. The abstract, ports, pins and outline are release 3.0's,
+which the sign-off's ``[frozen]`` table holds.
