@@ -4,12 +4,21 @@
 # (19.6 ps in release 3.0's grade). Here each gate is sized again on the
 # global-route parasitics, ahead of the stage's timing repair, to the size
 # that brings its macro clock pin nearest the mean arrival of its unit's
-# flops at the slow corner. Only the gate's master changes.
+# flops at the slow corner. Where no size brings the pin within 8 ps, the
+# gate's tap buffer moves one level up its branch, beside that level's
+# driver, and the sizes are tried again, up to two levels.
 proc trim_arrival {pin} {
     with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
     set found [regexp -all -inline {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text]
     if {[llength $found] != 4} { utl::error FLW 912 "no single rising clock arrival at [get_full_name $pin]" }
     return [expr {([lindex $found 2] + [lindex $found 3]) / 2}]
+}
+
+proc trim_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
 }
 
 proc macro_gate_trim {} {
@@ -35,16 +44,34 @@ proc macro_gate_trim {} {
             }
             set pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
             set before [expr {[trim_arrival $pin] - $mean($unit)}]
+            set tap [trim_driver [[$gate findITerm CLK] getNet]]
             set best {}
-            foreach master $sizes {
-                $gate swapMaster $master
-                estimate_parasitics -global_routing
-                set level [expr {[trim_arrival $pin] - $mean($unit)}]
-                if {![llength $best] || abs($level) < abs([lindex $best 0])} { set best [list $level $master] }
+            set moves 0
+            while 1 {
+                foreach master $sizes {
+                    $gate swapMaster $master
+                    estimate_parasitics -global_routing
+                    set level [expr {[trim_arrival $pin] - $mean($unit)}]
+                    if {![llength $best] || abs($level) < abs([lindex $best 0])} {
+                        set best [list $level $master [[$tap findITerm A] getNet] [$tap getLocation]]
+                    }
+                }
+                if {abs([lindex $best 0]) <= 8 || $moves == 2} break
+                if {![string match clkbuf_macro_gate_* [$tap getName]]} break
+                set above [trim_driver [[$tap findITerm A] getNet]]
+                if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} break
+                [$tap findITerm A] disconnect
+                [$tap findITerm A] connect [[$above findITerm A] getNet]
+                $tap setLocation {*}[$above getLocation]
+                incr moves
             }
-            $gate swapMaster [lindex $best 1]
-            puts [format "macro gate trim %s: %+.1f ps before, %+.1f ps with %s" [get_full_name $pin] $before \
-                [lindex $best 0] [[lindex $best 1] getName]]
+            lassign $best level master net location
+            $gate swapMaster $master
+            [$tap findITerm A] disconnect
+            [$tap findITerm A] connect $net
+            $tap setLocation {*}$location
+            puts [format "macro gate trim %s: %+.1f ps before, %+.1f ps with %s, tap on %s" [get_full_name $pin] $before \
+                $level [$master getName] [$net getName]]
         }
     }
     estimate_parasitics -global_routing
