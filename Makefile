@@ -31,7 +31,8 @@ FORCE:
 
 .PHONY: all ci signoff signoff-ci synth floorplan place equivalence early check-floorplan cts route final views clean
 all: place equivalence early check-floorplan final eco eco-equivalence gates gates-equivalence gates-early \
-    gates-check-floorplan grade grade-equivalence grade-early grade-check-floorplan views
+    gates-check-floorplan grade grade-equivalence grade-early grade-check-floorplan spare spare-equivalence spare-early \
+    spare-check-floorplan spare-grade spare-grade-equivalence spare-grade-check-floorplan views
 
 # SYNTHESIS
 NETLIST := $(BUILD)/synth/gurkha_vqd.v
@@ -119,12 +120,25 @@ early: $(RESULTS)/3_place.odb
 signoff-ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 
-# The whole sign-off of release 3.0: each part's views, its sign-off and
-# then the project's own checks on it. The 1.0 GHz part is release 2.0, whose
-# frozen start is release 1.1's final layout; the grade's frozen start is
-# release 2.0's final layout. Both are built first.
-.PHONY: signoff-2.0 signoff-1100
-signoff: signoff-2.0 signoff-1100
+# The whole sign-off of release 3.1: each part's views, its sign-off and
+# then the project's own checks on it. Each part is frozen against its
+# release 3.0 layout, which is built first.
+.PHONY: signoff-2.0 signoff-1100 signoff-spare signoff-1100-spare
+signoff: signoff-spare signoff-1100-spare
+
+signoff-spare: gates spare
+	$(MAKE) --no-print-directory part-views PART=1000-spare
+	signoff run signoff/gurkha_vqd-spare.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
+	$(MAKE) --no-print-directory checks PART=1000-spare
+
+signoff-1100-spare: grade spare-grade
+	$(MAKE) --no-print-directory part-views PART=1100-spare
+	signoff run signoff/gurkha_vqd-1100-spare.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
+	$(MAKE) --no-print-directory checks PART=1100-spare
+
+# Release 3.0's parts. The 1.0 GHz part is release 2.0, whose frozen start
+# is release 1.1's final layout; the grade's frozen start is release 2.0's
+# final layout.
 
 signoff-2.0: eco gates
 	$(MAKE) --no-print-directory part-views PART=1000
@@ -602,8 +616,28 @@ PRODUCT_DESIGN := $(GATES_DESIGN)
 PART_DIR       :=
 PART_ENV       :=
 PART_PLUSARGS  :=
+else ifeq ($(PART),1000-spare)
+PRODUCT        := $(SPARE_RESULTS)
+PRODUCT_LOGS   := $(SPARE_LOGS)
+PRODUCT_CONFIG := signoff/gurkha_vqd-spare.toml
+PRODUCT_NAME   := gurkha_vqd-spare
+PRODUCT_SRC    := $(GATES_SRC)
+PRODUCT_DESIGN := $(GATES_DESIGN)
+PART_DIR       := -spare
+PART_ENV       :=
+PART_PLUSARGS  :=
+else ifeq ($(PART),1100-spare)
+PRODUCT        := $(SPARE_GRADE_RESULTS)
+PRODUCT_LOGS   := $(SPARE_GRADE_LOGS)
+PRODUCT_CONFIG := signoff/gurkha_vqd-1100-spare.toml
+PRODUCT_NAME   := gurkha_vqd-1100-spare
+PRODUCT_SRC    := $(GRADE_SRC)
+PRODUCT_DESIGN := $(GRADE_DESIGN)
+PART_DIR       := -1100-spare
+PART_ENV       := CORE_PERIOD_PS=$(GRADE_PERIOD)
+PART_PLUSARGS  := +period_ns=$(shell python3 -c 'print($(GRADE_PERIOD) / 1000)')
 else
-$(error PART is 1000 or 1100, not $(PART))
+$(error PART is 1000, 1100, 1000-spare or 1100-spare, not $(PART))
 endif
 
 # VIEWS
@@ -641,11 +675,16 @@ $(VIEWS)/eco-1.png: $(ECO_RESULTS)/6_final.gds scripts/eco_picture.tcl
 .PHONY: part-views
 part-views: $(VIEWS)/gurkha_vqd.lef $(VIEWS)/gurkha_vqd.png $(VIEWS)/eco-1.png
 
-# Both parts' views, whose abstracts must have the same pins and outline.
+# Both parts' views of releases 3.0 and 3.1, whose abstracts must have the
+# same pins and outline.
 views:
 	$(MAKE) --no-print-directory part-views PART=1000
 	$(MAKE) --no-print-directory part-views PART=1100
+	$(MAKE) --no-print-directory part-views PART=1000-spare
+	$(MAKE) --no-print-directory part-views PART=1100-spare
 	python3 scripts/lef_pins.py $(BUILD)/views/gurkha_vqd.lef $(BUILD)/views-1100/gurkha_vqd.lef
+	python3 scripts/lef_pins.py $(BUILD)/views/gurkha_vqd.lef $(BUILD)/views-spare/gurkha_vqd.lef
+	python3 scripts/lef_pins.py $(BUILD)/views-1100/gurkha_vqd.lef $(BUILD)/views-1100-spare/gurkha_vqd.lef
 
 # The README's pictures are committed: the same views, 640 pixels wide, of
 # the part that PART names (the grade's for doc/layout.png).
@@ -743,7 +782,7 @@ prove-mutant:
 # its three audits in two, against three rounds of each with three. The
 # lanes then hold 18 threads on the 15 cores while all five run, which a
 # run with 15 left room for (load average 13 at most).
-CI_PRODUCT = 6:gates-place,gates-equivalence,gates-early,gates-check-floorplan
+CI_PRODUCT = 6:spare-place,spare-equivalence,spare-early,spare-check-floorplan
 CI_LANES   = 3:signoff-ci 3:signoff-eco-ci,eco-before,gates-before 3:signoff-gates-ci $(CI_PRODUCT) \
     3:grade-early,prove,prove-cases
 
