@@ -5,6 +5,25 @@ gurkha_vqd is placed 16 times, once beside each matrix engine, as a flat hard
 macro. These notes list what the accelerator top must provide and what it
 gets. Port behaviour and registers are in the interface note.
 
+Release 3.1
+-----------
+
+Release 3.1 lays out both parts of release 3.0 again with clusters of spare
+gates and scan flops in the base layers, so that a later fix can be made in
+metal alone. Function, RTL, latency and throughput are those of release
+3.0. For the top:
+
+* The abstract is unchanged. Pins, pin order, outline, macro placement,
+  power grid, routing layers and the reserved M7 tracks are release 3.0's,
+  and ``make views`` compares each part's LEF abstract with release 3.0's.
+* Timing views, SDC and SPEF are written again from the new layouts, in
+  ``build/views-spare`` and ``build/views-1100-spare``.
+* The 16 scan chains are longer by the spare flops (760 flops at most in
+  the 1.0 GHz part and 761 in the grade, against 749), so shift takes a
+  dozen more cycles.
+* A later metal-only release keeps every cell where it is, so its GDS
+  differs from release 3.1's in M1 to M7 and their vias alone.
+
 Release 3.0
 -----------
 

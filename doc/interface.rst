@@ -7,6 +7,11 @@ pins. This note gives what is seen at the ports and in the registers, fully
 enough to verify the block from. Numbers that the datapath computes are
 defined in the specification, section Number formats.
 
+Every release from 3.0 on has the same ports, pins and abstract in both of
+its parts. Release 3.1 adds spare cells inside the block and changes
+nothing that is seen at the ports or in the registers, except that each
+scan chain holds up to a dozen more flops.
+
 Clocks and resets
 -----------------
 
