@@ -253,8 +253,8 @@ puts [format "%-11s %6d %10.3f  %.2f%% of %.1f um2 of standard cells (fill and d
 # the FIFO macros bound the west strip, the sign memories the east third
 # and the east strip, the first-stage banks the north band and the
 # residual banks the south band. Between the bands, the centre west ends
-# halfway across the banks. South of the banks' east edge lies the middle
-# of the south, with control, memory test, clock and reset.
+# halfway across the banks. The south band east of the residual banks is
+# the middle of the south, with control, memory test, clock and reset.
 proc macro_box {pattern} {
     set box {1e12 1e12 -1e12 -1e12}
     foreach inst $::macros {
