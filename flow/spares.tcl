@@ -265,6 +265,7 @@ foreach site $::sites {
         [$flop findITerm D] connect $flop_net
         [$flop findITerm CLK] connect $clock
         [$flop findITerm SE] connect $scan_enable
+        [$flop findITerm QN] connect [odb::dbNet_create $::block ${prefix}_flop${number}_qn]
         lappend cells $flop
     }
 
