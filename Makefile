@@ -129,12 +129,12 @@ signoff: signoff-spare signoff-1100-spare
 signoff-spare: gates spare
 	$(MAKE) --no-print-directory part-views PART=1000-spare
 	signoff run signoff/gurkha_vqd-spare.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
-	$(MAKE) --no-print-directory checks PART=1000-spare
+	$(MAKE) --no-print-directory -k checks check-spares spares-picture PART=1000-spare
 
 signoff-1100-spare: grade spare-grade
 	$(MAKE) --no-print-directory part-views PART=1100-spare
 	signoff run signoff/gurkha_vqd-1100-spare.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
-	$(MAKE) --no-print-directory checks PART=1100-spare
+	$(MAKE) --no-print-directory -k checks check-spares spares-picture PART=1100-spare
 
 # Release 3.0's parts. The 1.0 GHz part is release 2.0, whose frozen start
 # is release 1.1's final layout; the grade's frozen start is release 2.0's
@@ -825,6 +825,24 @@ check-cg:
 check-vt:
 	$(call LAYOUT_SCRIPT,scripts/vt_mix.tcl,DATABASE=$(CHECK_DB))
 
+# SPARE CELLS
+# The clusters of a release 3.1 part against the specification's plan, and
+# the picture of its placed layout with each cluster numbered.
+SPARE_SETTING   = $(shell sed -n 's/^export SPARE_$(1) *= *//p' flow/spare_cells.mk)
+SPARE_CHECK_ENV = REACH_UM=$(call SPARE_SETTING,REACH_UM) CONTROL_REACH_UM=$(call SPARE_SETTING,CONTROL_REACH_UM) \
+    HALO_UM=$(call SPARE_SETTING,HALO_UM) FLOPS=4 GATES=18 TIES=3
+
+.PHONY: check-spares spares-picture
+check-spares:
+	$(call LAYOUT_SCRIPT,scripts/spares.tcl,DATABASE=$(CHECK_DB) $(SPARE_CHECK_ENV))
+
+spares-picture: $(VIEWS)/spares.png
+
+$(VIEWS)/spares.png: $(PRODUCT)/3_place.odb scripts/spares_picture.tcl
+	@mkdir -p $(@D)
+	DEF=$(PRODUCT)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash scripts/spares_picture.tcl \
+	    > $(PRODUCT_LOGS)/7_spares_picture.log 2>&1
+
 # CLOCK TREE REPORT
 # Insertion delay and skew of both clocks, the enable slack of the root,
 # cfg_clk and macro gates, and each macro's clock against its partner flops
@@ -1017,6 +1035,10 @@ check-cases: $(CELL_MODELS)
 	@$(call expect_fail,$(call TIME_TOP,func,SS,$(VIEWS_CHECK)/late_output.lib,$(VIEWS_CHECK)/late_output),\
 	    $(CASES)/check_views.log,^FAIL views func SS: out_valid misses setup)
 	$(MAKE) --no-print-directory report-paths-case prove-cases
+ifneq ($(findstring spare,$(PART)),)
+	$(call LAYOUT_SCRIPT,tests/cases/spares/gates_removed.tcl,DATABASE=$(PRODUCT)/3_place.odb OUTPUT=$(CASES)/gates_removed) >> $(CASES)/build.log 2>&1
+	@$(call expect_fail,$(call LAYOUT_SCRIPT,scripts/spares.tcl,DATABASE=$(CASES)/gates_removed.odb $(SPARE_CHECK_ENV)),$(CASES)/spares.log,^FAIL spare_c00 has 0 gates)
+endif
 	$(NEED_SIMULATOR)
 	$(call LAYOUT_SCRIPT,tests/cases/scan_shift/flop_se_low.tcl,DATABASE=$(CHECK_DB) OUTPUT=$(CASES)/flop_se_low) >> $(CASES)/build.log 2>&1
 	$(call LAYOUT_SCRIPT,scripts/scan_shift/chains.tcl,DATABASE=$(CASES)/flop_se_low.odb CHAINS=$(CASES)/flop_se_low.chains) >> $(CASES)/build.log 2>&1
