@@ -14,8 +14,9 @@ without taps.
 each configuration, as ``signoff run --record`` wrote them: rc-1 for release
 1.0 (``gurkha_vqd``), whose figures equal route-4's, eco-1 for the ECO
 (``gurkha_vqd-eco1``), gates-2 for release 2.0 (``gurkha_vqd-gates``),
-whose figures rc3-1 wrote again unchanged, and g1100-3 for the 1.1 GHz
-grade (``gurkha_vqd-1100``).
+whose figures rc3-1 wrote again unchanged, g1100-3 for the 1.1 GHz
+grade (``gurkha_vqd-1100``), and spare-2 and spare1100-2 for release 3.1's
+parts (``gurkha_vqd-spare``, ``gurkha_vqd-1100-spare``).
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +403,40 @@ grade (``gurkha_vqd-1100``).
      - 0
      - 9573.7
      - `release-3.0.rst`_
+   * - spare-1, spare1100-1
+     - b439c25 with 7d8103c's spare step
+     - both parts with spares to GDS; the grade's first-stage banks 2 and
+       3 left 27.5 and 39.7 ps late by the macro gate trim (flow report:
+       grade setup +8.4 ps)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `release-3.1.rst`_
+   * - spare-2
+     - 7d8103c
+     - the 1.0 GHz part with spares, rerun from global route with the tap
+       moves, whole sign-off with the record
+     - 17.2
+     - 0.0
+     - 8.6
+     - 1
+     - 0
+     - 9609.1
+     - `release-3.1.rst`_
+   * - spare1100-2
+     - 7d8103c
+     - the grade with spares, rerun from global route with the tap moves,
+       whole sign-off with the record
+     - 20.4
+     - 0.0
+     - 14.7
+     - 1
+     - 0
+     - 9817.8
+     - `release-3.1.rst`_
 
 .. _placement-timing.rst: placement-timing.rst
 .. _power-grid.rst: power-grid.rst
@@ -416,3 +451,4 @@ grade (``gurkha_vqd-1100``).
 .. _eco-1.rst: eco-1.rst
 .. _release-2.0.rst: release-2.0.rst
 .. _release-3.0.rst: release-3.0.rst
+.. _release-3.1.rst: release-3.1.rst
