@@ -838,6 +838,11 @@ check-spares:
 
 spares-picture: $(VIEWS)/spares.png
 
+# The record's picture of the grade's clusters: make picture-spares PART=1100-spare
+.PHONY: picture-spares
+picture-spares: $(VIEWS)/spares.png
+	convert $< -resize 640x -colors 64 doc/spares.png
+
 $(VIEWS)/spares.png: $(PRODUCT)/3_place.odb scripts/spares_picture.tcl
 	@mkdir -p $(@D)
 	DEF=$(PRODUCT)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash scripts/spares_picture.tcl \
