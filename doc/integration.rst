@@ -430,6 +430,42 @@ is 22 mW a slice. The grade's added SLVT leakage is about 36 uW a stalled
 slice. Its residual banks draw 4.8% of their full-load figure in
 single-stage mode, all of it leakage.
 
+Release 3.1's parts with their spare cells, runs spare-2 and spare1100-2,
+at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Slice, 1.0 GHz
+     - 16 slices
+     - Slice, 1.1 GHz grade
+     - 16 slices
+   * - full load
+     - 81.1 mW
+     - 1.30 W
+     - 90.4 mW
+     - 1.45 W
+   * - output stalled
+     - 24.8 mW
+     - 0.40 W
+     - 27.1 mW
+     - 0.43 W
+   * - input starved
+     - 22.7 mW
+     - 0.36 W
+     - 24.9 mW
+     - 0.40 W
+   * - single-stage, 16 weights a cycle
+     - 42.6 mW
+     - 0.68 W
+     - 47.3 mW
+     - 0.76 W
+
+The budgets stay 25 mW a stalled slice (0.4 W for 16) for the 1.0 GHz part
+and 27 mW (0.43 W) for the grade. The spare flops are clocked whenever
+their unit runs, which adds about 0.5 mW to a stalled slice.
+
 Releases 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
