@@ -442,6 +442,17 @@ figures the 1,150 to 1,250 spare cells, mostly RVT, leak well under 1 uW,
 and the clock power that the spare flops add is within the 0.5 mW by which
 the stalled slice rose.
 
+CI
+--
+
+CI's product lane now places release 3.1's 1.0 GHz part with its spares
+and runs equivalence, the early sign-off and the floorplan and scan rules
+on it (chains of 759 to 760 flops). A dry run of ``.ci/run`` on a clean
+clone of commit a68f498, with an empty build folder and no other work on
+the machine, passed its 13 steps in 8.3 minutes (499 s), against 29.3
+minutes for release 3.0's 12 steps one after another. No step was dropped
+or merged: the steps now run in five lanes side by side.
+
 Views
 -----
 
@@ -469,4 +480,3 @@ What was not run
   placed 2 um inside the plan's reaches, spare flops held from the
   repairs) was not made, nor the fix of the 1.0 GHz part's port skew and
   macro clock pins.
-- CI with its product lane on release 3.1's placement was not timed.
