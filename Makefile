@@ -542,7 +542,8 @@ $(SPARE_RESULTS)/2_floorplan.odb: $(STAMPS)/spare-floorplan
 spare-floorplan: $(SPARE_RESULTS)/2_floorplan.odb
 
 $(eval $(call variant_stages,spare,$(SPARE_RESULTS),LAYOUT_SPARE,$(SPARE_LOGS), flow/spare.mk $(SPARE_PLACE_INPUTS),\
-    flow/pre_cts_gates.tcl flow/post_cts_gates.tcl flow/spare.mk, flow/pre_grt_spare.tcl flow/macro_gate_trim.tcl flow/spare.mk))
+    flow/pre_cts_spare.tcl flow/pre_cts_gates.tcl flow/post_cts_gates.tcl flow/spare.mk,\
+    flow/pre_grt_spare.tcl flow/root_gate_trim.tcl flow/macro_gate_trim.tcl flow/spare.mk))
 
 $(STAMPS)/spare-grade-floorplan: FORCE $(GRADE_RESULTS)/2_floorplan.odb
 	$(call stamp,$@,$(GRADE_RESULTS)/2_floorplan.odb $(GRADE_RESULTS)/2_floorplan.sdc)
@@ -554,8 +555,10 @@ spare-grade-floorplan: $(SPARE_GRADE_RESULTS)/2_floorplan.odb
 
 $(eval $(call variant_stages,spare-grade,$(SPARE_GRADE_RESULTS),LAYOUT_SPARE_GRADE,$(SPARE_GRADE_LOGS),\
     flow/spare_1100.mk flow/g1100.mk flow/place_g1100.tcl flow/vt_assign.tcl $(SPARE_PLACE_INPUTS),\
-    flow/pre_cts_gates.tcl flow/post_cts_gates.tcl flow/post_cts_g1100.tcl flow/vt_assign.tcl flow/spare_1100.mk flow/g1100.mk,\
-    flow/pre_grt_spare_1100.tcl flow/pre_grt_g1100.tcl flow/pre_grt_spare.tcl flow/macro_gate_trim.tcl flow/vt_assign.tcl \
+    flow/pre_cts_spare.tcl flow/pre_cts_gates.tcl flow/post_cts_gates.tcl flow/post_cts_g1100.tcl flow/vt_assign.tcl \
+    flow/spare_1100.mk flow/g1100.mk,\
+    flow/pre_grt_spare_1100.tcl flow/pre_grt_g1100.tcl flow/pre_grt_spare.tcl flow/root_gate_trim.tcl \
+    flow/macro_gate_trim.tcl flow/vt_assign.tcl \
     flow/spare_1100.mk flow/g1100.mk))
 
 # Each placed netlist against its part's patched RTL, the floorplan rules on

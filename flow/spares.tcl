@@ -10,8 +10,12 @@ set ::db [ord::get_db]
 set ::dbu [[$::db getTech] getDbUnitsPerMicron]
 set ::core [$::block getCoreArea]
 set pitch   [expr {round($::env(SPARE_PITCH_UM) * $::dbu)}]
-set reach   [expr {round($::env(SPARE_REACH_UM) * $::dbu)}]
-set control_reach [expr {round($::env(SPARE_CONTROL_REACH_UM) * $::dbu)}]
+# Sites are chosen with a margin inside each reach, because detailed
+# placement moves a cluster's cells by a micron or two and the repairs add
+# logic cells after this step; the spare check measures the final layout.
+set margin  [expr {round($::env(SPARE_REACH_MARGIN_UM) * $::dbu)}]
+set reach   [expr {round($::env(SPARE_REACH_UM) * $::dbu) - $margin}]
+set control_reach [expr {round($::env(SPARE_CONTROL_REACH_UM) * $::dbu) - $margin}]
 set fast_vt $::env(SPARE_FAST_VT)
 
 # CLUSTER MIX
