@@ -836,9 +836,9 @@ A threshold can't change in a metal-only fix, so both are placed now.
      - 3
      - 0.486
 
-A cluster is 12.852 um of row, 3.47 um2. With about 46 to 50 clusters
+A cluster is 12.852 um of row, 3.47 um2. With about 58 to 61 clusters
 (the count follows the placement, see Places) the spares take about
-160 to 175 um2, 1.7 to 1.8% of the standard-cell area, and add 184 to 200
+200 to 212 um2, 2.1% of the standard-cell area, and add 232 to 244
 flops to the chains.
 
 Names and connections
@@ -856,7 +856,9 @@ table can name them.
 - Each flop's D goes to the third tie, SE to the ``scan_en`` net of its
   neighbours and SI onto a scan chain. QN drives the next flop of its chain
   and nothing else.
-- Flops are left free for the tree builder. They take the clock of the
+- Flops are kept from the placement stage's repairs, which would size a
+  flop on its shift path (six in the first 1.0 GHz layout), and are left
+  free for the tree builder, which connects their clock pins. They take the clock of the
   nearest register at the root of that register's unit: the output of the
   unit's root gate in ``u_clkrst``, ``cfg_clk`` for a cfg-domain neighbour,
   and ``core_clk`` itself beside the root-enable registers and the core
@@ -873,7 +875,7 @@ Scan
 
 The clusters are created after global placement and ahead of the scan
 stitch, so the stitch puts every spare flop on a chain with the rest and the
-16 chains stay balanced to within one flop (for example 759 to 760 flops
+16 chains stay balanced to within one flop (for example 763 to 764 flops
 in the 1.0 GHz part). Full scan therefore holds once a fix uses a spare
 flop, as long as its SI and SE stay as they are.
 
@@ -883,14 +885,19 @@ Places
 Sites are taken from the placement in four steps, by query:
 
 1. a grid of 30 um over the core, starting 15 um in;
-2. a site at every logic cell still more than 30 um (Manhattan) from a
+2. a site at every logic cell still more than 27.5 um (Manhattan) from a
    site;
-3. a site at every control register still more than 15 um from a site,
+3. a site at every control register still more than 12.5 um from a site,
    control registers being every register of control, memory test and
    clock and reset (the counters aside) and every single register at the
    top of a datapath unit (valid, first, last and set flags, root enables
    and the like);
 4. a site 5 um east of the last stage of each reset synchronizer.
+
+Steps 2 and 3 keep 2.5 um inside the distances below, because detailed
+placement moves a cluster's cells by a micron or so and the repairs add
+logic cells after this step: with the full distances, the first layouts
+missed them by 0.07 to 1.14 um.
 
 A site inside a macro's 5 um halo (widened by half a cluster) moves to the
 nearest free point, and a moved site within 10 um of one already taken is
@@ -923,5 +930,9 @@ hold repair added 724 SLVT buffers). In both parts the macro clock gates
 are sized again on the global-route parasitics, ahead of that stage's
 repair, to bring each macro clock pin nearest its unit's mean arrival at
 SS, because the tree's estimate had left release 3.0's grade at 19.6 ps of
-the 20 ps bound. The abstract, ports, pins and outline are release 3.0's,
+the 20 ps bound. Just before that, each unit's root clock gate (the
+wrapper's ICGx1) may take a larger size that brings its unit's mean clock
+arrival nearest the mean of all the core clock's flops: in the first
+1.0 GHz layout with spares the input unit was clocked 27 ps after that
+mean, and its port registers set the port register skew. The abstract, ports, pins and outline are release 3.0's,
 which the sign-off's ``[frozen]`` table holds.
