@@ -39,6 +39,11 @@ def read_run(folder):
                     cells[kind] += value
                 threshold = VT_SUFFIXES.get(row["cell"].rsplit("_", 1)[-1], "other")
                 cells[f"leakage_{threshold}"] += powers["leakage"]
+                if row["instance"].startswith("spare_c"):
+                    kind = "flop" if row["cell"].startswith("SDF") else "gate"
+                    cells[f"spare_{kind}s"] += 1
+                    for name in ("internal", "switching", "leakage"):
+                        cells[f"spare_{kind}_{name}"] += powers[name]
     if count == 0:
         raise ValueError("the power by instance is empty")
     layout = {path: digest for path, digest in report["inputs"].items() if path.endswith((".def", ".odb"))}
@@ -80,6 +85,21 @@ for folder, workload, figures, cells, macros, _ in runs:
     if abs(sum(shares) - cells["leakage"]) > 1e-6:
         fail(f"{workload}: leakage by threshold does not add up")
     print(f"{workload:<18} " + " ".join(f"{1e3 * value:>9.1f}" for value in shares + [cells["leakage"]]))
+
+# SPARE CELLS
+# From release 3.1: the spare gates and ties, whose inputs are tied, draw
+# leakage only; the spare flops' internal power is that of their clock pins.
+# The tree's buffers that also drive them are in the clock figure above.
+if any(cells["spare_flops"] or cells["spare_gates"] for _, _, _, cells, _, _ in runs):
+    print()
+    print(f"{'workload':<18} {'spares':>7} {'gates uW':>9} {'flops':>6} {'flop leak uW':>13} {'flop int uW':>12} {'switch uW':>10} {'all uW':>8} {'% cells':>8}")
+    for folder, workload, figures, cells, macros, _ in runs:
+        gates = cells["spare_gate_leakage"] + cells["spare_gate_internal"] + cells["spare_gate_switching"]
+        switching = cells["spare_gate_switching"] + cells["spare_flop_switching"]
+        total = gates + cells["spare_flop_leakage"] + cells["spare_flop_internal"] + cells["spare_flop_switching"]
+        print(f"{workload:<18} {int(cells['spare_gates'] + cells['spare_flops']):>7} {1e3 * (gates - cells['spare_gate_switching']):>9.2f} "
+              f"{int(cells['spare_flops']):>6} {1e3 * cells['spare_flop_leakage']:>13.2f} {1e3 * cells['spare_flop_internal']:>12.2f} "
+              f"{1e3 * switching:>10.2f} {1e3 * total:>8.1f} {100.0 * total / cells['total']:>7.2f}%")
 
 # MACROS
 # Liberty gives each macro's internal and leakage power from its pins'
