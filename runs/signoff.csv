@@ -43,19 +43,19 @@ gurkha_vqd-1100-spare,bench_partial_wpc,16
 gurkha_vqd-1100-spare,bench_sustained_wpc,26.14
 gurkha_vqd-1100-spare,bench_window_end_ns,13717.7
 gurkha_vqd-1100-spare,bench_window_start_ns,12008.8
-gurkha_vqd-1100-spare,cell_area_um2,9817.81
+gurkha_vqd-1100-spare,cell_area_um2,9823.09
 gurkha_vqd-1100-spare,core_area_um2,25975.8
 gurkha_vqd-1100-spare,die_area_um2,26689.5
 gurkha_vqd-1100-spare,excepted_endpoints,18
 gurkha_vqd-1100-spare,exceptions,6
-gurkha_vqd-1100-spare,hold_slack_ns,0.01466
+gurkha_vqd-1100-spare,hold_slack_ns,0.013362
 gurkha_vqd-1100-spare,max_delays_ns,6
 gurkha_vqd-1100-spare,period_ns,0.909
-gurkha_vqd-1100-spare,power_mw,90.4488
-gurkha_vqd-1100-spare,setup_slack_ns,0.020419
+gurkha_vqd-1100-spare,power_mw,90.3822
+gurkha_vqd-1100-spare,setup_slack_ns,0.009514
 gurkha_vqd-1100-spare,synth_cells,49118
-gurkha_vqd-1100-spare,timed_endpoints,76711
-gurkha_vqd-1100-spare,wire_length_um,399311
+gurkha_vqd-1100-spare,timed_endpoints,76843
+gurkha_vqd-1100-spare,wire_length_um,397829
 gurkha_vqd-eco1,bench_conflict_free_wpc,32
 gurkha_vqd-eco1,bench_latency_cycles,17
 gurkha_vqd-eco1,bench_partial_wpc,16
@@ -100,16 +100,16 @@ gurkha_vqd-spare,bench_partial_wpc,16
 gurkha_vqd-spare,bench_sustained_wpc,26.14
 gurkha_vqd-spare,bench_window_end_ns,15091
 gurkha_vqd-spare,bench_window_start_ns,13211
-gurkha_vqd-spare,cell_area_um2,9609.05
+gurkha_vqd-spare,cell_area_um2,9652.46
 gurkha_vqd-spare,core_area_um2,25975.8
 gurkha_vqd-spare,die_area_um2,26689.5
 gurkha_vqd-spare,excepted_endpoints,18
 gurkha_vqd-spare,exceptions,6
-gurkha_vqd-spare,hold_slack_ns,0.008556
+gurkha_vqd-spare,hold_slack_ns,0.014498
 gurkha_vqd-spare,max_delays_ns,6
 gurkha_vqd-spare,period_ns,1
-gurkha_vqd-spare,power_mw,81.1105
-gurkha_vqd-spare,setup_slack_ns,0.017237
+gurkha_vqd-spare,power_mw,81.1661
+gurkha_vqd-spare,setup_slack_ns,0.017132
 gurkha_vqd-spare,synth_cells,47823
-gurkha_vqd-spare,timed_endpoints,76663
-gurkha_vqd-spare,wire_length_um,385593
+gurkha_vqd-spare,timed_endpoints,76807
+gurkha_vqd-spare,wire_length_um,385862
