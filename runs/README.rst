@@ -15,8 +15,9 @@ each configuration, as ``signoff run --record`` wrote them: rc-1 for release
 1.0 (``gurkha_vqd``), whose figures equal route-4's, eco-1 for the ECO
 (``gurkha_vqd-eco1``), gates-2 for release 2.0 (``gurkha_vqd-gates``),
 whose figures rc3-1 wrote again unchanged, g1100-3 for the 1.1 GHz
-grade (``gurkha_vqd-1100``), and spare-2 and spare1100-2 for release 3.1's
-parts (``gurkha_vqd-spare``, ``gurkha_vqd-1100-spare``).
+grade (``gurkha_vqd-1100``), and spare-3 and spare1100-3 for release 3.1's
+parts (``gurkha_vqd-spare``, ``gurkha_vqd-1100-spare``), which replaced
+spare-2's and spare1100-2's.
 
 .. list-table::
    :header-rows: 1
@@ -436,6 +437,29 @@ parts (``gurkha_vqd-spare``, ``gurkha_vqd-1100-spare``).
      - 1
      - 0
      - 9817.8
+     - `release-3.1.rst`_
+   * - spare-3
+     - 82372b4
+     - the 1.0 GHz part with spares placed again: sites 2.5 um inside the
+       reaches, spare flops held from the placement repairs, root gate trim;
+       whole sign-off with the record (d4fed43)
+     - 17.1
+     - 0.0
+     - 14.5
+     - 1
+     - 0
+     - 9652.5
+     - `release-3.1.rst`_
+   * - spare1100-3
+     - 82372b4
+     - the grade with spares placed again, as spare-3; whole sign-off with
+       the record (d4fed43)
+     - 9.5
+     - 0.0
+     - 13.4
+     - 1
+     - 0
+     - 9823.1
      - `release-3.1.rst`_
 
 .. _placement-timing.rst: placement-timing.rst
