@@ -9,9 +9,10 @@ section on spare cells gives the fixes they are for, the mix, names,
 connections, clock, scan and places. This record covers the layout runs,
 the sign-off of both parts and their own checks beside release 3.0's.
 
-The layouts of runs spare-3 and spare1100-3 are release 3.1's. Both gave
-SIGNOFF PASS with the record, and every own check, the spare check among
-them, passed on both. The release run is recorded under Release run.
+The layouts of runs spare-3 and spare1100-3 are release 3.1's, commit
+d4fed43 (tag v3.1). Both gave SIGNOFF PASS with the record, and every own
+check, the spare check among them, passed on both; run release-3.1 repeated
+all of it from an empty build on a clean clone (Release run).
 
 Layout runs
 -----------
@@ -655,7 +656,11 @@ on it. A dry run of ``.ci/run`` on a clean clone of commit a68f498, with an
 empty build folder and no other work on the machine, passed its 13 steps in
 8.3 minutes (499 s), against 29.3 minutes for release 3.0's 12 steps one
 after another. No step was dropped or merged: the steps run in five lanes
-side by side. CI of commit 4fba00d passed in 597 s.
+side by side. CI of commit 4fba00d passed in 597 s. On release 3.1's flow,
+a dry run of ``.ci/run`` on a clean clone of commit 0ee5a51, with an empty
+home folder and about three cores held by other runs, passed its 13 steps
+in 11.2 minutes (670 s; the product's placement 219 s, its early sign-off
+413 s).
 
 Views
 -----
@@ -672,18 +677,62 @@ same. ``make check-views`` timed each part in the top at its own clock
 Release run
 -----------
 
-The release run, ``make signoff SIGNOFF_OPTIONS=--release THREADS=8`` on a
-clean clone of commit d4fed43 from an empty build folder, had not ended
-when this was written.
+Run release-3.1 is the release run of commit d4fed43 (tag v3.1): ``make
+signoff SIGNOFF_OPTIONS=--release THREADS=8``, one command, on a clean
+clone with an empty build folder and the machine shared with other runs.
+It built releases 1.0, 1.1 and 2.0, the grade of release 3.0 and both
+parts of release 3.1, then signed off each part of release 3.1 as a release
+and ran every own check on it, the spare check and its picture included.
+
+::
+
+    SIGNOFF PASS gurkha_vqd-spare: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    SIGNOFF PASS gurkha_vqd-1100-spare: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+Both passed the record (21 of 21 items: no figure outside its tolerance,
+none missing) and the faults, with setup +17.1 and +9.5 ps at SS, hold
++14.5 and +13.4 ps at FF and port skew 19.9 and 16.6 ps, as spare-3 and
+spare1100-3. ``lock`` has nothing to compare in a clone; it passes in the
+working repository. Every own check passed, 0 of 110 result lines failing,
+with the same figures as the runs above (clock gating 99.19% and 99.26%,
+SLVT 8.25% and 8.55%, idle 10.5% and 10.6%, partial 47.7% and 48.0%, 58 and
+61 clusters). The six final DEFs equal the earlier runs': release 1.0
+f8de5c08..., release 1.1 894207e9..., release 2.0 3ed861f3..., release
+3.0's grade 02b1f05b..., and release 3.1's parts f1558b57... (spare-3)
+and 2ade43bb... (spare1100-3). The make ran 3 h 34 min with at most 9.3 GB
+resident.
 
 Releases 1.0 to 3.0 again
 -------------------------
 
-``make signoff-1.0``, ``make signoff-1.1``, ``make signoff-2.0`` and
-``make signoff-1100`` had not ended when this was written. The release
-run's clone rebuilt release 1.0's final DEF (sha256 f8de5c08...), release
-1.1's (894207e9...) and release 2.0's (3ed861f3...) equal to their
-records, and release 3.1's 1.0 GHz part equal to spare-3's (f1558b57...).
+In the working repository, on the layouts that make rebuilds (the same
+DEFs as above), each make of an earlier release's sign-off ran once on
+the flow of commit d4fed43 (later commits change documents only), with 2 or
+3 threads beside the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Setup at SS, hold at FF
+     - Record
+   * - ``make signoff-1.0``
+     - SIGNOFF PASS, 30 passed
+     - +17.7 ps, +12.4 ps
+     - 21 of 21
+   * - ``make signoff-1.1``
+     - SIGNOFF PASS, 31 passed
+     - +17.7 ps, +12.4 ps
+     - 21 of 21
+   * - ``make signoff-2.0``
+     - SIGNOFF PASS, 31 passed; own checks: every one passed (0 failing, idle 9.2%, CG 99.31%, SLVT 7.40%)
+     - +14.1 ps, +14.4 ps
+     - 21 of 21
+   * - ``make signoff-1100``
+     - SIGNOFF PASS, 31 passed; own checks: every one passed (0 failing, idle 9.0%, CG 99.31%, SLVT 12.42%)
+     - +19.2 ps, +13.2 ps
+     - 21 of 21
 
 What was not run
 ----------------
@@ -695,3 +744,5 @@ What was not run
   separated (see Sign-off).
 - Shift power of the spare flops was not measured; the power runs are the
   four workloads of the limits.
+- No ECO stage on the routed databases was written or run: both layouts
+  met every sign-off check as routed.
