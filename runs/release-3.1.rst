@@ -410,7 +410,10 @@ other's):
 Each part also passed the clock-tree check at SS and FF, the four-state
 reset check (13 control outputs known), the abstract crossing (5 bus wires
 over a column of two copies), the worst-path report, the proof (6 covers
-reached) and the clock gating and Vt structure. The grade's SLVT share
+reached) and the clock gating and Vt structure. ``make check-cases
+PART=1000-spare`` and ``PART=1100-spare``, run after the release, saw every
+own check fail on its bad input, the spare check's (a cluster with its
+gates removed) among them. The grade's SLVT share
 fell from 12.42% to 8.55%, because its repairs add no SLVT cell from the
 tree on: its hold repair added none (release 3.0's added 724). The
 placement stage applies no dont-use list, so its repairs may still give a
