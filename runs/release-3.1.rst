@@ -502,6 +502,40 @@ layouts' worst distances in brackets:
      - \-
      - 13.24 um (16.14)
 
+Clusters by floorplan region, as the check names them (the macro bands
+hold the channels between the codebook banks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - 1.0 GHz part
+     - Grade
+   * - centre
+     - 16
+     - 18
+   * - centre west
+     - 9
+     - 10
+   * - west strip (beside the intake FIFOs)
+     - 2
+     - 3
+   * - north band, west half
+     - 9
+     - 8
+   * - south band, west half
+     - 13
+     - 14
+   * - south, middle
+     - 4
+     - 2
+   * - east strip
+     - 5
+     - 6
+   * - all
+     - 58
+     - 61
+
 By function, each cluster has the planned 25 cells:
 
 .. list-table::
