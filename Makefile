@@ -592,6 +592,53 @@ spare-grade-check-floorplan: $(SPARE_GRADE_RESULTS)/3_place.odb
 	$(call LAYOUT_SCRIPT,scripts/check_floorplan.tcl,DATABASE=$(SPARE_GRADE_RESULTS)/2_floorplan.odb CONFIG=flow/config.mk)
 	$(call LAYOUT_SCRIPT,scripts/check_floorplan.tcl,DATABASE=$(SPARE_GRADE_RESULTS)/3_place.odb CONFIG=flow/config.mk)
 
+# RELEASE 3.2: RESET HOLD
+# Release 3.1's RTL and bench with the reset hold and the new ID revision
+# patched in, one copy for each part: build/eco2/src at 1.0 GHz and
+# build/eco2_1100/src at the grade's period. Synthesis of each copy is that
+# part's reference netlist for the metal-only stage.
+ECO2_PATCHES := $(GATES_PATCHES) eco/reset_hold_rtl.patch
+
+# $(call eco2_copy,name,folder,eco_design.py options,synthesis environment)
+define eco2_copy
+$(1)_SRC     := $(2)/src
+$(1)_DESIGN  := $(2)/design.json
+$(1)_RTL     := $$(addprefix $(2)/src/,$$(RTL_FILES))
+$(1)_NETLIST := $(2)/synth/gurkha_vqd.v
+
+$$(STAMPS)/$(1)-sources: FORCE
+	$$(call stamp,$$@,$$(ECO2_PATCHES) design.json flow/g1100_period.mk $$(RTL_FILES) $$(shell find tb -type f | sort) scripts/eco_design.py)
+
+$(2)/design.json: $$(STAMPS)/$(1)-sources
+	rm -rf $(2)/src && mkdir -p $(2)/src
+	cp -r rtl tb design.json $(2)/src/
+	for patch in $$(ECO2_PATCHES); do patch -p1 -s -d $(2)/src < $$$$patch; done
+	python3 scripts/eco_design.py $(2)/src $(3) > $$@
+
+$$(STAMPS)/$(1)-synth: FORCE $(2)/design.json
+	$$(call stamp,$$@,$$($(1)_RTL) flow/g1100_period.mk tools/synth.tcl constraints/flow.sdc constraints/clocks.sdc constraints/ports.sdc)
+
+$(2)/synth/gurkha_vqd.v: $$(STAMPS)/$(1)-synth
+	@mkdir -p $$(@D)
+	rm -rf $(2)/synth/stages
+	$(4) $$(call SYNTHESIZE,$$@.tmp,$(2)/synth/stages,constraints/flow.sdc,$$($(1)_RTL)) > $(2)/synth/synth.log 2>&1 \
+	    || { tail -20 $(2)/synth/synth.log; exit 1; }
+	mv $$@.tmp $$@
+	$$(call SYNTH_SUMMARY,$(2)/synth/synth.log)
+endef
+
+ECO2_BUILD       := $(BUILD)/eco2
+ECO2_GRADE_BUILD := $(BUILD)/eco2_1100
+
+$(eval $(call eco2_copy,ECO2,$(ECO2_BUILD),,))
+$(eval $(call eco2_copy,ECO2_GRADE,$(ECO2_GRADE_BUILD),--period-ps $(GRADE_PERIOD),CORE_PERIOD_PS=$(GRADE_PERIOD)))
+
+.PHONY: eco2-sources eco2-grade-sources eco2-synth eco2-grade-synth
+eco2-sources: $(ECO2_DESIGN)
+eco2-grade-sources: $(ECO2_GRADE_DESIGN)
+eco2-synth: $(ECO2_NETLIST)
+eco2-grade-synth: $(ECO2_GRADE_NETLIST)
+
 # PRODUCT
 # Release 3.0 has two parts: the 1.0 GHz part, which is release 2.0's gated
 # layout, and the 1.1 GHz grade. The hand-off views, the whole sign-off and
