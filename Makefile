@@ -917,6 +917,32 @@ $(CLOCK_TREE)/clock_tree_%.log: FORCE
 	    || { grep '^FAIL' $@.run || tail -5 $@.run; exit 1; }
 	mv $@.run $@
 
+# CLOCK LATENCY AT GLOBAL ROUTE
+# The root gates, their trunks and the unit means of release 3.1's parts
+# beside release 3.0's, at SS on the global-route parasitics, one session a
+# database. The databases are those that each variant's route stage leaves
+# and are not made here. Where the root gate trim sized a gate up, the
+# session reports it again with the gate back at ICGx1.
+CLOCK_LATENCY      := $(BUILD)/clock-latency
+CLOCK_LATENCY_RUNS := gates spare g1100 spare1100
+
+.PHONY: clock-latency clock-latency-case
+clock-latency: $(foreach run,$(CLOCK_LATENCY_RUNS),$(CLOCK_LATENCY)/$(run).log)
+	sed -s -n '/^clock latency of/,$$p' $^
+
+$(CLOCK_LATENCY)/%.log: $(FLOW_BUILD)/results/asap7/gurkha_vqd/%/5_1_grt.odb scripts/clock_latency.tcl
+	@mkdir -p $(@D)
+	$(call LAYOUT_SCRIPT,scripts/clock_latency.tcl,DATABASE=$< $(if $(findstring 1100,$*),CORE_PERIOD_PS=$(GRADE_PERIOD) FLOW_SCAN_EN_HELD=1)) \
+	    > $@.run 2>&1 || { grep '^FAIL' $@.run || tail -5 $@.run; exit 1; }
+	mv $@.run $@
+
+clock-latency-case: $(SPARE_RESULTS)/5_1_grt.odb
+	@mkdir -p $(CLOCK_LATENCY)/cases
+	$(call LAYOUT_SCRIPT,tests/cases/clock_latency/root_gate_removed.tcl,DATABASE=$< OUTPUT=$(CLOCK_LATENCY)/cases/root_gate_removed) \
+	    > $(CLOCK_LATENCY)/cases/build.log 2>&1
+	@$(call expect_fail,$(call LAYOUT_SCRIPT,scripts/clock_latency.tcl,DATABASE=$(CLOCK_LATENCY)/cases/root_gate_removed.odb),\
+	    $(CLOCK_LATENCY)/cases/clock_latency.log,^FAIL clock latency: 8 of the 9 root gates)
+
 # SIMULATION SOURCES
 # The kit models only the RVT cells, so the LVT and SLVT ones are written
 # from them into the build.
