@@ -461,6 +461,18 @@ spare-2's and spare1100-2's.
      - 0
      - 9823.1
      - `release-3.1.rst`_
+   * - clock-latency
+     - c697560
+     - root gates, trunk and unit means of both parts of releases 3.0 and
+       3.1 at global route, as built and with the trimmed root gates at
+       ICGx1, analysis only
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - `clock-latency.rst`_
 
 .. _placement-timing.rst: placement-timing.rst
 .. _power-grid.rst: power-grid.rst
@@ -476,3 +488,4 @@ spare-2's and spare1100-2's.
 .. _release-2.0.rst: release-2.0.rst
 .. _release-3.0.rst: release-3.0.rst
 .. _release-3.1.rst: release-3.1.rst
+.. _clock-latency.rst: clock-latency.rst
