@@ -214,9 +214,14 @@ Open at release 3.1:
 - The registers are clocked about 30 ps later than in release 3.0
   (sign-off's clock latency 379.7 against 349.3 ps at 1.0 GHz, 368.8
   against 338.5 ps in the grade). The root gates' outputs switch later.
-  That the larger root gates load the tree built for ICGx1 clock pins is
-  the likely cause, which was not separated. The timing views carry it, and
-  the views check passes in a top with them.
+  That the larger root gates load the tree built for ICGx1 clock pins was
+  taken as the likely cause, which was not separated at the release. The
+  timing views carry it, and the views check passes in a top with them. A
+  later run (run record *Clock latency of release 3.1*) found that the root
+  gate trim moves the block's mean by 1.2 ps at most, and that the later
+  clock was already in the tree as built, with a BUFx5 at the trunk's root
+  and a deeper gather tree. How much of the deeper tree is due to the spare
+  flops and how much to the new placement was not separated.
 - The grade's repairs may use no SLVT cell from the tree on, and its hold
   repair added none. Its final netlist still holds 25 SLVT buffers (23 setup
   rebuffers and 2 input port buffers), which the placement stage's repair
