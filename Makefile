@@ -639,6 +639,49 @@ eco2-grade-sources: $(ECO2_GRADE_DESIGN)
 eco2-synth: $(ECO2_NETLIST)
 eco2-grade-synth: $(ECO2_GRADE_NETLIST)
 
+# The metal-only stage on each part's release 3.1 routed database, as make
+# rebuilds it: flow variant eco2 on spare, eco2_1100 on spare1100. The plan
+# script finds the ID read's select net by its function in the base's
+# netlist; the stage takes the spare cells by query, wires them and routes
+# the changed nets alone. The flow's final report and GDS merge then run on
+# the variant with the base's settings.
+ECO2_RESULTS       := $(FLOW_BUILD)/results/asap7/gurkha_vqd/eco2
+ECO2_LOGS          := $(FLOW_BUILD)/logs/asap7/gurkha_vqd/eco2
+ECO2_REPORTS       := $(FLOW_BUILD)/reports/asap7/gurkha_vqd/eco2
+ECO2_GRADE_RESULTS := $(FLOW_BUILD)/results/asap7/gurkha_vqd/eco2_1100
+ECO2_GRADE_LOGS    := $(FLOW_BUILD)/logs/asap7/gurkha_vqd/eco2_1100
+ECO2_GRADE_REPORTS := $(FLOW_BUILD)/reports/asap7/gurkha_vqd/eco2_1100
+LAYOUT_ECO2         = $(LAYOUT) DESIGN_CONFIG=$(CURDIR)/flow/spare.mk FLOW_VARIANT=eco2
+LAYOUT_ECO2_GRADE   = $(LAYOUT) DESIGN_CONFIG=$(CURDIR)/flow/spare_1100.mk FLOW_VARIANT=eco2_1100 \
+    DONT_USE_CELLS="$(LAYOUT_DONT_USE) *_SL"
+
+# $(call eco2_layout,name,results,logs,reports,base results,layout command variable,environment)
+define eco2_layout
+$$(STAMPS)/$(1)-layout: FORCE $(5)/6_final.gds
+	$$(call stamp,$$@,$(5)/6_final.odb $(5)/6_final.sdc $(5)/6_final.v flow/reset_hold_eco.tcl scripts/eco2_plan.py)
+
+$(2)/6_1_fill.odb: $$(STAMPS)/$(1)-layout
+	@mkdir -p $(2) $(3) $(4)
+	python3 scripts/eco2_plan.py $(5)/6_final.v $$(LIB_DIR) $(4)/eco2_plan.tcl > $(3)/6_0_eco_plan.log 2>&1 \
+	    || { tail -5 $(3)/6_0_eco_plan.log; exit 1; }
+	tail -1 $(3)/6_0_eco_plan.log
+	$$(call LAYOUT_SCRIPT,flow/reset_hold_eco.tcl,BASE=$(5) RESULTS=$(2) REPORTS=$(4) PLAN=$(4)/eco2_plan.tcl $(7)) \
+	    > $(3)/6_0_eco.log 2>&1 || { tail -20 $(3)/6_0_eco.log; exit 1; }
+	grep '^plan\|^eco' $(3)/6_0_eco.log
+
+$(2)/6_final.gds: $(2)/6_1_fill.odb
+	$$($(6)) do-6_report do-gds
+	@test -s $$@ || { echo "FAIL no $$@"; exit 1; }
+endef
+
+$(eval $(call eco2_layout,eco2,$(ECO2_RESULTS),$(ECO2_LOGS),$(ECO2_REPORTS),$(SPARE_RESULTS),LAYOUT_ECO2,))
+$(eval $(call eco2_layout,eco2-grade,$(ECO2_GRADE_RESULTS),$(ECO2_GRADE_LOGS),$(ECO2_GRADE_REPORTS),\
+    $(SPARE_GRADE_RESULTS),LAYOUT_ECO2_GRADE,CORE_PERIOD_PS=$(GRADE_PERIOD)))
+
+.PHONY: eco2 eco2-grade
+eco2: $(ECO2_RESULTS)/6_final.gds
+eco2-grade: $(ECO2_GRADE_RESULTS)/6_final.gds
+
 # PRODUCT
 # Release 3.0 has two parts: the 1.0 GHz part, which is release 2.0's gated
 # layout, and the 1.1 GHz grade. The hand-off views, the whole sign-off and
