@@ -597,7 +597,7 @@ spare-grade-check-floorplan: $(SPARE_GRADE_RESULTS)/3_place.odb
 # patched in, one copy for each part: build/eco2/src at 1.0 GHz and
 # build/eco2_1100/src at the grade's period. Synthesis of each copy is that
 # part's reference netlist for the metal-only stage.
-ECO2_PATCHES := $(GATES_PATCHES) eco/reset_hold_rtl.patch
+ECO2_PATCHES := $(GATES_PATCHES) eco/reset_hold_rtl.patch eco/reset_hold_bench.patch
 
 # $(call eco2_copy,name,folder,eco_design.py options,synthesis environment)
 define eco2_copy
