@@ -1206,6 +1206,60 @@ gates-before: $(GATES_DESIGN) $(ECO_DESIGN) $(CELL_MODELS) $(wildcard tests/case
 	grep '^BENCH PASS' $(GATES_BEFORE)/patched.log
 	@echo "PASS gates before: test=idle fails on release 1.1's RTL and passes on the gated RTL"
 
+# RELEASE 3.2'S FAILING TESTS
+# The release 3.2 bench on release 3.1's RTL, which has no reset hold and
+# the old ID revision. control fails on the ID. reset_core fails on the reads
+# around the end of a core reset of one cycle, which are served too early,
+# and on the sign words lost after a core reset of one cycle in the March
+# test. reset_cfg fails on the control port's readies inside a cfg reset of
+# one cfg_clk cycle. The same runs pass on the patched RTL.
+#
+# Release 3.1 already passes the one-action case, because its control side
+# samples the early and the registered core reset together, two core cycles
+# even after a one-cycle pulse. A copy whose control side sees only the
+# registered reset must fail it. Each new check's +inject value must make
+# its run fail on the patched RTL.
+.PHONY: eco2-before
+ECO2_BEFORE  := $(BUILD)/checks/eco2-before
+ECO2_BENCH   := $(addprefix $(ECO2_SRC)/,$(BENCH_FILES))
+ECO2_RUNS    := control reset_core reset_cfg
+ECO2_INJECTS := reset_core:pulse_read reset_core:one_action reset_core:bist_reset reset_cfg:cfg_pulse
+ECO2_CTRL    := $(GATES_SRC)/rtl/vqd_ctrl.sv
+
+eco2-before: $(ECO2_DESIGN) $(GATES_DESIGN) $(CELL_MODELS) $(wildcard tests/cases/*.hex)
+	$(NEED_SIMULATOR)
+	$(call file_list,$(ECO2_BEFORE)/release.f,$(CELL_MODELS) $(MACRO_MODELS) $(GATES_RTL) $(ECO2_BENCH))
+	$(call file_list,$(ECO2_BEFORE)/patched.f,$(CELL_MODELS) $(MACRO_MODELS) $(ECO2_RTL) $(ECO2_BENCH))
+	@$(call expect_fail,$(call SIMULATE,$(ECO2_BEFORE)/release.f,gurkha_vqd_tb,+test=control),\
+	    $(ECO2_BEFORE)/release_control.log,^BENCH FAIL control port .*ID: read 0x0000 gave 0x56440001. expected 0x56440002)
+	@$(call expect_fail,$(call SIMULATE,$(ECO2_BEFORE)/release.f,gurkha_vqd_tb,+test=reset_core),\
+	    $(ECO2_BEFORE)/release_reset_core.log,^BENCH FAIL reset_core .*core reset 1. gap 0. 0 from cfg phase 0. read raised -5 cycles from its end: taken at edge .* not refused)
+	@grep -m1 '^BENCH FAIL output .*bist_after beat 0:' $(ECO2_BEFORE)/release_reset_core.log
+	@$(call expect_fail,$(call SIMULATE,$(ECO2_BEFORE)/release.f,gurkha_vqd_tb,+test=reset_cfg),\
+	    $(ECO2_BEFORE)/release_reset_cfg.log,^BENCH FAIL reset_cfg .*s_axil_arready not low at cfg_clk edge [0-9]* of cfg reset)
+	@grep -m1 '^BENCH FAIL reset_cfg .*cfg reset of 1 cfg_clk cycles from phase 0: ID read taken at cfg_clk edge' $(ECO2_BEFORE)/release_reset_cfg.log
+	@for run in $(ECO2_RUNS); do \
+	    $(call SIMULATE,$(ECO2_BEFORE)/patched.f,gurkha_vqd_tb,+test=$$run) > $(ECO2_BEFORE)/patched_$$run.log 2>&1 \
+	        || { tail -5 $(ECO2_BEFORE)/patched_$$run.log; echo "FAIL eco2 before: test=$$run fails on the patched RTL"; exit 1; }; \
+	    grep -q '^BENCH PASS' $(ECO2_BEFORE)/patched_$$run.log || { echo "FAIL eco2 before: test=$$run ended without BENCH PASS"; exit 1; }; \
+	done
+	@mkdir -p $(ECO2_BEFORE)/control_side
+	sed 's/^\(    \.core_down      (\)rst_early | rst)/\1rst)/' $(ECO2_CTRL) > $(ECO2_BEFORE)/control_side/vqd_ctrl.sv
+	@! cmp -s $(ECO2_CTRL) $(ECO2_BEFORE)/control_side/vqd_ctrl.sv || { echo "FAIL eco2 before: the control side edit no longer applies"; exit 1; }
+	$(call file_list,$(ECO2_BEFORE)/control_side.f,$(CELL_MODELS) $(MACRO_MODELS) \
+	    $(patsubst $(ECO2_CTRL),$(ECO2_BEFORE)/control_side/vqd_ctrl.sv,$(GATES_RTL)) $(ECO2_BENCH))
+	@$(call expect_fail,$(call SIMULATE,$(ECO2_BEFORE)/control_side.f,gurkha_vqd_tb,+test=reset_core),\
+	    $(ECO2_BEFORE)/control_side.log,^BENCH FAIL .*set 0 free after a core reset of 1 cycle .* into its DESC_ARM)
+	@for pair in $(ECO2_INJECTS); do \
+	    log=$(ECO2_BEFORE)/inject_$${pair#*:}.log; \
+	    if $(call SIMULATE,$(ECO2_BEFORE)/patched.f,gurkha_vqd_tb,+test=$${pair%%:*} +inject=$${pair#*:}) > $$log 2>&1; then \
+	        echo "FAIL eco2 before: +test=$${pair%%:*} +inject=$${pair#*:} passed"; exit 1; \
+	    fi; \
+	    line=$$(grep -m1 '^BENCH FAIL' $$log) || { echo "FAIL eco2 before: +inject=$${pair#*:} ended without a BENCH FAIL line"; exit 1; }; \
+	    echo "+inject=$${pair#*:}: $$line"; \
+	done
+	@echo "PASS eco2 before: $(ECO2_RUNS) fail on release 3.1's RTL and pass on the patched RTL, the one-action case fails without the early reset at the control side, and $(words $(ECO2_INJECTS)) wrong expectations fail"
+
 # BENCH EXPECTATIONS
 # Each +inject value makes one of the bench's own expectations wrong, so its
 # run on the RTL must fail with a BENCH FAIL line.
