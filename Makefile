@@ -1260,6 +1260,47 @@ eco2-before: $(ECO2_DESIGN) $(GATES_DESIGN) $(CELL_MODELS) $(wildcard tests/case
 	done
 	@echo "PASS eco2 before: $(ECO2_RUNS) fail on release 3.1's RTL and pass on the patched RTL, the one-action case fails without the early reset at the control side, and $(words $(ECO2_INJECTS)) wrong expectations fail"
 
+# RESET HOLD MUTANTS
+# Copies of the patched vqd_clkrst.sv with one fault each in the new hold:
+# a count bit stuck at 0 (core_hold[1], cfg_hold[2]), the hold term left out
+# of the early reset, and a hold that a low level at its end starts again.
+# Each copy runs both reset runs, and at least one must fail with a BENCH
+# FAIL line; a copy that does not build fails without one.
+.PHONY: eco2-mutants $(addprefix eco2-mutant-,$(HOLD_MUTANTS))
+ECO2_MUTANTS := $(BUILD)/checks/eco2-mutants
+ECO2_CLKRST  := $(ECO2_SRC)/rtl/vqd_clkrst.sv
+HOLD_MUTANTS := core_bit1 cfg_bit2 core_removed cfg_removed core_restart cfg_restart
+
+HOLD_EDIT_core_bit1    := s/^\(      core_hold <= \)core_hold + 3'd1;/\1(core_hold + 3'd1) \& 3'b101;/
+HOLD_EDIT_cfg_bit2     := s/^\(      cfg_hold <= \)cfg_hold + 3'd1;/\1(cfg_hold + 3'd1) \& 3'b011;/
+HOLD_EDIT_core_removed := s/^\(  assign core_rst_early = core_rst_seen\) | (core_hold != 3'd0);/\1;/
+HOLD_EDIT_cfg_removed  := s/^\(  assign cfg_rst_early = cfg_rst_seen\) | (cfg_hold != 3'd0);/\1;/
+HOLD_EDIT_core_restart := s/^\(      core_hold <= {2'b00, core_rst_seen\) \& ~core_rst};/\1};/
+HOLD_EDIT_cfg_restart  := s/^\(      cfg_hold <= {2'b00, cfg_rst_seen\) \& ~cfg_rst};/\1};/
+
+eco2-mutants: $(addprefix eco2-mutant-,$(HOLD_MUTANTS))
+	@echo "PASS eco2 mutants: each of $(words $(HOLD_MUTANTS)) hold mutants made a reset run fail"
+
+eco2-mutant-%: $(ECO2_DESIGN) $(CELL_MODELS) $(wildcard tests/cases/*.hex)
+	$(NEED_SIMULATOR)
+	@mkdir -p $(ECO2_MUTANTS)/$*
+	sed "$(HOLD_EDIT_$*)" $(ECO2_CLKRST) > $(ECO2_MUTANTS)/$*/vqd_clkrst.sv
+	@! cmp -s $(ECO2_CLKRST) $(ECO2_MUTANTS)/$*/vqd_clkrst.sv || { echo "FAIL eco2 mutants: the $* edit no longer applies"; exit 1; }
+	$(call file_list,$(ECO2_MUTANTS)/$*/files.f,$(CELL_MODELS) $(MACRO_MODELS) \
+	    $(patsubst $(ECO2_CLKRST),$(ECO2_MUTANTS)/$*/vqd_clkrst.sv,$(ECO2_RTL)) $(ECO2_BENCH))
+	@caught=0; \
+	for run in reset_core reset_cfg; do \
+	    log=$(ECO2_MUTANTS)/$*/$$run.log; \
+	    if $(call SIMULATE,$(ECO2_MUTANTS)/$*/files.f,gurkha_vqd_tb,+test=$$run) > $$log 2>&1; then \
+	        echo "$* test=$$run: passed"; \
+	    elif line=$$(grep -m1 '^BENCH FAIL' $$log); then \
+	        echo "$* test=$$run: $$line"; caught=1; \
+	    else \
+	        echo "$* test=$$run: ended without a BENCH FAIL line"; \
+	    fi; \
+	done; \
+	test $$caught -eq 1 || { echo "FAIL eco2 mutants: $* was not caught"; exit 1; }
+
 # BENCH EXPECTATIONS
 # Each +inject value makes one of the bench's own expectations wrong, so its
 # run on the RTL must fail with a BENCH FAIL line.
