@@ -163,12 +163,15 @@ signoff-1.0: final
 
 # ECO 1's and release 2.0's RTL, bench, mutants and coverage on their
 # patched copies.
-.PHONY: signoff-eco-ci signoff-gates-ci
+.PHONY: signoff-eco-ci signoff-gates-ci signoff-eco2-ci
 signoff-eco-ci: eco-sources
 	signoff run signoff/gurkha_vqd-eco1.toml -j $(THREADS) --only design,bench,mutants,coverage --out $(BUILD)/signoff-eco-ci
 
 signoff-gates-ci: gates-sources
 	signoff run signoff/gurkha_vqd-gates.toml -j $(THREADS) --only design,bench,mutants,coverage --out $(BUILD)/signoff-gates-ci
+
+signoff-eco2-ci: eco2-sources
+	signoff run signoff/gurkha_vqd-eco2.toml -j $(THREADS) --only design,bench,mutants,coverage --out $(BUILD)/signoff-eco2-ci
 
 # FLOORPLAN AND SCAN RULES
 check-floorplan: $(RESULTS)/3_place.odb
@@ -873,14 +876,19 @@ prove-mutant:
 # The product's lane gets six threads because its early sign-off is the
 # longest step. With six it ran its nine timing sessions in two rounds and
 # its three audits in two, against three rounds of each with three. The
-# lanes then hold 18 threads on the 15 cores while all five run, which a
-# run with 15 left room for (load average 13 at most).
+# five lanes of release 3.1 hold 18 threads on the 15 cores, which a run
+# with 15 left room for (load average 13 at most).
+#
+# Release 3.2's bench, its failing tests and its mutants take a sixth lane,
+# which brings the total to 21 threads. Run outside CI with three threads,
+# its steps took 541, 37 and 43 s, 10.4 minutes against the 10.5 that the
+# product lane's placement and early sign-off took in CI of 0ee5a51.
 CI_PRODUCT = 6:spare-place,spare-equivalence,spare-early,spare-check-floorplan
 CI_LANES   = 3:signoff-ci 3:signoff-eco-ci,eco-before,gates-before 3:signoff-gates-ci $(CI_PRODUCT) \
-    3:grade-early,prove,prove-cases
+    3:grade-early,prove,prove-cases 3:signoff-eco2-ci,eco2-before,eco2-mutants
 
 .PHONY: ci-sources
-ci-sources: eco-sources gates-sources grade-sources cell-models
+ci-sources: eco-sources gates-sources grade-sources eco2-sources cell-models
 
 ci:
 	@MAKE='$(MAKE)' scripts/ci_lanes.sh $(BUILD)/ci 3:ci-sources $(CI_LANES)
