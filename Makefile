@@ -933,6 +933,12 @@ SPARE_SETTING   = $(shell sed -n 's/^export SPARE_$(1) *= *//p' flow/spare_cells
 SPARE_CHECK_ENV = REACH_UM=$(call SPARE_SETTING,REACH_UM) CONTROL_REACH_UM=$(call SPARE_SETTING,CONTROL_REACH_UM) \
     HALO_UM=$(call SPARE_SETTING,HALO_UM) FLOPS=4 GATES=18 TIES=3
 
+# Release 3.2's parts wire some spares, which the stage's report lists.
+ifneq ($(findstring eco2,$(PART)),)
+SPARE_USED       = $(subst /results/,/reports/,$(PRODUCT))/6_eco_reset_hold.rpt
+SPARE_CHECK_ENV += USED=$(SPARE_USED)
+endif
+
 .PHONY: check-spares spares-picture
 check-spares:
 	$(call LAYOUT_SCRIPT,scripts/spares.tcl,DATABASE=$(CHECK_DB) $(SPARE_CHECK_ENV))

@@ -17,6 +17,36 @@ set control_reach [expr {$::env(CONTROL_REACH_UM) * $dbu}]
 set halo [expr {round($::env(HALO_UM) * $dbu)}]
 set units {u_intake u_gather u_decode u_hadamard u_signflip u_bf16 u_outbuf u_ctrl u_bist u_clkrst}
 
+# SPARES IN USE
+# A metal-only change names the spares it wired in its stage report. Those
+# must be wired in full and every other spare must still be as placed.
+set planned_use {}
+if {[info exists ::env(USED)]} {
+    if {[catch {open $::env(USED)} file]} {
+        puts "FAIL spares: cannot read the stage report $::env(USED)"
+        exit 1
+    }
+    set lines [split [read $file] \n]
+    close $file
+    set start [lsearch -regexp $lines {^SPARE CELLS USED \(\d+\)$}]
+    if {$start < 0} {
+        puts "FAIL spares: $::env(USED) has no SPARE CELLS USED section"
+        exit 1
+    }
+    regexp {\((\d+)\)} [lindex $lines $start] -> listed
+    foreach line [lrange $lines [expr {$start + 1}] [expr {$start + $listed}]] {
+        if {![regexp {^\s+(spare_c\d+_\S+)\s+\S+\s+[-0-9.]+\s+[-0-9.]+$} $line -> name]} {
+            puts "FAIL spares: unreadable line in the SPARE CELLS USED section of $::env(USED): $line"
+            exit 1
+        }
+        dict set planned_use $name 1
+    }
+    if {[dict size $planned_use] != $listed} {
+        puts "FAIL spares: $::env(USED) lists [dict size $planned_use] distinct spares, not $listed"
+        exit 1
+    }
+}
+
 proc plain {name} { string map {\\ ""} $name }
 
 proc unit_of {name} {
@@ -333,19 +363,53 @@ proc tied_in_cluster {net cluster} {
     expr {[string match ${cluster}_tie* [$inst getName]] && [string match TIELO* [[$inst getMaster] getName]]}
 }
 
+proc has_loads {net} {
+    if {$net eq "NULL"} { return 0 }
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { return 1 }
+    }
+    return 0
+}
+
+# A spare is wired when a data input has left its ties or a gate output
+# drives a net. The flops' QN always drives the chain, so it does not count.
+proc wired {inst cluster kind} {
+    if {$kind eq "tie"} { return 0 }
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$kind eq "flop" && $pin ne "D"} continue
+        if {[$iterm isInputSignal] && ![tied_in_cluster [$iterm getNet] $cluster]} { return 1 }
+        if {$kind eq "gate" && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 1 }
+    }
+    return 0
+}
+
 # CLUSTERS
 puts ""
-puts [format "%-10s %8s %8s  %-28s %-11s %s" cluster "x um" "y um" region unit "clock net"]
+puts [format "%-10s %8s %8s  %-28s %-11s %4s %4s  %s" cluster "x um" "y um" region unit used left "clock net"]
 set boxes [lmap inst $macros { $inst getBBox }]
+set region_clusters {}
+set region_cells {}
+set region_used {}
+set region_changed {}
 foreach cluster [lsort [dict keys $clusters]] {
     set cells [dict get $clusters $cluster]
     set kinds {flop 0 gate 0 tie 0}
     set clocks {}
+    set used {flop 0 gate 0}
     foreach inst $cells {
         set function $function_of($inst)
         set kind [expr {$function in {flop tie} ? $function : "gate"}]
         dict incr kinds $kind
         set name [$inst getName]
+        set in_use [dict exists $planned_use $name]
+        if {[wired $inst $cluster $kind]} {
+            dict incr used $kind
+            if {!$in_use && [dict size $planned_use]} { fail "$name is wired but the stage report does not list it" }
+        } elseif {$in_use} {
+            fail "$name is listed as used but is still as placed"
+        }
 
         set cell [$inst getBBox]
         foreach box $boxes {
@@ -355,7 +419,17 @@ foreach cluster [lsort [dict keys $clusters]] {
             }
         }
 
-        if {$kind eq "gate"} {
+        if {$kind eq "gate" && $in_use} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isInputSignal] && ($net eq "NULL" || [tied_in_cluster $net $cluster])} {
+                    fail "$name is used, but its input [[$iterm getMTerm] getName] is [expr {$net eq "NULL" ? "open" : "on a TIELO"}]"
+                }
+                if {[$iterm isOutputSignal] && ![has_loads $net]} {
+                    fail "$name is used, but its output [[$iterm getMTerm] getName] drives nothing"
+                }
+            }
+        } elseif {$kind eq "gate"} {
             foreach iterm [$inst getITerms] {
                 if {[$iterm isInputSignal] && ![tied_in_cluster [$iterm getNet] $cluster]} {
                     fail "$name/[[$iterm getMTerm] getName] is not on a TIELO of $cluster"
@@ -371,7 +445,13 @@ foreach cluster [lsort [dict keys $clusters]] {
                 set iterm [$inst findITerm $pin]
                 set pin_net($pin) [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
             }
-            if {![tied_in_cluster $pin_net(D) $cluster]} { fail "$name/D is not on a TIELO of $cluster" }
+            if {$in_use} {
+                if {$pin_net(D) eq "NULL" || [tied_in_cluster $pin_net(D) $cluster] || [driver $pin_net(D)] eq ""} {
+                    fail "$name is used, but its D is [expr {$pin_net(D) eq "NULL" ? "open" : "not driven by logic"}]"
+                }
+            } elseif {![tied_in_cluster $pin_net(D) $cluster]} {
+                fail "$name/D is not on a TIELO of $cluster"
+            }
             if {$pin_net(SE) eq "NULL" || !([dict exists $flop_scan_enables $pin_net(SE)] || [trace $pin_net(SE) scan_en 0])} {
                 fail "$name/SE is not on the scan enable tree"
             }
@@ -389,9 +469,42 @@ foreach cluster [lsort [dict keys $clusters]] {
         if {[dict get $kinds $kind] != $expected} { fail "$cluster has [dict get $kinds $kind] ${kind}s, not $expected" }
     }
     lassign $middle($cluster) x y
-    puts [format "%-10s %8.2f %8.2f  %-28s %-11s %s" $cluster [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-        [region $x $y] $owner($cluster) [join [dict keys $clocks] ", "]]
+    set place [region $x $y]
+    set used_count [expr {[dict get $used flop] + [dict get $used gate]}]
+    puts [format "%-10s %8.2f %8.2f  %-28s %-11s %4d %4d  %s" $cluster [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+        $place $owner($cluster) $used_count [expr {[llength $cells] - $used_count}] [join [dict keys $clocks] ", "]]
+    dict incr region_clusters $place
+    foreach kind {flop gate tie} {
+        dict incr region_cells [list $place $kind] [dict get $kinds $kind]
+    }
+    foreach kind {flop gate} {
+        dict incr region_used [list $place $kind] [dict get $used $kind]
+    }
+    if {$used_count} { dict incr region_changed $place }
 }
+
+# SPARES BY REGION
+# Ties stay in every cluster, so they are counted as left.
+puts ""
+puts [format "%-28s %8s %6s %10s %10s %10s %10s %5s" region clusters cells "gates used" "flops used" "gates left" "flops left" ties]
+set totals {clusters 0 cells 0 gate 0 flop 0 gate_left 0 flop_left 0 tie 0 changed 0}
+foreach place [lsort [dict keys $region_clusters]] {
+    set row {}
+    foreach kind {gate flop} {
+        set have [dict get $region_cells [list $place $kind]]
+        set taken [dict get $region_used [list $place $kind]]
+        dict set row $kind $taken
+        dict set row ${kind}_left [expr {$have - $taken}]
+    }
+    dict set row tie [dict get $region_cells [list $place tie]]
+    dict set row clusters [dict get $region_clusters $place]
+    dict set row cells [expr {[dict get $row gate] + [dict get $row gate_left] + [dict get $row flop] + [dict get $row flop_left] + [dict get $row tie]}]
+    dict set row changed [expr {[dict exists $region_changed $place] ? [dict get $region_changed $place] : 0}]
+    dict for {key value} $row { dict incr totals $key $value }
+    puts [format "%-28s %8d %6d %10d %10d %10d %10d %5d" $place {*}[lmap key {clusters cells gate flop gate_left flop_left tie} { dict get $row $key }]]
+}
+puts [format "%-28s %8d %6d %10d %10d %10d %10d %5d" all {*}[lmap key {clusters cells gate flop gate_left flop_left tie} { dict get $totals $key }]]
+set used_total [expr {[dict get $totals gate] + [dict get $totals flop]}]
 
 # RESULT
 puts ""
@@ -399,6 +512,9 @@ foreach text [lrange $failures 0 29] { puts "FAIL $text" }
 if {[llength $failures] > 30} { puts "FAIL ... [expr {[llength $failures] - 30}] more" }
 set summary [format "%d clusters, %d cells, %.1f um2 (%.2f%% of standard-cell area), logic within %.2f um, control within %.2f um" \
     [dict size $clusters] $total_count $total_area $share [expr {$logic_worst / $dbu}] [expr {[lindex $control_worst 0] / $dbu}]]
+if {[info exists ::env(USED)]} {
+    append summary [format ", %d used in %d clusters (%d listed by the stage)" $used_total [dict get $totals changed] [dict size $planned_use]]
+}
 if {[llength $failures]} {
     puts "FAIL spares: $summary, [llength $failures] faults"
     exit 1
