@@ -678,12 +678,70 @@ $(2)/6_final.gds: $(2)/6_1_fill.odb
 endef
 
 $(eval $(call eco2_layout,eco2,$(ECO2_RESULTS),$(ECO2_LOGS),$(ECO2_REPORTS),$(SPARE_RESULTS),LAYOUT_ECO2,))
-$(eval $(call eco2_layout,eco2-grade,$(ECO2_GRADE_RESULTS),$(ECO2_GRADE_LOGS),$(ECO2_GRADE_REPORTS),\
-    $(SPARE_GRADE_RESULTS),LAYOUT_ECO2_GRADE,CORE_PERIOD_PS=$(GRADE_PERIOD)))
+ECO2_GRADE_ENV := CORE_PERIOD_PS=$(GRADE_PERIOD)
+$(eval $(call eco2_layout,eco2-grade,$(ECO2_GRADE_RESULTS),$(ECO2_GRADE_LOGS),$(ECO2_GRADE_REPORTS),$(SPARE_GRADE_RESULTS),LAYOUT_ECO2_GRADE,$(ECO2_GRADE_ENV)))
 
 .PHONY: eco2 eco2-grade
 eco2: $(ECO2_RESULTS)/6_final.gds
 eco2-grade: $(ECO2_GRADE_RESULTS)/6_final.gds
+
+# NEW PATHS
+# The change's new paths in func: setup at SS at the grade's 909 ps and at
+# the part's own period, hold at FF, each a session, once on the edited
+# database from placement estimates and once on the final layout.
+# $(call reset_hold_timing,results,reports,label,corner,period,database,more variables)
+reset_hold_timing = $(call LAYOUT_SCRIPT,flow/reset_hold_timing.tcl,CORNER=$(4) CORE_PERIOD_PS=$(5) DATABASE=$(6) \
+    NETS=$(2)/6_eco_reset_hold_nets.txt OUTPUT=$(2)/new_paths_$(3)_$(4)_$(5).tsv $(7)) > $(2)/new_paths_$(3)_$(4)_$(5).log 2>&1 \
+    || { tail -5 $(2)/new_paths_$(3)_$(4)_$(5).log; exit 1; }; grep '^reset hold timing' $(2)/new_paths_$(3)_$(4)_$(5).log
+
+# $(call eco2_timing,results,reports,own period)
+define eco2_timing
+$(call reset_hold_timing,$(1),$(2),placed,SS,$(GRADE_PERIOD),$(1)/6_0_eco_edited.odb)
+$(call reset_hold_timing,$(1),$(2),placed,SS,$(3),$(1)/6_0_eco_edited.odb)
+$(call reset_hold_timing,$(1),$(2),placed,FF,$(3),$(1)/6_0_eco_edited.odb)
+$(call reset_hold_timing,$(1),$(2),final,SS,$(GRADE_PERIOD),$(1)/6_final.odb,SPEF=$(1)/6_final.spef)
+$(call reset_hold_timing,$(1),$(2),final,SS,$(3),$(1)/6_final.odb,SPEF=$(1)/6_final.spef)
+$(call reset_hold_timing,$(1),$(2),final,FF,$(3),$(1)/6_final.odb,SPEF=$(1)/6_final.spef)
+endef
+
+.PHONY: eco2-timing
+eco2-timing: $(ECO2_RESULTS)/6_final.gds $(ECO2_GRADE_RESULTS)/6_final.gds
+	$(call eco2_timing,$(ECO2_RESULTS),$(ECO2_REPORTS),1000)
+	$(call eco2_timing,$(ECO2_GRADE_RESULTS),$(ECO2_GRADE_REPORTS),$(GRADE_PERIOD))
+
+# EQUIVALENCE
+# Each part's final netlist, scan outputs off and scan_en held low, against
+# the patched RTL. The hints are those of the synthesis that the base's
+# netlist came from.
+# The hold flops are spare cells, named for their cluster, so the copy
+# that the check reads gives each the name of the RTL register bit that
+# the stage's map assigns to it; nothing else of the netlist changes.
+# $(call eco2_equivalence,folder,results,patched RTL,synthesis stages,stage reports)
+define eco2_equivalence
+rm -rf $(1) && mkdir -p $(1)/in
+$(call REFERENCE,$(1)/in/ref.v,$(3),$(addprefix --lib ,$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS))) > $(1)/ref.log 2>&1
+$(call LAYOUT_SCRIPT,flow/export.tcl,DATABASE=$(2)/6_final.odb PREFIX=$(1)/final) > $(1)/export.log 2>&1
+cp $(1)/final_functional.v $(1)/in/placed.v
+python3 scripts/eco2_names.py $(1)/in/placed.v $(5)/6_eco_reset_hold_flops.txt
+cp -r $(4) $(1)/in/stages
+$(EQUIVALENCE_JOB) $(SLOW_LIBS) > $(1)/job.yaml
+cd $$(realpath $(1)) && { $(call PROVE,job.yaml) > run.log 2>&1 || { tail -20 run.log; exit 1; }; }
+tail -3 $(1)/run.log
+touch $(1)/passed
+endef
+
+ECO2_EQUIVALENCE       := $(ECO2_BUILD)/equivalence
+ECO2_GRADE_EQUIVALENCE := $(ECO2_GRADE_BUILD)/equivalence
+
+.PHONY: eco2-equivalence eco2-grade-equivalence
+eco2-equivalence: $(ECO2_EQUIVALENCE)/passed
+eco2-grade-equivalence: $(ECO2_GRADE_EQUIVALENCE)/passed
+
+$(ECO2_EQUIVALENCE)/passed: $(ECO2_RESULTS)/6_final.gds $(ECO2_DESIGN) $(GATES_NETLIST) $(EQUIVALENCE_JOB)
+	$(call eco2_equivalence,$(ECO2_EQUIVALENCE),$(ECO2_RESULTS),$(ECO2_RTL),$(GATES)/synth/stages,$(ECO2_REPORTS))
+
+$(ECO2_GRADE_EQUIVALENCE)/passed: $(ECO2_GRADE_RESULTS)/6_final.gds $(ECO2_GRADE_DESIGN) $(GRADE_NETLIST) $(EQUIVALENCE_JOB)
+	$(call eco2_equivalence,$(ECO2_GRADE_EQUIVALENCE),$(ECO2_GRADE_RESULTS),$(ECO2_GRADE_RTL),$(GRADE)/synth/stages,$(ECO2_GRADE_REPORTS))
 
 # PRODUCT
 # Release 3.0 has two parts: the 1.0 GHz part, which is release 2.0's gated
@@ -732,8 +790,28 @@ PRODUCT_DESIGN := $(GRADE_DESIGN)
 PART_DIR       := -1100-spare
 PART_ENV       := CORE_PERIOD_PS=$(GRADE_PERIOD)
 PART_PLUSARGS  := +period_ns=$(shell python3 -c 'print($(GRADE_PERIOD) / 1000)')
+else ifeq ($(PART),1000-eco2)
+PRODUCT        := $(ECO2_RESULTS)
+PRODUCT_LOGS   := $(ECO2_LOGS)
+PRODUCT_CONFIG := signoff/gurkha_vqd-eco2.toml
+PRODUCT_NAME   := gurkha_vqd-eco2
+PRODUCT_SRC    := $(ECO2_SRC)
+PRODUCT_DESIGN := $(ECO2_DESIGN)
+PART_DIR       := -eco2
+PART_ENV       :=
+PART_PLUSARGS  :=
+else ifeq ($(PART),1100-eco2)
+PRODUCT        := $(ECO2_GRADE_RESULTS)
+PRODUCT_LOGS   := $(ECO2_GRADE_LOGS)
+PRODUCT_CONFIG := signoff/gurkha_vqd-1100-eco2.toml
+PRODUCT_NAME   := gurkha_vqd-1100-eco2
+PRODUCT_SRC    := $(ECO2_GRADE_SRC)
+PRODUCT_DESIGN := $(ECO2_GRADE_DESIGN)
+PART_DIR       := -1100-eco2
+PART_ENV       := CORE_PERIOD_PS=$(GRADE_PERIOD)
+PART_PLUSARGS  := +period_ns=$(shell python3 -c 'print($(GRADE_PERIOD) / 1000)')
 else
-$(error PART is 1000, 1100, 1000-spare or 1100-spare, not $(PART))
+$(error PART is 1000, 1100, 1000-spare, 1100-spare, 1000-eco2 or 1100-eco2, not $(PART))
 endif
 
 # VIEWS

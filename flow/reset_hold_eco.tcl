@@ -136,14 +136,20 @@ foreach cluster [lsort [array names cluster_cells]] {
     set cluster_clock($cluster) [clock_root [pin_net [cell ${cluster}_flop0] CLK]]
 }
 
-proc nearest_cluster {x y clock taken} {
+# The cluster with the least sum of distances to the points that its cells
+# will connect to.
+proc nearest_cluster {points clock taken} {
     set best ""
     set best_distance 1e18
     foreach cluster [lsort [array names ::cluster_cells]] {
         if {$cluster in $taken} continue
         if {$clock ne "" && $::cluster_clock($cluster) ne $clock} continue
         lassign $::cluster_center($cluster) cx cy
-        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        set distance 0
+        foreach point $points {
+            lassign $point x y
+            set distance [expr {$distance + abs($cx - $x) + abs($cy - $y)}]
+        }
         if {$distance < $best_distance} {
             set best $cluster
             set best_distance $distance
@@ -158,7 +164,7 @@ array set domain_cluster {}
 foreach {domain sync_name register_name} $domains {
     set sync [cell $sync_name]
     lassign [center $sync] x y
-    lassign [nearest_cluster $x $y [clock_root [pin_net $sync CLK]] $taken] cluster distance
+    lassign [nearest_cluster [list [list $x $y]] [clock_root [pin_net $sync CLK]] $taken] cluster distance
     set domain_cluster($domain) $cluster
     lappend taken $cluster
     say "plan: $domain reset hold in $cluster, [um $distance] um from $sync_name, clock $cluster_clock($cluster)"
@@ -171,13 +177,39 @@ foreach bit {0 1} {
 set id_select [$block findNet $id_select_net]
 set id_select_n [$block findNet $id_select_n_net]
 if {$id_select eq "NULL" || $id_select_n eq "NULL"} { utl::error FLW 955 "The plan's ID select nets are not in the base" }
+# The ID cluster sits between the read data register's two bits, the
+# drivers of their old inputs and the drivers of the select and its inverse.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    utl::error FLW 959 "[$net getName] has no driver"
+}
 set points {}
-foreach inst $read_flops { lappend points [center $inst] }
-set x [expr {([lindex $points 0 0] + [lindex $points 1 0]) / 2}]
-set y [expr {([lindex $points 0 1] + [lindex $points 1 1]) / 2}]
-lassign [nearest_cluster $x $y "" $taken] id_cluster distance
+foreach inst $read_flops {
+    lappend points [center $inst] [center [driver_of [pin_net $inst D]]]
+}
+lappend points [center [driver_of $id_select]] [center [driver_of $id_select_n]]
+lassign [nearest_cluster $points "" $taken] id_cluster distance
 lappend taken $id_cluster
-say "plan: ID revision in $id_cluster, [um $distance] um from the read data bits 0 and 1"
+say "plan: ID revision in $id_cluster, [um $distance] um in all from the read data bits 0 and 1, their inputs' drivers and the select's"
+
+# WIRE LENGTH
+proc wire_length {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    set total 0
+    set shape [odb::dbShape]
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} continue
+        set dx [expr {[$shape xMax] - [$shape xMin]}]
+        set dy [expr {[$shape yMax] - [$shape yMin]}]
+        incr total [expr {max($dx, $dy) - min($dx, $dy)}]
+    }
+    return $total
+}
 
 # EDITS
 # A used spare pin leaves its tie for the planned net. Spare gates and tie
@@ -190,7 +222,10 @@ set new_nets {}
 set used {}
 
 proc note_net {net} {
-    if {$net ne "NULL" && $net ni $::changed} { lappend ::changed $net }
+    if {$net ne "NULL" && $net ni $::changed} {
+        lappend ::changed $net
+        set ::base_length([$net getName]) [wire_length $net]
+    }
 }
 
 proc spare_net {name} {
@@ -220,19 +255,38 @@ proc spare {cluster function} {
     return $inst
 }
 
-# A load of the synchronized reset that leads only to scan inputs is the
-# scan chain's and keeps the synchronizer's own output.
-proc scan_only {iterm} {
-    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} { return 1 }
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} { return 0 }
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL"} { return 0 }
-    foreach load [$output getITerms] {
+# LOADS OF THE SYNCHRONIZED RESET
+# The scan chain runs from the synchronizer's second stage through the
+# repair buffers that also drive its functional loads. Scan inputs keep the
+# synchronizer's own output; a buffer or inverter whose fan-out holds a
+# scan input is kept and its other loads are taken, and any other load
+# moves whole. Each entry is a pin and whether it reads the reset inverted.
+proc drives_scan {net} {
+    foreach load [$net getITerms] {
         if {[$load isOutputSignal]} continue
-        if {![scan_only $load]} { return 0 }
+        if {[[$load getMTerm] getName] eq "SI"} { return 1 }
+        set inst [$load getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [drives_scan $output]} { return 1 }
     }
-    return 1
+    return 0
+}
+
+proc functional_loads {net inverted} {
+    set found {}
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal] || [[$load getMTerm] getName] eq "SI"} continue
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        set output [expr {[regexp {^(BUF|HB|INV)} $master] ? [[$inst findITerm Y] getNet] : "NULL"}]
+        if {$output ne "NULL" && [drives_scan $output]} {
+            lappend found {*}[functional_loads $output [expr {[string match INV* $master] ? !$inverted : $inverted}]]
+        } else {
+            lappend found [list $load $inverted]
+        }
+    }
+    return $found
 }
 
 # Per domain: count bits c0 to c2 in three spare flops, whose QN gives their
@@ -244,11 +298,7 @@ foreach {domain sync_name register_name} $domains {
     set cluster $domain_cluster($domain)
     set seen [pin_net [cell $sync_name] QN]
     set register_n [pin_net [cell $register_name] QN]
-    set loads {}
-    foreach iterm [$seen getITerms] {
-        if {[$iterm isOutputSignal] || [scan_only $iterm]} continue
-        lappend loads $iterm
-    }
+    set loads [functional_loads $seen 0]
     if {[llength $loads] == 0} { utl::error FLW 957 "No functional load on [$seen getName]" }
     set q {}
     foreach bit {0 1 2} {
@@ -312,10 +362,24 @@ foreach {domain sync_name register_name} $domains {
         wire [spare $cluster flop$bit] D [set next$bit]
     }
 
+    # An inverted load takes the spare NOR2's output, rst_early inverted.
+    set early_n ""
     set moved_loads($domain) {}
-    foreach iterm $loads {
-        lappend moved_loads($domain) "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
-        wire [$iterm getInst] [[$iterm getMTerm] getName] $early
+    foreach item $loads {
+        lassign $item iterm inverted
+        set target $early
+        if {$inverted} {
+            if {$early_n eq ""} {
+                set early_n [spare_net eco2_${domain}_rst_early_n]
+                set gate [spare $cluster nor21]
+                wire $gate A $seen
+                wire $gate B $hold
+                wire $gate Y $early_n
+            }
+            set target $early_n
+        }
+        lappend moved_loads($domain) "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] ([$target getName])"
+        wire [$iterm getInst] [[$iterm getMTerm] getName] $target
     }
 }
 
@@ -418,23 +482,6 @@ foreach net [$block getNets] {
 # pin access needs the room. That is allowed for a few nets, each listed.
 if {[llength $disturbed] > 6} { lappend faults "other nets whose wires moved: [llength $disturbed], more than 6" }
 
-# WIRE LENGTH
-proc wire_length {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { return 0 }
-    set total 0
-    set shape [odb::dbShape]
-    set iterator [odb::dbWireShapeItr]
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-        if {[$shape isVia]} continue
-        set dx [expr {[$shape xMax] - [$shape xMin]}]
-        set dy [expr {[$shape yMax] - [$shape yMin]}]
-        incr total [expr {max($dx, $dy) - min($dx, $dy)}]
-    }
-    return $total
-}
-
 # REPORT
 say ""
 say "SPARE CELLS USED ([llength $used])"
@@ -444,13 +491,18 @@ foreach inst $used {
 }
 say ""
 foreach domain {core cfg} {
-    say "LOADS MOVED TO eco2_${domain}_rst_early: [join $moved_loads($domain) {, }]"
+    say "LOADS MOVED IN THE $domain DOMAIN: [join $moved_loads($domain) {, }]"
 }
 say ""
-say "NETS REROUTED ([llength $rerouted]), wire length after the change (um)"
+say "NETS REROUTED ([llength $rerouted]), wire length before and after the change (um)"
+set added_length 0
 foreach net $changed {
-    say [format "  %-36s %3d pins %8s" [$net getName] [llength [$net getITerms]] [um [wire_length $net]]]
+    set before $base_length([$net getName])
+    set after [wire_length $net]
+    incr added_length [expr {$after - $before}]
+    say [format "  %-36s %3d pins %8s %8s" [$net getName] [llength [$net getITerms]] [um $before] [um $after]]
 }
+say "WIRE ADDED: [um $added_length] um"
 say "OTHER NETS WHOSE WIRES MOVED: [llength $disturbed]"
 foreach name [lsort $disturbed] { say "  $name: $disturbance($name)" }
 say "CELLS ADDED, REMOVED, MOVED OR RESIZED: [llength $altered]"
@@ -458,13 +510,21 @@ say "PINS OF CHANGED NETS NOT REACHED: [llength $unreached]"
 say "ROUTER DRC MARKERS: $markers"
 say "RESERVED M7 OBSTRUCTIONS: $reserved"
 
+# Each hold flop with the RTL register bit that it holds, for the
+# equivalence check's copy of the netlist.
+set file [open $reports/6_eco_reset_hold_flops.txt w]
+foreach domain {core cfg} {
+    foreach bit {0 1 2} { puts $file "$domain_cluster($domain)_flop$bit u_clkrst.${domain}_hold\[$bit\]" }
+}
+close $file
+
 set file [open $reports/6_eco_reset_hold_nets.txt w]
 foreach net $new_nets { puts $file [$net getName] }
 close $file
 
 say ""
 say "eco reset hold: [llength $used] spare cells used, 0 cells added, [llength $altered] cells changed"
-say "eco reset hold: [llength $rerouted] nets rerouted, [llength $disturbed] other nets with moved wires"
+say "eco reset hold: [llength $rerouted] nets rerouted, [um $added_length] um of wire added, [llength $disturbed] other nets with moved wires"
 say "eco reset hold: [llength $unreached] pins unreached, router DRC markers $markers"
 say "eco reset hold: run time [expr {[clock seconds] - $start_time}] s"
 foreach fault $faults { say "FAIL $fault" }

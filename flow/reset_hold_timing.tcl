@@ -1,0 +1,51 @@
+# LIBRARIES OF ONE CORNER
+set corner $::env(CORNER)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib*]
+    }
+}
+foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeram7_128x64} {
+    read_liberty $lib_dir/$macro.lib
+}
+
+# DESIGN
+# Before routing the wires are estimated from the placed pins; after it the
+# final report's extraction is read.
+read_db $::env(DATABASE)
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+    set parasitics extracted
+} else {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+}
+set ::clock_tree_built 1
+source constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# NEW PATHS
+# Every path that the change adds runs through one of its new nets. Setup
+# is read at SS and hold at FF, each in its own session.
+set delay [expr {$corner eq "FF" ? "min" : "max"}]
+set file [open $::env(NETS)]
+set nets [split [string trim [read $file]] "\n"]
+close $file
+set output [open $::env(OUTPUT) w]
+puts $output "net\tslack_ps\tstartpoint\tendpoint"
+set worst 1e9
+foreach name $nets {
+    set path [lindex [find_timing_paths -through [get_nets $name] -path_delay $delay] 0]
+    if {$path eq ""} {
+        utl::error FLW 960 "No timed path through $name"
+    }
+    set slack [get_property $path slack]
+    set worst [expr {min($worst, $slack)}]
+    puts $output [format "%s\t%.1f\t%s\t%s" $name $slack \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $output
+puts [format "reset hold timing: %s %s at %s ps, %s, worst %.1f ps over %d nets" $corner \
+    [expr {$delay eq "max" ? "setup" : "hold"}] $::env(CORE_PERIOD_PS) $parasitics $worst [llength $nets]]
