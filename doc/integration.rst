@@ -161,7 +161,9 @@ Clocks and timing budgets
    * - control port
      - 1,100 ps of cfg_clk each way on the south edge
    * - resets, ``bist_run``
-     - asynchronous; held low for the minimum lengths of the interface note
+     - asynchronous; held low for the minimum lengths of the interface
+       note at power-up. From release 3.2 a shorter reset later on is held
+       to its minimum length inside the block
 
 The Liberty views time every port against the block's clock at its
 reference register, as the hand-off views section below gives. The budgets

@@ -10,7 +10,9 @@ defined in the specification, section Number formats.
 Every release from 3.0 on has the same ports, pins and abstract in both of
 its parts. Release 3.1 adds spare cells inside the block and changes
 nothing that is seen at the ports or in the registers, except that each
-scan chain holds up to a dozen more flops.
+scan chain holds up to a dozen more flops. Release 3.2 holds each domain in
+reset for its minimum length after a shorter reset (see Resets) and reads
+a new revision in ``ID``.
 
 Clocks and resets
 -----------------
@@ -175,7 +177,8 @@ in the core domain: during a core reset an access to it completes with SLVERR.
      - ``ID``
      - RO
      - cfg
-     - ``0x5644_0001``
+     - ``0x5644_0002`` from release 3.2. The low half is the revision:
+       ``0x5644_0001`` in releases 1.0 to 3.1.
    * - 0x0004
      - ``STATUS``
      - RO
@@ -390,6 +393,20 @@ discarded by it. Within the minimum
 length this covers the two synchronizer stages, the reset tree, one cycle for
 the clock gates to open and the pipeline flush. The first access after a reset
 ends is served normally.
+
+From release 3.2 a reset shorter than its minimum length acts as one of
+the minimum length. Counted in rising edges of the domain's clock from the
+first edge at which the synchronized reset is seen low, a reset seen low at
+1 to 7 edges holds the domain in reset through edge 8 and ends as if it had
+been seen high again at edge 9, so the outputs stay low through edge 12 and
+the earliest transfer completes at edge 13. A reset seen low at 8 edges or
+more acts cycle for cycle as in release 3.1, with the counts above. A
+second low level while the domain is held does not extend the hold beyond
+the later of edge 9 and the end of that level. The two domains hold
+independently. Up to 7 cycles of a domain's clock after power-up, or after
+``scan_en`` falls at the end of a scan test, the domain may still be held
+in reset while the port is high. In releases 1.0 to 3.1 a reset shorter
+than its minimum length was not allowed.
 
 A core reset alone leaves the cfg registers as they were, but the armed
 copies are gone: both sets are free, and the next tensor uses set 0 after

@@ -936,3 +936,253 @@ arrival nearest the mean of all the core clock's flops: in the first
 1.0 GHz layout with spares the input unit was clocked 27 ps after that
 mean, and its port registers set the port register skew. The abstract, ports, pins and outline are release 3.0's,
 which the sign-off's ``[frozen]`` table holds.
+
+Reset hold (release 3.2)
+------------------------
+
+Release 3.2 closes the short-reset hazards of releases 1.0 to 3.1, which
+relied on the integrator to hold ``core_rst_n`` for 8 core_clk cycles and
+``cfg_rst_n`` for 8 cfg_clk cycles. A core reset of one cycle during the
+March test could leave the sign memory wrapper's test select set, so that a
+sign load right after lost its word, and the gather rules' run
+short_core_reset showed a one-cycle core reset inside a phase-high cycle
+that made the core act on one control request twice. Release 3.2 holds
+each domain in reset for its minimum length after any low level that its
+synchronizer passes, and reads a new revision in the ``ID`` register. It is
+a metal-only change of release 3.1: both parts keep every base mask, and
+the fix is made of release 3.1's spare cells. The RTL and testbench changes
+are patches that make applies to copies, as for releases 1.1 and 2.0.
+
+The rule at the ports
+~~~~~~~~~~~~~~~~~~~~~
+
+Each domain is judged at the rising edges of its own clock (core_clk for
+``core_rst_n``, cfg_clk for ``cfg_rst_n``), at the output of its two-stage
+synchronizer. Edges are counted from the first edge at which the reset is
+seen low.
+
+- A low level seen at 1 to 7 edges acts exactly as a reset of the minimum
+  length: the domain is in reset at edges 1 to 8 and leaves it as if the
+  reset had been seen high again at edge 9.
+- A low level seen at 8 edges or more acts cycle for cycle as in release
+  3.1, so every case of release 3.1's testbench and the interface's edge
+  counts hold unchanged.
+- A second low level while the hold runs does not start it again. The
+  domain leaves reset at the later of edge 9 and the first edge after the
+  last low one. A low level that starts after the domain has left reset
+  is a new reset.
+- The two domains hold independently, so both resets together, or
+  overlapping, act as each alone. A short cfg reset holds for 8 cfg_clk
+  cycles, 16 core_clk cycles, in either cfg_clk phase.
+
+The hold logic
+~~~~~~~~~~~~~~
+
+Each domain has a 3-bit count beside its synchronizer, on the
+synchronizer's own clock, which reads only the synchronizer's output
+(``seen``) and the domain's existing registered reset (``core_rst`` or
+``cfg_rst``, the reset one cycle before). Nothing is added between the
+synchronizer's stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Count
+     - Registered reset
+     - Reset applied
+     - Next
+   * - idle
+     - 0
+     - 0
+     - ``seen``
+     - holding 1 if ``seen``, else idle
+   * - holding 1 to 7
+     - 1 to 7
+     - 1
+     - 1
+     - count + 1, and 0 after 7
+   * - after 8 low cycles
+     - 0
+     - 1
+     - ``seen``
+     - stays while ``seen``, then idle
+
+The hold needs nine states, not eight. The state after 8 low cycles must
+release at once, as release 3.1 does, and yet must not start a new hold on
+a ninth low cycle. The count therefore starts only at the first low cycle,
+which the registered reset tells apart: a 3-bit saturating counter alone
+either ends a 9-cycle reset 7 cycles late or lengthens every reset by 7.
+
+::
+
+    hold       = count != 0
+    rst_early  = seen | hold
+    count_next = hold ? count + 1 : {2'b00, seen & ~rst}
+
+``rst_early`` takes the place of the synchronizer's output everywhere it was
+read, so the registered reset, the port readies and valids and the root
+gates' reset opening follow it as before.
+
+Power-up and scan
+~~~~~~~~~~~~~~~~~
+
+The count's flops are spare scan flops, which have no reset. From any value
+the count reaches 0 within 7 cycles, and the domain is held in reset while
+it is not 0, so after power-up the domain comes out of reset within
+7 cycles with the count known, whatever the port does. A reset of the
+minimum length at power-up, which the integration notes ask for, ends with
+the count at 0 from every start state and releases exactly as release 3.1.
+
+A scan test shifts the count with the chains and can leave it at any
+value. With the port high, up to 7 cycles of reset (less than the minimum
+length) may then follow ``scan_en`` falling, in each domain. This is within
+the existing rule that both domains are reset after a scan test.
+
+Four-state simulation can't take a flop without a reset out of X while the
+reset port is constant (the count's next value is X + 1). The chosen design
+does not resolve the count during a reset, so the project's four-state
+reset check keeps every other flop unknown and starts the six hold flops
+from each of their states in turn, and a two-valued sweep shows the hold
+idle after one reset of the minimum length from every start state.
+
+ID revision
+~~~~~~~~~~~
+
+The ``ID`` register reads ``0x5644_0002`` in both parts of release 3.2
+(release 3.1: ``0x5644_0001``). The low half is the revision. In the layout
+the read data register's bit 0 input is ANDed with the inverse of the ID
+select and bit 1's is ORed with the select, where the select is the net
+that is 1 exactly when the register takes an ID read (the access in its
+accept state, a read, outside the cfg reset, at address 0). The plan
+script finds that net in each part's netlist by its function and proves it
+over every register it depends on.
+
+The change in each part
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal-only stage takes, for each domain, the cluster nearest the
+synchronizer's second stage whose flops are on the synchronizer's clock,
+and for the ID the cluster nearest the read data register, the drivers of
+its two inputs and the select. It uses these cells of each domain's
+cluster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Inputs
+     - Output
+   * - ``flop0`` to ``flop2``
+     - D from ``next0`` to ``next2`` (off the third tie)
+     - QN gives the inverted count ``q0`` to ``q2``
+   * - ``nand30``
+     - ``q0``, ``q1``, ``q2``
+     - ``hold``
+   * - ``or20``
+     - ``seen``, ``hold``
+     - ``rst_early``
+   * - ``nor21`` (only where an inverted load is moved)
+     - ``seen``, ``hold``
+     - ``rst_early_n``
+   * - ``xor20``
+     - ``q0``, ``q1``
+     - ``next1``
+   * - ``nor20``
+     - ``q0``, ``q1``
+     - ``carry`` (c0 and c1)
+   * - ``xnor20``
+     - ``q2``, ``carry``
+     - ``next2``
+   * - ``nand20``
+     - ``q1``, ``q2``
+     - ``upper`` (c1 or c2)
+   * - ``ao210``
+     - ``seen``, inverse of the registered reset, ``upper``
+     - ``start``
+   * - ``and20``
+     - ``q0``, ``start``
+     - ``next0``
+
+Every used input leaves its tie. The functional loads of ``seen`` move to
+``rst_early`` (or ``rst_early_n`` where they read it inverted). The scan
+chain's link from the synchronizer's second stage stays on ``seen``: where
+a repair buffer drives both the chain and logic, the buffer keeps the chain
+and its logic loads move. The ID uses the cluster's ``and20`` (read data
+bit 0's old input and the inverted select) and ``or20`` (bit 1's old input
+and the select).
+
+.. list-table:: Clusters and loads moved
+   :header-rows: 1
+
+   * - Part
+     - Core domain
+     - Cfg domain
+     - ID
+   * - 1.0 GHz
+     - ``spare_c57``, 4.5 um from the synchronizer. Moved: the inverter
+       ``_053941_`` and ``core_rst``'s D.
+     - ``spare_c56``, 6.3 um. Moved: ``_056011_`` and ``cfg_rst``'s D.
+     - ``spare_c02``
+   * - 1.1 GHz grade
+     - ``spare_c60``, 4.9 um. Moved: ``core_rst``'s D, ``_082064_``, and
+       through ``nor21`` the inverted loads ``_071496_`` and ``_072530_``;
+       the repair buffers ``rebuffer7400`` to ``7402`` keep the chain.
+     - ``spare_c59``, 2.0 um. Moved: ``_062361_`` and ``cfg_rst``'s D.
+     - ``spare_c46``
+
+Each hold cluster keeps 14 of its 25 cells: one NAND2, one NOR2 (none in
+the grade's core cluster, whose ``nor21`` is used, so 13 there), both INVs,
+AO22, AOI22, OAI21, BUFx4, the fast pair, the fourth flop and the three
+ties. Each ID cluster keeps 23.
+
+Every path that the change adds runs through one of its new nets. We timed
+each new net's worst path in func, setup at SS at the grade's 909 ps in both
+parts and hold at FF, first from the placed positions of release 3.1's
+layouts (wires estimated from the placement), then on the routed result.
+
+.. list-table:: Worst new paths (ps)
+   :header-rows: 1
+
+   * - Part, group
+     - Setup at 909 ps, placed
+     - Setup at 909 ps, routed
+     - Hold at FF, placed
+     - Hold at FF, routed
+   * - 1.0 GHz, core hold
+     - +48.6
+     - +76.4
+     - +43.6
+     - +44.8
+   * - 1.0 GHz, cfg hold
+     - +933.4
+     - +936.3
+     - +45.1
+     - +44.9
+   * - 1.0 GHz, ID
+     - +209.7
+     - +202.7
+     - +77.5
+     - +79.0
+   * - grade, core hold
+     - +91.0
+     - +101.1
+     - +46.8
+     - +46.0
+   * - grade, cfg hold
+     - +964.5
+     - +978.2
+     - +42.2
+     - +42.6
+   * - grade, ID
+     - +326.6
+     - +332.4
+     - +67.0
+     - +65.7
+
+The tightest new setup path runs from a hold flop of the 1.0 GHz part
+through ``hold`` and ``rst_early`` to the enable of the control port's
+response gate. The hold paths are the count's own loops from QN to D on one
+leaf. No path needed another cluster or the fast pair. The change adds
+123.3 um of wire in the 1.0 GHz part and 146.1 um in the grade, where the
+ID select's driver lies 37 um from the nearest cluster.
