@@ -743,6 +743,26 @@ $(ECO2_EQUIVALENCE)/passed: $(ECO2_RESULTS)/6_final.gds $(ECO2_DESIGN) $(GATES_N
 $(ECO2_GRADE_EQUIVALENCE)/passed: $(ECO2_GRADE_RESULTS)/6_final.gds $(ECO2_GRADE_DESIGN) $(GRADE_NETLIST) $(EQUIVALENCE_JOB)
 	$(call eco2_equivalence,$(ECO2_GRADE_EQUIVALENCE),$(ECO2_GRADE_RESULTS),$(ECO2_GRADE_RTL),$(GRADE)/synth/stages,$(ECO2_GRADE_REPORTS))
 
+# MASKS
+# Each release 3.2 part's GDS against its release 3.1 GDS, layer by layer:
+# only metal and via layers may differ. Release 3.0's 1.0 GHz GDS against
+# release 3.1's, whose cells all moved, is the bad input.
+MASKS := $(BUILD)/masks
+
+.PHONY: check-masks check-masks-case
+check-masks: $(ECO2_RESULTS)/6_final.gds $(ECO2_GRADE_RESULTS)/6_final.gds
+	@mkdir -p $(MASKS)
+	python3 scripts/compare_masks.py $(SPARE_RESULTS)/6_final.gds $(ECO2_RESULTS)/6_final.gds > $(MASKS)/eco2.log 2>&1 \
+	    || { tail -5 $(MASKS)/eco2.log; exit 1; }
+	python3 scripts/compare_masks.py $(SPARE_GRADE_RESULTS)/6_final.gds $(ECO2_GRADE_RESULTS)/6_final.gds \
+	    > $(MASKS)/eco2_1100.log 2>&1 || { tail -5 $(MASKS)/eco2_1100.log; exit 1; }
+	grep -h '^masks\|^PASS masks' $(MASKS)/eco2.log $(MASKS)/eco2_1100.log
+
+check-masks-case: $(GATES_RESULTS)/6_final.gds $(SPARE_RESULTS)/6_final.gds
+	@mkdir -p $(MASKS)
+	@$(call expect_fail,python3 scripts/compare_masks.py $(GATES_RESULTS)/6_final.gds $(SPARE_RESULTS)/6_final.gds,\
+	    $(MASKS)/case_moved_cells.log,^FAIL masks)
+
 # PRODUCT
 # Release 3.0 has two parts: the 1.0 GHz part, which is release 2.0's gated
 # layout, and the 1.1 GHz grade. The hand-off views, the whole sign-off and
