@@ -1183,32 +1183,75 @@ $(CHECKS)/power-%.log: $(CHECKS)/gate/%.vcd scripts/power.tcl
 power-estimate: $(foreach run,$(POWER_RUNS),$(CHECKS)/power-$(run).log)
 	python3 scripts/power_ratio.py $^
 
+# HOLD FLOPS
+# Release 3.2's reset hold counts in six spare flops, which have no reset.
+# The stage's map names them, and the netlist simulations reach them
+# through macros written from it. The macros stay undefined for earlier
+# parts, whose simulations are unchanged.
+ifneq ($(findstring eco2,$(PART)),)
+HOLD_MAP    := $(subst /results/,/reports/,$(PRODUCT))/6_eco_reset_hold_flops.txt
+HOLD_MACROS := $(CHECKS)/hold_flops.sv
+HOLD_MARKED := MARKED=$(HOLD_MAP)
+
+$(HOLD_MACROS): $(HOLD_MAP) $(CHECK_NETLIST) scripts/hold_flops.py
+	@mkdir -p $(@D)
+	python3 scripts/hold_flops.py $(HOLD_MAP) $(CHECK_NETLIST) $@
+endif
+
 # SCAN SHIFT
 # The chains are traced on the database, then every chain shifts a random
-# pattern in the netlist at the 5 ns shift period.
-$(CHECKS)/scan/chains.txt: $(CHECK_DB) scripts/scan_shift/chains.tcl
+# pattern in the netlist at the 5 ns shift period. In release 3.2 the
+# chains file also places the hold flops, and two more shifts leave the
+# counts mid-way before scan_en falls.
+$(CHECKS)/scan/chains.txt: $(CHECK_DB) scripts/scan_shift/chains.tcl $(HOLD_MAP)
 	@mkdir -p $(@D)
-	$(call LAYOUT_SCRIPT,scripts/scan_shift/chains.tcl,DATABASE=$(CHECK_DB) CHAINS=$@) > $(CHECKS)/scan/chains.log 2>&1 \
+	$(call LAYOUT_SCRIPT,scripts/scan_shift/chains.tcl,DATABASE=$(CHECK_DB) CHAINS=$@ $(HOLD_MARKED)) > $(CHECKS)/scan/chains.log 2>&1 \
 	    || { grep -v '^chain' $(CHECKS)/scan/chains.log | tail -8; exit 1; }
 	tail -1 $(CHECKS)/scan/chains.log
 
-$(CHECKS)/scan/shift.log: $(CHECKS)/scan/chains.txt $(NETLIST_MODELS) scripts/scan_shift/vqd_scan_shift_tb.sv
+$(CHECKS)/scan/shift.log: $(CHECKS)/scan/chains.txt $(NETLIST_MODELS) $(HOLD_MACROS) scripts/scan_shift/vqd_scan_shift_tb.sv
 	$(NEED_SIMULATOR)
-	$(call file_list,$(CHECKS)/scan/files.f,$(NETLIST_MODELS) scripts/scan_shift/vqd_scan_shift_tb.sv)
+	$(call file_list,$(CHECKS)/scan/files.f,$(NETLIST_MODELS) $(HOLD_MACROS) scripts/scan_shift/vqd_scan_shift_tb.sv)
 	$(call SIMULATE,$(CHECKS)/scan/files.f,vqd_scan_shift_tb,+chains=$<) > $@.run 2>&1 \
 	    || { grep -v '^MACRO\|^SHIFT\|ifnone' $@.run | tail -20; exit 1; }
 	mv $@.run $@
 
 check-scan: $(CHECKS)/scan/shift.log
 	grep '^chain\|^PASS scan shift' $<
+ifneq ($(findstring eco2,$(PART)),)
+	grep '^scan hold\|^PASS scan hold' $<
+	@test $$(grep -c '^PASS scan hold' $<) -eq 2 || { echo "FAIL scan hold: $< has not both hold cases passed"; exit 1; }
+endif
 
 # RESET FROM UNKNOWN
-check-xprop: $(NETLIST_MODELS) scripts/xprop_reset/vqd_xprop_reset_tb.sv
+# Release 3.2's hold flops would stay unknown under a constant reset port,
+# so the check runs once for each start count from 0 to 7 of the core hold
+# (the cfg hold starts 3 further on). Each run forces the six flops' D
+# pins to the start counts from time 0 and releases a domain's three at
+# the first falling edge where its synchronizer, registered reset and
+# count are known, which must come while its reset port is still low.
+# Every other flop starts unknown.
+HOLD_STARTS := 0 1 2 3 4 5 6 7
+
+check-xprop: $(NETLIST_MODELS) $(HOLD_MACROS) scripts/xprop_reset/vqd_xprop_reset_tb.sv
 	$(NEED_SIMULATOR)
-	$(call file_list,$(CHECKS)/xprop/files.f,$(NETLIST_MODELS) scripts/xprop_reset/vqd_xprop_reset_tb.sv)
+	$(call file_list,$(CHECKS)/xprop/files.f,$(NETLIST_MODELS) $(HOLD_MACROS) scripts/xprop_reset/vqd_xprop_reset_tb.sv)
+ifeq ($(findstring eco2,$(PART)),)
 	$(call SIMULATE,$(CHECKS)/xprop/files.f,vqd_xprop_reset_tb,) > $(CHECKS)/xprop/reset.log 2>&1 \
 	    || { grep -v '^MACRO\|ifnone' $(CHECKS)/xprop/reset.log | tail -20; exit 1; }
 	grep '^PASS xprop' $(CHECKS)/xprop/reset.log
+else
+	@failed=0; \
+	for start in $(HOLD_STARTS); do \
+	    log=$(CHECKS)/xprop/reset_$$start.log; \
+	    $(call SIMULATE,$(CHECKS)/xprop/files.f,vqd_xprop_reset_tb,+hold_start=$$start) > $$log 2>&1 \
+	        || { grep -v '^MACRO\|ifnone' $$log | tail -8; failed=1; }; \
+	    grep '^hold start\|^PASS xprop' $$log | sed "s/^/+hold_start=$$start: /" || true; \
+	    grep -q '^PASS xprop' $$log || failed=1; \
+	done; \
+	test $$failed -eq 0 || { echo "FAIL xprop reset: a start count left a control output unknown, see $(CHECKS)/xprop"; exit 1; }
+	@echo "PASS xprop reset: 13 control outputs known after both resets from each of the $(words $(HOLD_STARTS)) start counts of each hold"
+endif
 
 # ABSTRACT CROSSING
 # A small top stacks two copies of the LEF abstract in a column and routes

@@ -67,6 +67,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set seen($target) $chain
         if {$first eq ""} { set first [$target getName] }
         incr length
+        set place($target) [list $chain $length $inversions]
         set out [$target findITerm QN]
         if {$out eq "NULL"} {
             set out [$target findITerm Q]
@@ -103,7 +104,28 @@ if {[llength $faults] || $chained == 0} {
     puts "FAIL scan chains: $chained of $flops flops traced on [llength $lines] chains"
     exit 1
 }
+# MARKED FLOPS
+# Flops named in the first column of the MARKED file get their chain, their
+# place from scan_in (1 is the first) and the inversions ahead of their SI,
+# with the rest of the line after them.
+set marked {}
+if {[info exists ::env(MARKED)]} {
+    set file [open $::env(MARKED)]
+    foreach line [split [read $file] \n] {
+        if {![llength $line]} continue
+        set name [lindex $line 0]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![info exists place($inst)]} {
+            puts "FAIL scan chains: marked flop $name is not on a chain"
+            exit 1
+        }
+        lappend marked "flop $name $place($inst) [join [lrange $line 1 end]]"
+        puts "marked: $name on chain [lindex $place($inst) 0] at [lindex $place($inst) 1], [lindex $place($inst) 2] inversions ahead"
+    }
+    close $file
+}
+
 set file [open $::env(CHAINS) w]
-puts $file [join $lines \n]
+puts $file [join [concat $lines $marked] \n]
 close $file
 puts "PASS scan chains: $chained of $flops flops traced on [llength $lines] chains, written to $::env(CHAINS)"

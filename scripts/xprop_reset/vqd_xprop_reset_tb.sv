@@ -96,6 +96,75 @@ module vqd_xprop_reset_tb;
     endcase
   endfunction
 
+`ifdef HOLD_FLOPS
+  // HOLD START
+  // The hold count's flops have no reset, and with the reset port held low
+  // their next value is X + 1, so they would stay unknown. Each run forces
+  // their D pins to a start state from +hold_start (core count k, cfg count
+  // k + 3 modulo 8) and releases a domain's three at the falling edge where
+  // its synchronizer, its registered reset and the count are known. That
+  // must happen while the domain's reset port is still low.
+  task automatic hold_release(input string domain, input int deadline, input int start,
+                              ref logic sync_qn, ref logic rst_qn, ref logic [2:0] hold_qn);
+    for (int edge_count = 1; edge_count < deadline; edge_count++) begin
+      @(negedge core_clk);
+      if (!$isunknown({sync_qn, rst_qn, hold_qn})) begin
+        if (hold_qn !== ~3'(start)) begin
+          $fatal(1, "FAIL xprop reset: %s count reads %b, not %0d, under its forced start", domain, ~hold_qn, start);
+        end
+        $display("hold start: %s count %0d, released after core_clk edge %0d, registered reset %b", domain, start,
+                 edge_count, ~rst_qn);
+        return;
+      end
+    end
+    $fatal(1, "FAIL xprop reset: %s synchronizer, registered reset or count unknown through core_clk edge %0d",
+           domain, deadline - 1);
+  endtask
+
+  logic [2:0] core_hold_qn;
+  logic [2:0] cfg_hold_qn;
+  logic       core_sync_qn;
+  logic       core_rst_qn;
+  logic       cfg_sync_qn;
+  logic       cfg_rst_qn;
+  int         core_start;
+  int         cfg_start;
+
+  assign core_hold_qn = {`CORE_HOLD2_QN, `CORE_HOLD1_QN, `CORE_HOLD0_QN};
+  assign cfg_hold_qn  = {`CFG_HOLD2_QN, `CFG_HOLD1_QN, `CFG_HOLD0_QN};
+  assign core_sync_qn = `CORE_SYNC_QN;
+  assign core_rst_qn  = `CORE_RST_QN;
+  assign cfg_sync_qn  = `CFG_SYNC_QN;
+  assign cfg_rst_qn   = `CFG_RST_QN;
+
+  initial begin
+    if (!$value$plusargs("hold_start=%d", core_start) || core_start < 0 || core_start > 7) begin
+      $fatal(1, "FAIL xprop reset: no +hold_start from 0 to 7");
+    end
+    cfg_start = (core_start + 3) % 8;
+    force `CORE_HOLD0_D = core_start[0];
+    force `CORE_HOLD1_D = core_start[1];
+    force `CORE_HOLD2_D = core_start[2];
+    force `CFG_HOLD0_D  = cfg_start[0];
+    force `CFG_HOLD1_D  = cfg_start[1];
+    force `CFG_HOLD2_D  = cfg_start[2];
+    fork
+      begin
+        hold_release("core", CORE_RESET, core_start, core_sync_qn, core_rst_qn, core_hold_qn);
+        release `CORE_HOLD0_D;
+        release `CORE_HOLD1_D;
+        release `CORE_HOLD2_D;
+      end
+      begin
+        hold_release("cfg", CFG_RESET, cfg_start, cfg_sync_qn, cfg_rst_qn, cfg_hold_qn);
+        release `CFG_HOLD0_D;
+        release `CFG_HOLD1_D;
+        release `CFG_HOLD2_D;
+      end
+    join
+  end
+`endif
+
   // RESETS AND WATCH
   // Both resets are asserted from time zero, each for its minimum length,
   // and released at a falling edge. Outputs are sampled at falling edges.
