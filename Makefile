@@ -1253,6 +1253,40 @@ else
 	@echo "PASS xprop reset: 13 control outputs known after both resets from each of the $(words $(HOLD_STARTS)) start counts of each hold"
 endif
 
+# RESET HOLD SWEEP
+# Release 3.2's vqd_clkrst.sv beside release 3.1's, renamed, with every
+# state set and nothing unknown: each domain from all 64 start states of
+# its count, registered reset and synchronizer through one reset of the
+# minimum length, which must end at release 3.1's edge with the count at 0;
+# pulses of 1 to 12 cycles from idle, which must apply 8 or their length;
+# and 280 pairs of pulses, judged cycle by cycle by the rule at the ports.
+.PHONY: check-reset-hold
+RESET_HOLD      := $(CHECKS)/reset-hold
+RESET_HOLD_BASE := $(RESET_HOLD)/vqd_clkrst_base.sv
+
+# $(call reset_hold_files,file list,vqd_clkrst.sv under test)
+reset_hold_files = $(call file_list,$(1),$(CELL_MODELS) $(addprefix $(PRODUCT_SRC)/rtl/,vqd_icg.sv vqd_sync.sv) $(2) \
+    $(RESET_HOLD_BASE) scripts/reset_hold/vqd_reset_hold_tb.sv)
+
+ifneq ($(findstring eco2,$(PART)),)
+checks: check-reset-hold
+
+$(RESET_HOLD_BASE): $(GATES_DESIGN)
+	@mkdir -p $(@D)
+	sed 's/^module vqd_clkrst (/module vqd_clkrst_base (/' $(GATES_SRC)/rtl/vqd_clkrst.sv > $@
+	@! cmp -s $(GATES_SRC)/rtl/vqd_clkrst.sv $@ || { echo "FAIL reset hold: release 3.1's vqd_clkrst could not be renamed"; exit 1; }
+
+check-reset-hold: $(CELL_MODELS) $(PRODUCT_DESIGN) $(RESET_HOLD_BASE) scripts/reset_hold/vqd_reset_hold_tb.sv
+	$(NEED_SIMULATOR)
+	$(call reset_hold_files,$(RESET_HOLD)/files.f,$(PRODUCT_SRC)/rtl/vqd_clkrst.sv)
+	$(call SIMULATE,$(RESET_HOLD)/files.f,vqd_reset_hold_tb,) > $(RESET_HOLD)/sweep.log 2>&1 \
+	    || { grep -v 'ifnone' $(RESET_HOLD)/sweep.log | tail -20; exit 1; }
+	grep '^reset hold\|^PASS reset hold' $(RESET_HOLD)/sweep.log
+else
+check-reset-hold:
+	@echo "FAIL reset hold: PART=$(PART) has no reset hold; the sweep runs on PART=1000-eco2 and 1100-eco2"; exit 1
+endif
+
 # ABSTRACT CROSSING
 # A small top stacks two copies of the LEF abstract in a column and routes
 # bus wires on M7 alone across both, on the first, a middle and the last
