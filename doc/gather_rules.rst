@@ -69,6 +69,10 @@ Core reset:
   that clears the core registers in that cycle. The handshake needs it to
   last at least 2 core cycles, so that a cfg_clk edge falls inside it. The
   minimum lengths in the Interface note (section Resets) are longer.
+- From release 3.2 a core reset seen for a single cycle is applied for its
+  minimum length of 8 core cycles (the hold), and a low level inside the
+  hold does not start it again. Any pulse at the port then meets the
+  handshake's need.
 - The cfg side completes an outstanding core-domain access with SLVERR when
   it samples the core reset and no ``done``. While the reset lasts, it answers
   every new core-domain access with SLVERR.
@@ -108,7 +112,8 @@ register, the absent load) are left undefined, which keeps the states down.
 The control model chooses when the cfg side starts an access, the kind of
 access the core finds (a register access, a refused access or a load), when a
 waiting load is granted its bank, and the reset levels, each with its minimum
-length. A granted write under a core reset may land or not. Each access
+length. The core reset level can pass through the hold, which keeps the
+applied reset on until it has lasted a set number of core cycles. A granted write under a core reset may land or not. Each access
 carries an identity, so a ``done`` can be matched to the access it belongs to.
 
 .. list-table:: Model sizes
@@ -162,7 +167,9 @@ full.
 The control model runs at the planned load wait of 16 cycles, with a
 granted write that lands one cycle later, a core reset of at least 2 core
 cycles and a cfg reset of at least one cfg_clk cycle. Longer resets are a
-subset of these behaviours.
+subset of these behaviours. Run short_core_reset lets the core reset level
+last a single cycle and applies it through a hold of 8 cycles, as release
+3.2 does.
 
 The gather model checks these properties:
 
@@ -191,7 +198,8 @@ Results
 -------
 
 The figures below come from one run of ``model/murphi/run.sh`` with Rumur
-2025.02.02. Runs that must pass used 4 threads. Runs that must fail used one
+2025.02.02, and those of the short_core_reset runs from a later run of the
+same script, once the control model had the hold. Runs that must pass used 4 threads. Runs that must fail used one
 thread, so that the same shortest trace is found each time. Each run that must
 fail carries one seeded fault, or a bound one below the one the rules meet, so
 every property was seen to fail once. Time is wall time including generation
@@ -244,6 +252,10 @@ and compilation.
      - 4,392
      - 1
      - pass
+   * - short_core_reset (core reset of 1 core cycle, held to 8)
+     - 4,840
+     - 3
+     - pass
 
 Each bound run (stage_fill_bound and the like) sets one bound one below the
 value in the table of bounds and fails on that bound. Every other run that
@@ -291,8 +303,11 @@ must fail is listed here with its fault and the property that caught it.
    * - strict_slverr
      - no effect demanded of SLVERR on a core reset
      - SLVERR access took effect
-   * - short_core_reset
-     - core reset of 1 core cycle
+   * - short_core_reset_no_hold
+     - core reset of 1 core cycle without the hold (release 3.1)
+     - second action on one req
+   * - short_core_reset_hold1
+     - core reset of 1 core cycle with a hold of 1 cycle
      - second action on one req
    * - long_write_no_drop
      - write lands 2 cycles after grant, completion not dropped
@@ -353,8 +368,10 @@ What the models found
   edge. The rule is restated above, and the refined check passes.
 - **Short core reset.** A core reset of one core cycle inside a phase-high
   cycle is never sampled by the cfg side. The core forgets that it took the
-  ``req``, sees it still high and acts on it again (run short_core_reset). The
-  minimum length of 2 core cycles closes this.
+  ``req``, sees it still high and acts on it again (run
+  short_core_reset_no_hold). The minimum length of 2 core cycles closes this,
+  and so does the hold of release 3.2 (run short_core_reset). A hold of one
+  cycle does not (run short_core_reset_hold1).
 - **Granted write and cfg reset.** The rules as first stated pass while the
   granted write lands within the cfg reset (run control_stated_cancel). If the
   completion takes two cycles after the grant, it arrives after the reset ends
@@ -399,7 +416,7 @@ Tests for the testbench
 -----------------------
 
 Each counterexample becomes a testbench case. The reset lengths are the
-specified minimums.
+specified minimums, except in the short core reset case of release 3.2.
 
 .. list-table::
    :header-rows: 1
@@ -460,6 +477,15 @@ specified minimums.
      - Each access gets its own response.
      - ``test=control`` and every codebook load: accesses issued one after
        another
+   * - short core reset (release 3.2)
+     - DESC_ARM with a one-cycle pulse at ``core_rst_n`` starting in each
+       core cycle of the access, in both phases.
+     - One response, OKAY or SLVERR, and set 0 free once the held reset
+       ends, so the core acted on the request at most once.
+     - ``test=reset_core``: a core reset of 1 cycle in each of 13 cycles of
+       DESC_ARM, both phases. Release 3.1 passes it too, because its control
+       side samples the early and the registered core reset together, which
+       span two core cycles after a one-cycle pulse
 
 What the models leave out
 -------------------------

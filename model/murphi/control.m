@@ -1,5 +1,6 @@
 const
   CORE_RESET_MIN: 2;        -- core cycles
+  CORE_RESET_HOLD: 0;       -- core cycles a reset seen for one cycle is applied; 0 applies the level as it is
   CFG_RESET_MIN: 1;         -- cfg cycles
   LOAD_WAIT: 16;            -- core cycles a load can wait for its bank
   WRITE_CYCLES: 1;          -- cycles from the bank grant until the write lands, which no reset stops
@@ -27,8 +28,10 @@ type
 
 var
   phase: boolean;           -- cfg_phase of this core cycle
-  core_reset: boolean;      -- synchronized core reset level in this cycle
+  core_port: boolean;       -- synchronized core reset level in this cycle
   core_reset_length: 0..CORE_RESET_MIN;
+  core_reset: boolean;      -- core reset applied in this cycle, the level with the hold
+  core_held: 0..CORE_RESET_HOLD;
   cfg_reset: boolean;       -- synchronized cfg reset level in this cfg cycle
   cfg_reset_length: 0..CFG_RESET_MIN;
 
@@ -67,8 +70,14 @@ end;
 
 startstate "both resets asserted"
   phase := true;
-  core_reset := true;
+  core_port := true;
   core_reset_length := 1;
+  core_reset := true;
+  if CORE_RESET_HOLD > 0 then
+    core_held := 1;
+  else
+    core_held := 0;
+  end;
   cfg_reset := true;
   cfg_reset_length := 1;
   cfg := CFG_IDLE;
@@ -98,7 +107,7 @@ rule "cycle"
   & (kind = KIND_REGISTER | CanTake())
   & (!grant | (operation = OP_WAIT & !core_reset))
   & (!land | (operation = OP_WRITE & flight = 1 & core_reset))
-  & (next_core_reset | !core_reset | core_reset_length >= CORE_RESET_MIN)
+  & (next_core_reset | !core_port | core_reset_length >= CORE_RESET_MIN)
   & (next_cfg_reset = cfg_reset | (!phase & (next_cfg_reset | !cfg_reset | cfg_reset_length >= CFG_RESET_MIN)))
 ==>
 var
@@ -111,6 +120,7 @@ var
   take: boolean;
   complete: boolean;
   started: boolean;
+  next_applied: boolean;
 begin
   undefine seen_done_id;
   take := CanTake();
@@ -289,14 +299,29 @@ begin
   end;
 
   -- resets and phase for the next cycle
-  if next_core_reset & core_reset then
+  if next_core_reset & core_port then
     if core_reset_length < CORE_RESET_MIN then
       core_reset_length := core_reset_length + 1;
     end;
   elsif next_core_reset then
     core_reset_length := 1;
   end;
-  core_reset := next_core_reset;
+  core_port := next_core_reset;
+
+  -- core reset hold
+  -- An applied reset stays on until it has lasted CORE_RESET_HOLD cycles. A
+  -- low level inside the hold does not start it again.
+  next_applied := next_core_reset | (core_reset & core_held < CORE_RESET_HOLD);
+  if next_applied & core_reset then
+    if core_held < CORE_RESET_HOLD then
+      core_held := core_held + 1;
+    end;
+  elsif next_applied & CORE_RESET_HOLD > 0 then
+    core_held := 1;
+  else
+    core_held := 0;
+  end;
+  core_reset := next_applied;
   if !phase then
     if next_cfg_reset & cfg_reset then
       if cfg_reset_length < CFG_RESET_MIN then

@@ -48,9 +48,11 @@ control_any_phase|control|pass|$control TAKE_ANY_PHASE=1
 control_reset_first|control|pass|$control FAULT_RESET_FIRST=1
 control_stated_cancel|control|pass|$control DROP_CANCELLED=0
 control_long_write|control|pass|$control WRITE_CYCLES=3 ACCESS_BOUND=23
+short_core_reset|control|pass|$control CORE_RESET_MIN=1 CORE_RESET_HOLD=8
 control_bound|control|access not completed within its bound|$control ACCESS_BOUND=20
 strict_slverr|control|SLVERR access took effect|$control STRICT_SLVERR=1
-short_core_reset|control|second action on one req|$control CORE_RESET_MIN=1
+short_core_reset_no_hold|control|second action on one req|$control CORE_RESET_MIN=1
+short_core_reset_hold1|control|second action on one req|$control CORE_RESET_MIN=1 CORE_RESET_HOLD=1
 long_write_no_drop|control|stale completion|$control DROP_CANCELLED=0 WRITE_CYCLES=2 ACCESS_BOUND=23
 no_taken|control|second action on one req|$control FAULT_NO_TAKEN=1
 back_to_back|control|req rose while done was high|$control FAULT_BACK_TO_BACK=1
