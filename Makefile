@@ -1310,6 +1310,9 @@ expect_fail = if $(1) > $(2) 2>&1; then echo "FAIL a bad input passed, see $(2)"
 
 check-cases: $(CELL_MODELS)
 	@mkdir -p $(CASES)
+ifneq ($(findstring eco2,$(PART)),)
+	$(MAKE) --no-print-directory check-hold-cases
+endif
 	$(call LAYOUT_SCRIPT,tests/cases/clock_gating/ungated_gather.tcl,DATABASE=$(CHECK_DB) OUTPUT=$(CASES)/ungated_gather) > $(CASES)/build.log 2>&1
 	@$(call expect_fail,$(call LAYOUT_SCRIPT,scripts/clock_gating.tcl,DATABASE=$(CASES)/ungated_gather.odb),$(CASES)/clock_gating.log,^FAIL clock gating)
 	$(call LAYOUT_SCRIPT,tests/cases/vt_mix/slvt_swap.tcl,DATABASE=$(CHECK_DB) OUTPUT=$(CASES)/slvt_swap) >> $(CASES)/build.log 2>&1
@@ -1358,9 +1361,48 @@ endif
 	$(call file_list,$(CASES)/scan.f,$(CELL_MODELS) $(MACRO_MODELS) $(CASES)/flop_se_low.v scripts/scan_shift/vqd_scan_shift_tb.sv)
 	@$(call expect_fail,$(call SIMULATE,$(CASES)/scan.f,vqd_scan_shift_tb,+chains=$(CASES)/flop_se_low.chains),$(CASES)/scan_shift.log,FAIL scan shift)
 	$(call LAYOUT_SCRIPT,tests/cases/xprop_reset/out_valid_held.tcl,DATABASE=$(CHECK_DB) OUTPUT=$(CASES)/out_valid_held) >> $(CASES)/build.log 2>&1
-	$(call file_list,$(CASES)/xprop.f,$(CELL_MODELS) $(MACRO_MODELS) $(CASES)/out_valid_held.v scripts/xprop_reset/vqd_xprop_reset_tb.sv)
-	@$(call expect_fail,$(call SIMULATE,$(CASES)/xprop.f,vqd_xprop_reset_tb,),$(CASES)/xprop_reset.log,^out_valid unknown)
+	$(call file_list,$(CASES)/xprop.f,$(CELL_MODELS) $(MACRO_MODELS) $(CASES)/out_valid_held.v $(HOLD_MACROS) scripts/xprop_reset/vqd_xprop_reset_tb.sv)
+	@$(call expect_fail,$(call SIMULATE,$(CASES)/xprop.f,vqd_xprop_reset_tb,$(if $(HOLD_MACROS),+hold_start=0)),$(CASES)/xprop_reset.log,^out_valid unknown)
 	@echo "PASS check cases: every check failed on its bad input"
+
+# RELEASE 3.2'S BAD INPUTS
+# The spare check with one used gate's input back on its tie, the
+# four-state reset with a map that names a spare flop for core_hold[2],
+# the scan hold case with core_hold[0]'s D on its tie, and the reset hold
+# sweep on copies without the core hold term and with cfg_hold[2] stuck at
+# 0. check-cases runs them first on a release 3.2 part.
+ifneq ($(findstring eco2,$(PART)),)
+.PHONY: check-hold-cases
+check-hold-cases: $(CELL_MODELS) $(HOLD_MACROS) $(RESET_HOLD_BASE)
+	$(NEED_SIMULATOR)
+	@mkdir -p $(CASES)
+	$(call LAYOUT_SCRIPT,tests/cases/spares/used_input_tied.tcl,DATABASE=$(CHECK_DB) OUTPUT=$(CASES)/used_input_tied) >> $(CASES)/build.log 2>&1
+	@$(call expect_fail,$(call LAYOUT_SCRIPT,scripts/spares.tcl,DATABASE=$(CASES)/used_input_tied.odb $(SPARE_CHECK_ENV)),\
+	    $(CASES)/spares_used.log,^FAIL spare_c[0-9]*_[a-z0-9]* is used. but its input [A-Z0-9]* is on a TIELO)
+	sed 's/_flop2 u_clkrst.core_hold/_flop3 u_clkrst.core_hold/' $(HOLD_MAP) > $(CASES)/stale_flops.txt
+	@! cmp -s $(HOLD_MAP) $(CASES)/stale_flops.txt || { echo "FAIL check cases: the stale map edit no longer applies"; exit 1; }
+	python3 scripts/hold_flops.py $(CASES)/stale_flops.txt $(CHECK_NETLIST) $(CASES)/stale_flops.sv >> $(CASES)/build.log 2>&1
+	$(call file_list,$(CASES)/xprop_stale.f,$(NETLIST_MODELS) $(CASES)/stale_flops.sv scripts/xprop_reset/vqd_xprop_reset_tb.sv)
+	@$(call expect_fail,$(call SIMULATE,$(CASES)/xprop_stale.f,vqd_xprop_reset_tb,+hold_start=0),\
+	    $(CASES)/xprop_stale.log,FAIL xprop reset: [0-9]* of 13 control outputs unknown after reset)
+	$(call LAYOUT_SCRIPT,tests/cases/scan_shift/hold_bit_stuck.tcl,DATABASE=$(CHECK_DB) FLOPS=$(HOLD_MAP) OUTPUT=$(CASES)/hold_bit_stuck) >> $(CASES)/build.log 2>&1
+	$(call LAYOUT_SCRIPT,scripts/scan_shift/chains.tcl,DATABASE=$(CASES)/hold_bit_stuck.odb CHAINS=$(CASES)/hold_bit_stuck.chains $(HOLD_MARKED)) >> $(CASES)/build.log 2>&1
+	python3 scripts/hold_flops.py $(HOLD_MAP) $(CASES)/hold_bit_stuck.v $(CASES)/hold_bit_stuck_flops.sv >> $(CASES)/build.log 2>&1
+	$(call file_list,$(CASES)/scan_hold.f,$(CELL_MODELS) $(MACRO_MODELS) $(CASES)/hold_bit_stuck.v $(CASES)/hold_bit_stuck_flops.sv scripts/scan_shift/vqd_scan_shift_tb.sv)
+	@$(call expect_fail,$(call SIMULATE,$(CASES)/scan_hold.f,vqd_scan_shift_tb,+chains=$(CASES)/hold_bit_stuck.chains),\
+	    $(CASES)/scan_hold.log,^scan hold: core count 1. in reset for 24 edges)
+	sed "$(HOLD_EDIT_core_removed)" $(PRODUCT_SRC)/rtl/vqd_clkrst.sv > $(CASES)/clkrst_core_removed.sv
+	sed "$(HOLD_EDIT_cfg_bit2)" $(PRODUCT_SRC)/rtl/vqd_clkrst.sv > $(CASES)/clkrst_cfg_bit2.sv
+	@! cmp -s $(PRODUCT_SRC)/rtl/vqd_clkrst.sv $(CASES)/clkrst_core_removed.sv || { echo "FAIL check cases: the core_removed edit no longer applies"; exit 1; }
+	@! cmp -s $(PRODUCT_SRC)/rtl/vqd_clkrst.sv $(CASES)/clkrst_cfg_bit2.sv || { echo "FAIL check cases: the cfg_bit2 edit no longer applies"; exit 1; }
+	$(call reset_hold_files,$(CASES)/reset_hold_core_removed.f,$(CASES)/clkrst_core_removed.sv)
+	$(call reset_hold_files,$(CASES)/reset_hold_cfg_bit2.f,$(CASES)/clkrst_cfg_bit2.sv)
+	@$(call expect_fail,$(call SIMULATE,$(CASES)/reset_hold_core_removed.f,vqd_reset_hold_tb,),\
+	    $(CASES)/reset_hold_core_removed.log,^reset hold: core pulse of 1 from idle: early reset 0 after edge 3)
+	@$(call expect_fail,$(call SIMULATE,$(CASES)/reset_hold_cfg_bit2.f,vqd_reset_hold_tb,),\
+	    $(CASES)/reset_hold_cfg_bit2.log,^reset hold: cfg pulse of 1 from idle: early reset 0 after edge 6)
+	@echo "PASS hold cases: the spare, four-state reset, scan hold and reset hold checks each failed on their bad inputs"
+endif
 
 # THE ECO'S FAILING TEST
 # The patched bench's run test=scan_keep must fail on release 1.0's RTL, whose
