@@ -351,3 +351,217 @@ case of wrong data or a hang. Its ten findings and what we did with each:
        2.0 is named a new layout, with what it keeps and how that is checked.
      - sign-off ``frozen``; ``make gates-check-floorplan``
      - fixed in gates-2: sign-off's ``frozen`` holds ports, pins, pin order and outline, and the floorplan check passes
+
+Release 3.2 reset hold
+----------------------
+
+Release 3.2 changes the reset architecture: each domain's reset is held for
+its minimum length after a shorter low level, in spare cells of release
+3.1's layout. The changed specification had a review of its own, from the
+requirements, the specification and the interface note, with the patched
+RTL, each part's layout stage report and its new-path timing. H1 to H4 are
+the cases found while the release was planned. H5 to H9 came from this
+review, and H10 to H14 are cases that were worked through and hold.
+
+The cases were worked in simulations of the patched RTL (the clock and reset
+block alone, and the whole block at its control port) and in timing sessions
+on each part's placed and final database with the constraints of
+``make eco2-timing``, reading the worst path of every path group through each
+new net. These simulations and sessions are not make targets. The bench runs
+named below passed on the patched RTL in ``make signoff-eco2-ci`` and in
+``make eco2-before``. The hold cases of ``make check-reset-hold``,
+``make check-scan`` and ``make check-xprop`` have run on the grade
+(``PART=1100-eco2``) and not yet on the 1.0 GHz part (``PART=1000-eco2``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 19 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - The hold needs nine states: idle, holding 1 to 7, and after 8 low
+       cycles. A 3-bit saturating count alone either ends a 9-cycle reset 7
+       cycles late or lengthens every reset by 7.
+     - medium
+     - The count starts only in the first low cycle, which the registered
+       reset tells apart, and wraps to 0 after 7. A reset of 8 cycles or
+       more then ends as in release 3.1.
+     - bench runs ``test=reset_core`` and ``test=reset_cfg`` (pulses of 1
+       to 12 cycles in each domain); the two-valued sweep
+       ``make check-reset-hold``; ``make eco2-mutants`` (a hold restarted by
+       a low level at its end)
+     - bench runs pass; the sweep passes on the grade, with pulses of 1 to
+       12 applied for 8, 8, 8, 8, 8, 8, 8, 8, 9, 10, 11 and 12 cycles
+   * - H2
+     - The hold flops are spare scan flops without a reset. In four-state
+       simulation their next value is X + 1 while the reset port is
+       constant, so a check that starts every flop unknown never clears
+       them.
+     - low
+     - The four-state reset check starts the six hold flops from each count
+       in turn, with every other flop unknown. The two-valued sweep shows the
+       hold idle after one reset of the minimum length from all 64 start
+       states of each domain.
+     - ``make check-xprop`` on both release 3.2 parts (start counts 0 to 7);
+       ``make check-reset-hold``
+     - passes on the grade for all eight start counts; the 1.0 GHz part
+       not yet run
+   * - H3
+     - The bench expects ``ID`` to read ``0x5644_0001`` in the runs
+       ``test=control``, ``test=reset_core`` and ``test=reset_cfg``, so the
+       new revision fails them.
+     - low
+     - The bench patch changes the expected value to ``0x5644_0002`` and
+       nothing else of the ID checks.
+     - bench runs ``test=control``, ``test=reset_core`` and
+       ``test=reset_cfg``; ``make eco2-before``
+     - ``test=control`` fails on release 3.1's RTL with 6 failures, all of
+       them ID reads, and the three runs pass on the patched RTL
+   * - H4
+     - A scan shift leaves the count at any value. With the port high, the
+       domain may then stay in reset for up to 7 cycles of its clock after
+       ``scan_en`` falls, which is shorter than the minimum length.
+     - low
+     - The specification bounds it at 7 cycles in each domain, inside the
+       rule that both domains are reset after a scan test.
+     - ``make check-scan`` on both release 3.2 parts, whose extra shifts
+       leave each hold mid-count before ``scan_en`` falls
+     - passes on the grade (core 1 and cfg 6, core 4 and cfg 1, each domain
+       out of reset within its bound); the 1.0 GHz part not yet run
+   * - H5
+     - A short reset that starts while a leftover count from a scan shift
+       still runs is not held. The shift leaves the core count at 6 with the
+       synchronizer and registered reset idle, and ``core_rst_n`` is low for
+       the first cycle after ``scan_en`` falls. The count reaches 0 as the
+       synchronizer passes the low level, the registered reset is then 1,
+       so no hold starts and the core is in reset for 3 cycles. A registered
+       reset left at 1 with the synchronizer at 0 gives the same. Of 4,928
+       cases (every start state, pulses of 1 to 7 cycles starting 0 to 10
+       cycles after ``scan_en`` falls) 585 apply less than 8 cycles, in each
+       domain alike. A short reset at power-up, which the integration notes
+       do not allow, acts the same way.
+     - medium
+     - None in the metal, since any state that tells a leftover count from a
+       real hold can itself be left set by the shift. The specification
+       asks for resets of the minimum length after a scan test, as it does
+       at power-up. The sweep adds short pulses from every start state.
+     - none yet; ``make check-reset-hold`` runs only resets of the minimum
+       length from its 64 start states
+     - open
+   * - H6
+     - The new-path timing takes the first path that the timer returns
+       through each net, which is the worst of one path group only. In the
+       1.0 GHz part at 909 ps the worst routed path from a core hold flop
+       runs through ``hold``, ``rst_early`` and the root gates' reset
+       opening to the enable of the gather unit's root gate, at -31.5 ps
+       (-78.5 ps placed), and not to the response gate at +76.4 ps. At its
+       own period of 1,000 ps the path has +59.5 ps. The grade's worst core
+       path is +39.9 ps to the output buffer's root gate (+0.4 ps placed),
+       not +101.1 ps. The cfg paths into the core domain get one core period
+       and have +203.1 ps and +219.4 ps, not +936.3 ps and +978.2 ps. At FF
+       the grade's worst core path is the synchronizer to the registered
+       reset through ``rst_early`` at +40.3 ps, not a count loop at +46.0 ps.
+     - medium
+     - The timing script reads the worst path over every path group, and
+       the specification's table and its tightest path follow. For the
+       1.0 GHz part the 909 ps aim is either met or replaced by the part's
+       own period.
+     - ``make eco2-timing`` once the script is mended
+     - open
+   * - H7
+     - The interface note counts release 3.2's edges from the first edge at
+       which the synchronized reset is seen low, yet gives edges 12 and 13,
+       which are counts from the input's first low edge. From the
+       synchronized reset, after a cfg reset of 1 to 8 cfg_clk cycles in
+       either phase, the control port's readies rise at edge 10 and the
+       first read is taken at edge 11. The core domain's reset terms give
+       the same counts for core pulses of 1 to 8 cycles.
+     - low
+     - Count from the input's first low edge, as the release 3.1 paragraph
+       does, or give edges 10 and 11.
+     - bench run ``test=reset_cfg`` times the first access against a reset
+       of 8 cycles, not against a stated edge
+     - open
+   * - H8
+     - The specification says that the gather rules' run short_core_reset
+       showed a one-cycle core reset acting twice on one request. That run
+       passes. The failing run is short_core_reset_no_hold, and release
+       3.1's RTL passes the bench case, because its control side samples the
+       early and the registered reset together.
+     - low
+     - The text names the run short_core_reset_no_hold and says that the
+       double action is a finding of the model and not of release 3.1's RTL.
+     - ``make model``; bench run ``test=reset_core`` (one action a request)
+     - open
+   * - H9
+     - The interface says that any reset shorter than its minimum length
+       acts as one of the minimum length. A ``cfg_rst_n`` pulse of one core
+       cycle in the cycle without a cfg_clk edge is never seen and has no
+       effect, while the same pulse in the other cycle holds the cfg domain
+       for 8 cfg_clk cycles. The bench drives only whole cfg_clk cycles.
+     - low
+     - The interface says, as the specification does, that the hold follows
+       a low level that the synchronizer passes.
+     - none in the bench; the pulse was worked in the reset block alone
+     - open
+   * - H10
+     - Core pulses of 1 to 7 cycles in mid-traffic on the code stream and
+       the output, in either cfg_clk phase, and a second low level while the
+       hold runs. No fault: each pulse applies the early and registered
+       reset of a reset of 8 cycles, and a second low level ends the reset
+       at the later of edge 9 and the first edge after it. A pulse that
+       starts exactly as a hold ends lengthens that reset by its own length
+       (9 cycles for one cycle), and one a cycle later is a new reset.
+     - none
+     - None needed.
+     - bench run ``test=reset_core`` (pulses of 1 to 12 in a stream, 21
+       patterns of one or two pulses at the control port, gaps of 7 and 8
+       among them); ``make check-reset-hold`` (280 pairs a domain)
+     - passes
+   * - H11
+     - Cfg pulses of 1 to 12 cfg_clk cycles in either phase in mid-traffic,
+       and both resets short, together and overlapping. No fault: the
+       domains hold on their own counts, the stream is untouched by a cfg
+       reset, and the first access after the later reset is served.
+     - none
+     - None needed.
+     - bench run ``test=reset_cfg`` (cfg pulses in a stream, 9 pairs of
+       short resets)
+     - passes
+   * - H12
+     - A core pulse of one cycle during the March test, then a sign load.
+       No fault: the held reset keeps the root gates open for 9 cycles, so
+       the sign wrapper's test select is cleared and the load writes its
+       word.
+     - none
+     - None needed.
+     - bench run ``test=reset_core`` (sign load after a one-cycle reset in
+       the March test); ``make eco2-before`` (the run fails on release
+       3.1's RTL)
+     - passes
+   * - H13
+     - Short core and cfg pulses during a codebook load and a sign load. No
+       fault by reasoning: a pulse of 1 to 7 cycles applies exactly the
+       early and registered reset of a reset of 8, and in both parts every
+       functional load of each synchronizer's output moved to the early
+       reset, leaving only the scan links and the hold logic on it. The
+       bench has no reset during a sign load at any length, and no short
+       reset during a codebook load.
+     - none
+     - None needed. The weakness in the bench is listed.
+     - bench runs ``test=reset_core`` and ``test=reset_cfg`` (resets of 8
+       in each cycle of a codebook load); ``make check-reset-hold``
+     - passes; no sign-load case
+   * - H14
+     - Power-up with the hold flops unknown and a reset of the minimum
+       length. No fault: from each of the 64 start states of a domain the
+       reset ends at release 3.1's edge with the count at 0.
+     - none
+     - None needed.
+     - ``make check-reset-hold``; ``make check-xprop``
+     - passes on the grade; the 1.0 GHz part not yet run
