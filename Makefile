@@ -1254,19 +1254,20 @@ else
 endif
 
 # RESET HOLD SWEEP
-# Release 3.2's vqd_clkrst.sv beside release 3.1's, renamed, with every
-# state set and nothing unknown: each domain from all 64 start states of
-# its count, registered reset and synchronizer through one reset of the
-# minimum length, which must end at release 3.1's edge with the count at 0;
-# pulses of 1 to 12 cycles from idle, which must apply 8 or their length;
-# and 280 pairs of pulses, judged cycle by cycle by the rule at the ports.
+# Release 3.2's vqd_clkrst.sv, and then the final netlist, beside release
+# 3.1's vqd_clkrst.sv under another name, with every state set and nothing
+# unknown: each domain from all 64 start states of its count, registered
+# reset and synchronizer through one reset of the minimum length, which
+# must end at release 3.1's edge with the count at 0; pulses of 1 to 12
+# cycles from idle, which must apply 8 or their length; and 280 pairs of
+# pulses, judged cycle by cycle by the rule at the ports.
 .PHONY: check-reset-hold
 RESET_HOLD      := $(CHECKS)/reset-hold
 RESET_HOLD_BASE := $(RESET_HOLD)/vqd_clkrst_base.sv
 
-# $(call reset_hold_files,file list,vqd_clkrst.sv under test)
-reset_hold_files = $(call file_list,$(1),$(CELL_MODELS) $(addprefix $(PRODUCT_SRC)/rtl/,vqd_icg.sv vqd_sync.sv) $(2) \
-    $(RESET_HOLD_BASE) scripts/reset_hold/vqd_reset_hold_tb.sv)
+# $(call reset_hold_files,file list,design under test with its cell models)
+reset_hold_files = $(call file_list,$(1),$(2) $(addprefix $(PRODUCT_SRC)/rtl/,vqd_icg.sv vqd_sync.sv) $(RESET_HOLD_BASE) \
+    scripts/reset_hold/vqd_reset_hold_tb.sv)
 
 ifneq ($(findstring eco2,$(PART)),)
 checks: check-reset-hold
@@ -1276,12 +1277,16 @@ $(RESET_HOLD_BASE): $(GATES_DESIGN)
 	sed 's/^module vqd_clkrst (/module vqd_clkrst_base (/' $(GATES_SRC)/rtl/vqd_clkrst.sv > $@
 	@! cmp -s $(GATES_SRC)/rtl/vqd_clkrst.sv $@ || { echo "FAIL reset hold: release 3.1's vqd_clkrst could not be renamed"; exit 1; }
 
-check-reset-hold: $(CELL_MODELS) $(PRODUCT_DESIGN) $(RESET_HOLD_BASE) scripts/reset_hold/vqd_reset_hold_tb.sv
+check-reset-hold: $(NETLIST_MODELS) $(HOLD_MACROS) $(PRODUCT_DESIGN) $(RESET_HOLD_BASE) scripts/reset_hold/vqd_reset_hold_tb.sv
 	$(NEED_SIMULATOR)
-	$(call reset_hold_files,$(RESET_HOLD)/files.f,$(PRODUCT_SRC)/rtl/vqd_clkrst.sv)
-	$(call SIMULATE,$(RESET_HOLD)/files.f,vqd_reset_hold_tb,) > $(RESET_HOLD)/sweep.log 2>&1 \
-	    || { grep -v 'ifnone' $(RESET_HOLD)/sweep.log | tail -20; exit 1; }
-	grep '^reset hold\|^PASS reset hold' $(RESET_HOLD)/sweep.log
+	$(call reset_hold_files,$(RESET_HOLD)/rtl.f,$(CELL_MODELS) $(PRODUCT_SRC)/rtl/vqd_clkrst.sv)
+	$(call SIMULATE,$(RESET_HOLD)/rtl.f,vqd_reset_hold_tb,) > $(RESET_HOLD)/rtl.log 2>&1 \
+	    || { grep -v 'ifnone' $(RESET_HOLD)/rtl.log | tail -20; exit 1; }
+	grep '^reset hold\|^PASS reset hold' $(RESET_HOLD)/rtl.log
+	$(call reset_hold_files,$(RESET_HOLD)/netlist.f,$(NETLIST_MODELS) $(HOLD_MACROS))
+	$(call SIMULATE,$(RESET_HOLD)/netlist.f,vqd_reset_hold_tb,) > $(RESET_HOLD)/netlist.log 2>&1 \
+	    || { grep -v '^MACRO\|ifnone' $(RESET_HOLD)/netlist.log | tail -20; exit 1; }
+	grep '^reset hold\|^PASS reset hold' $(RESET_HOLD)/netlist.log
 else
 check-reset-hold:
 	@echo "FAIL reset hold: PART=$(PART) has no reset hold; the sweep runs on PART=1000-eco2 and 1100-eco2"; exit 1
@@ -1368,9 +1373,10 @@ endif
 # RELEASE 3.2'S BAD INPUTS
 # The spare check with one used gate's input back on its tie, the
 # four-state reset with a map that names a spare flop for core_hold[2],
-# the scan hold case with core_hold[0]'s D on its tie, and the reset hold
-# sweep on copies without the core hold term and with cfg_hold[2] stuck at
-# 0. check-cases runs them first on a release 3.2 part.
+# the scan hold case and the reset hold sweep on a netlist with
+# core_hold[0]'s D on its tie, and the sweep on RTL copies without the core
+# hold term and with cfg_hold[2] stuck at 0. check-cases runs them first on
+# a release 3.2 part.
 ifneq ($(findstring eco2,$(PART)),)
 .PHONY: check-hold-cases
 check-hold-cases: $(CELL_MODELS) $(HOLD_MACROS) $(RESET_HOLD_BASE)
@@ -1395,12 +1401,15 @@ check-hold-cases: $(CELL_MODELS) $(HOLD_MACROS) $(RESET_HOLD_BASE)
 	sed "$(HOLD_EDIT_cfg_bit2)" $(PRODUCT_SRC)/rtl/vqd_clkrst.sv > $(CASES)/clkrst_cfg_bit2.sv
 	@! cmp -s $(PRODUCT_SRC)/rtl/vqd_clkrst.sv $(CASES)/clkrst_core_removed.sv || { echo "FAIL check cases: the core_removed edit no longer applies"; exit 1; }
 	@! cmp -s $(PRODUCT_SRC)/rtl/vqd_clkrst.sv $(CASES)/clkrst_cfg_bit2.sv || { echo "FAIL check cases: the cfg_bit2 edit no longer applies"; exit 1; }
-	$(call reset_hold_files,$(CASES)/reset_hold_core_removed.f,$(CASES)/clkrst_core_removed.sv)
-	$(call reset_hold_files,$(CASES)/reset_hold_cfg_bit2.f,$(CASES)/clkrst_cfg_bit2.sv)
+	$(call reset_hold_files,$(CASES)/reset_hold_core_removed.f,$(CELL_MODELS) $(CASES)/clkrst_core_removed.sv)
+	$(call reset_hold_files,$(CASES)/reset_hold_cfg_bit2.f,$(CELL_MODELS) $(CASES)/clkrst_cfg_bit2.sv)
+	$(call reset_hold_files,$(CASES)/reset_hold_netlist.f,$(CELL_MODELS) $(MACRO_MODELS) $(CASES)/hold_bit_stuck.v $(CASES)/hold_bit_stuck_flops.sv)
 	@$(call expect_fail,$(call SIMULATE,$(CASES)/reset_hold_core_removed.f,vqd_reset_hold_tb,),\
 	    $(CASES)/reset_hold_core_removed.log,^reset hold: core pulse of 1 from idle: early reset 0 after edge 3)
 	@$(call expect_fail,$(call SIMULATE,$(CASES)/reset_hold_cfg_bit2.f,vqd_reset_hold_tb,),\
 	    $(CASES)/reset_hold_cfg_bit2.log,^reset hold: cfg pulse of 1 from idle: early reset 0 after edge 6)
+	@$(call expect_fail,$(call SIMULATE,$(CASES)/reset_hold_netlist.f,vqd_reset_hold_tb,),\
+	    $(CASES)/reset_hold_netlist.log,^reset hold: core from count 1. registered reset 0. synchronizer 00. minimum reset: leaves reset at edge 41)
 	@echo "PASS hold cases: the spare, four-state reset, scan hold and reset hold checks each failed on their bad inputs"
 endif
 

@@ -40,9 +40,13 @@ for (domain, bit), name in sorted(flops.items()):
 # Synthesis names a register bit after the RTL with $_DFF_P_ added.
 for domain in ("core", "cfg"):
     upper = domain.upper()
+    first = f"u_clkrst.u_{domain}_rst_sync.stage[0]$_DFF_P_"
     sync = f"u_clkrst.u_{domain}_rst_sync.stage[1]$_DFF_P_"
     registered = f"u_clkrst.{domain}_rst$_DFF_P_"
+    lines.append(f"`define {upper}_SYNC0_D {reference(first, 'D')}")
+    lines.append(f"`define {upper}_SYNC_D {reference(sync, 'D')}")
     lines.append(f"`define {upper}_SYNC_QN {reference(sync, 'QN')}")
+    lines.append(f"`define {upper}_RST_D {reference(registered, 'D')}")
     lines.append(f"`define {upper}_RST_QN {reference(registered, 'QN')}")
     lines.append(f"`define {upper}_RST_CLK {reference(registered, 'CLK')}")
 

@@ -20,16 +20,75 @@ module vqd_reset_hold_tb;
   end
 
   // DESIGNS
-  // dut is the patched RTL, base is release 3.1's module under another
-  // name. Both see the same ports.
+  // dut is the patched RTL, or the final netlist when the hold flops'
+  // macros are given. base is release 3.1's RTL module under another name.
+  // All see the same ports, and each domain of dut is read at its
+  // synchronizer's output, early reset, registered reset and count.
   logic       dut_cfg_clk;
-  logic       dut_core_rst;
-  logic       dut_core_rst_early;
-  logic       dut_cfg_rst;
-  logic       dut_cfg_rst_early;
-  logic       base_cfg_clk;
+  logic       core_seen;
+  logic       core_early;
+  logic       core_registered;
+  logic [2:0] core_count;
+  logic       cfg_seen;
+  logic       cfg_early;
+  logic       cfg_registered;
+  logic [2:0] cfg_count;
   logic       base_core_rst;
   logic       base_cfg_rst;
+
+`ifdef HOLD_FLOPS
+  string source = "the final netlist";
+
+  gurkha_vqd dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .cfg_phase      (cfg_phase),
+    .s_axis_tvalid  (1'b0),
+    .s_axis_tready  (),
+    .s_axis_tdata   (128'd0),
+    .s_axis_tlast   (1'b0),
+    .out_valid      (),
+    .out_ready      (1'b1),
+    .out_data       (),
+    .out_last       (),
+    .s_axil_awvalid (1'b0),
+    .s_axil_awready (),
+    .s_axil_awaddr  (16'd0),
+    .s_axil_wvalid  (1'b0),
+    .s_axil_wready  (),
+    .s_axil_wdata   (32'd0),
+    .s_axil_wstrb   (4'd0),
+    .s_axil_bvalid  (),
+    .s_axil_bready  (1'b0),
+    .s_axil_bresp   (),
+    .s_axil_arvalid (1'b0),
+    .s_axil_arready (),
+    .s_axil_araddr  (16'd0),
+    .s_axil_rvalid  (),
+    .s_axil_rready  (1'b0),
+    .s_axil_rdata   (),
+    .s_axil_rresp   (),
+    .scan_en        (1'b0),
+    .scan_in        (16'd0),
+    .scan_out       (),
+    .bist_run       (1'b0),
+    .bist_done      (),
+    .bist_pass      ()
+  );
+
+  // The flops hold the register values and drive only QN.
+  assign dut_cfg_clk     = `CFG_RST_CLK;
+  assign core_seen       = `CORE_SYNC_QN;
+  assign core_early      = `CORE_RST_D;
+  assign core_registered = ~`CORE_RST_QN;
+  assign core_count      = ~{`CORE_HOLD2_QN, `CORE_HOLD1_QN, `CORE_HOLD0_QN};
+  assign cfg_seen        = `CFG_SYNC_QN;
+  assign cfg_early       = `CFG_RST_D;
+  assign cfg_registered  = ~`CFG_RST_QN;
+  assign cfg_count       = ~{`CFG_HOLD2_QN, `CFG_HOLD1_QN, `CFG_HOLD0_QN};
+`else
+  string source = "the patched RTL";
 
   vqd_clkrst dut (
     .core_clk       (core_clk),
@@ -41,12 +100,18 @@ module vqd_reset_hold_tb;
     .bist_clock_on  (1'b0),
     .root_clk       (),
     .cfg_clk        (dut_cfg_clk),
-    .core_rst       (dut_core_rst),
-    .core_rst_early (dut_core_rst_early),
-    .cfg_rst        (dut_cfg_rst),
-    .cfg_rst_early  (dut_cfg_rst_early),
+    .core_rst       (core_registered),
+    .core_rst_early (core_early),
+    .cfg_rst        (cfg_registered),
+    .cfg_rst_early  (cfg_early),
     .phase_q        ()
   );
+
+  assign core_seen  = ~dut.core_rst_n_sync;
+  assign core_count = dut.core_hold;
+  assign cfg_seen   = ~dut.cfg_rst_n_sync;
+  assign cfg_count  = dut.cfg_hold;
+`endif
 
   vqd_clkrst_base base (
     .core_clk       (core_clk),
@@ -57,7 +122,7 @@ module vqd_reset_hold_tb;
     .root_en        (9'd0),
     .bist_clock_on  (1'b0),
     .root_clk       (),
-    .cfg_clk        (base_cfg_clk),
+    .cfg_clk        (),
     .core_rst       (base_core_rst),
     .core_rst_early (),
     .cfg_rst        (base_cfg_rst),
@@ -88,8 +153,11 @@ module vqd_reset_hold_tb;
     end
   endtask
 
-  // A forced variable keeps its value after the release until the next
-  // assignment, which puts both designs into a chosen state.
+  // START STATE
+  // Each register of the domain is forced to its start value over one edge
+  // of the domain's clock: the variables in RTL, the D pins in the netlist.
+  // A forced variable keeps its value after the release until its next
+  // assignment.
   logic [2:0] start_count;
   logic       start_registered;
   logic [1:0] start_stage;
@@ -99,37 +167,73 @@ module vqd_reset_hold_tb;
     start_registered = registered;
     start_stage      = stage;
     if (domain) begin
+`ifdef HOLD_FLOPS
+      force `CFG_HOLD0_D = start_count[0];
+      force `CFG_HOLD1_D = start_count[1];
+      force `CFG_HOLD2_D = start_count[2];
+      force `CFG_RST_D = start_registered;
+      force `CFG_SYNC0_D = start_stage[0];
+      force `CFG_SYNC_D = start_stage[1];
+`else
       force dut.cfg_hold = start_count;
       force dut.cfg_rst = start_registered;
       force dut.u_cfg_rst_sync.stage = start_stage;
+`endif
       force base.cfg_rst = start_registered;
       force base.u_cfg_rst_sync.stage = start_stage;
-      #0;
+      domain_edge(domain);
+`ifdef HOLD_FLOPS
+      release `CFG_HOLD0_D;
+      release `CFG_HOLD1_D;
+      release `CFG_HOLD2_D;
+      release `CFG_RST_D;
+      release `CFG_SYNC0_D;
+      release `CFG_SYNC_D;
+`else
       release dut.cfg_hold;
       release dut.cfg_rst;
       release dut.u_cfg_rst_sync.stage;
+`endif
       release base.cfg_rst;
       release base.u_cfg_rst_sync.stage;
       #0;
-      if ({dut.cfg_hold, dut.cfg_rst, dut.u_cfg_rst_sync.stage, base.cfg_rst, base.u_cfg_rst_sync.stage}
-          !== {start_count, start_registered, start_stage, start_registered, start_stage}) begin
+      if ({cfg_count, cfg_registered, cfg_seen, base.cfg_rst, base.u_cfg_rst_sync.stage}
+          !== {start_count, start_registered, ~start_stage[1], start_registered, start_stage}) begin
         $fatal(1, "FAIL reset hold: the cfg start state did not hold after its release");
       end
     end else begin
+`ifdef HOLD_FLOPS
+      force `CORE_HOLD0_D = start_count[0];
+      force `CORE_HOLD1_D = start_count[1];
+      force `CORE_HOLD2_D = start_count[2];
+      force `CORE_RST_D = start_registered;
+      force `CORE_SYNC0_D = start_stage[0];
+      force `CORE_SYNC_D = start_stage[1];
+`else
       force dut.core_hold = start_count;
       force dut.core_rst = start_registered;
       force dut.u_core_rst_sync.stage = start_stage;
+`endif
       force base.core_rst = start_registered;
       force base.u_core_rst_sync.stage = start_stage;
-      #0;
+      domain_edge(domain);
+`ifdef HOLD_FLOPS
+      release `CORE_HOLD0_D;
+      release `CORE_HOLD1_D;
+      release `CORE_HOLD2_D;
+      release `CORE_RST_D;
+      release `CORE_SYNC0_D;
+      release `CORE_SYNC_D;
+`else
       release dut.core_hold;
       release dut.core_rst;
       release dut.u_core_rst_sync.stage;
+`endif
       release base.core_rst;
       release base.u_core_rst_sync.stage;
       #0;
-      if ({dut.core_hold, dut.core_rst, dut.u_core_rst_sync.stage, base.core_rst, base.u_core_rst_sync.stage}
-          !== {start_count, start_registered, start_stage, start_registered, start_stage}) begin
+      if ({core_count, core_registered, core_seen, base.core_rst, base.u_core_rst_sync.stage}
+          !== {start_count, start_registered, ~start_stage[1], start_registered, start_stage}) begin
         $fatal(1, "FAIL reset hold: the core start state did not hold after its release");
       end
     end
@@ -163,9 +267,9 @@ module vqd_reset_hold_tb;
     for (int n = 1; n <= WATCH; n++) begin
       domain_edge(domain);
       if (domain) begin
-        record[n] = '{~dut.cfg_rst_n_sync, dut_cfg_rst_early, dut_cfg_rst, dut.cfg_hold, base_cfg_rst};
+        record[n] = '{cfg_seen, cfg_early, cfg_registered, cfg_count, base_cfg_rst};
       end else begin
-        record[n] = '{~dut.core_rst_n_sync, dut_core_rst_early, dut_core_rst, dut.core_hold, base_core_rst};
+        record[n] = '{core_seen, core_early, core_registered, core_count, base_core_rst};
       end
       if ($isunknown(record[n])) begin
         note($sformatf("%s: unknown value after edge %0d", domain_name[domain], n));
@@ -250,16 +354,18 @@ module vqd_reset_hold_tb;
     int base_lengths [$];
     int leave_edges [2][$];
     int twice [2];
+    int earlier;
+    repeat (4) @(posedge core_clk);
     for (int domain = 0; domain < 2; domain++) begin
       deposit(domain, 0, 1'b0, 2'b11);
     end
-    repeat (4) @(posedge core_clk);
 
     for (int domain = 0; domain < 2; domain++) begin
       string name;
       name = domain_name[domain];
 
       // Every start state, then one reset of the minimum length.
+      earlier = faults;
       for (int count = 0; count < 8; count++) begin
         for (int registered = 0; registered < 2; registered++) begin
           for (int stage = 0; stage < 4; stage++) begin
@@ -283,12 +389,13 @@ module vqd_reset_hold_tb;
           end
         end
       end
-      $display("reset hold: %s, 64 start states (count 0 to 7, registered reset 0 and 1, synchronizer 00 to 11), reset of %0d: leaves at edge %s as release 3.1, count 0 from then on",
-               name, MINIMUM, join_numbers(leave_edges[domain]));
+      $display("reset hold: %s, 64 start states (count 0 to 7, registered reset 0 and 1, synchronizer 00 to 11), reset of %0d: leaves at edge %s, %0d faults",
+               name, MINIMUM, join_numbers(leave_edges[domain]), faults - earlier);
 
       // One pulse of 1 to 12 cycles from idle.
       lengths.delete();
       base_lengths.delete();
+      earlier = faults;
       for (int length = 1; length <= 12; length++) begin
         string label;
         label = $sformatf("%s pulse of %0d from idle", name, length);
@@ -311,11 +418,12 @@ module vqd_reset_hold_tb;
           end
         end
       end
-      $display("reset hold: %s pulses of 1 to 12 cycles from idle applied for %s cycles (release 3.1: %s)", name,
-               join_numbers(lengths), join_numbers(base_lengths));
+      $display("reset hold: %s pulses of 1 to 12 cycles from idle applied for %s cycles (release 3.1: %s), %0d faults", name,
+               join_numbers(lengths), join_numbers(base_lengths), faults - earlier);
 
       // Two pulses, the second within the hold, at its end or after it.
       twice[domain] = 0;
+      earlier = faults;
       for (int first_low = 1; first_low < MINIMUM; first_low++) begin
         for (int gap = 1; gap <= 10; gap++) begin
           for (int second_low = 1; second_low <= 4; second_low++) begin
@@ -325,15 +433,15 @@ module vqd_reset_hold_tb;
           end
         end
       end
-      $display("reset hold: %s, %0d pairs of pulses (first 1 to 7 cycles, gap 1 to 10, second 1 to 4) follow the rule",
-               name, twice[domain]);
+      $display("reset hold: %s, %0d pairs of pulses (first 1 to 7 cycles, gap 1 to 10, second 1 to 4) against the rule, %0d faults",
+               name, twice[domain], faults - earlier);
     end
 
     if (faults) begin
-      $error("FAIL reset hold: %0d faults", faults);
+      $error("FAIL reset hold: %s, %0d faults", source, faults);
     end else begin
-      $display("PASS reset hold: both domains, 64 start states each leave a minimum reset at release 3.1's edge with the count at 0, pulses of 1 to 12 cycles and %0d pairs follow the rule",
-               twice[0] + twice[1]);
+      $display("PASS reset hold: %s, both domains, 64 start states each leave a minimum reset at release 3.1's edge with the count at 0, pulses of 1 to 12 cycles and %0d pairs follow the rule",
+               source, twice[0] + twice[1]);
     end
     $finish;
   end
