@@ -447,12 +447,13 @@ named below passed on the patched RTL in ``make signoff-eco2-ci`` and in
        do not allow, acts the same way.
      - medium
      - None in the metal, since any state that tells a leftover count from a
-       real hold can itself be left set by the shift. The specification
-       asks for resets of the minimum length after a scan test, as it does
-       at power-up. The sweep adds short pulses from every start state.
-     - none yet; ``make check-reset-hold`` runs only resets of the minimum
-       length from its 64 start states
-     - open
+       real hold can itself be left set by the shift. The specification and
+       the interface note now require the first reset after power-up and
+       after a scan test to be of the minimum length, as releases 1.0 to 3.1
+       required of every reset.
+     - ``make check-reset-hold`` (a reset of the minimum length from each of
+       the 64 start states ends idle at release 3.1's edge)
+     - closed by the rule; listed as open in the README
    * - H6
      - The new-path timing takes the first path that the timer returns
        through each net, which is the worst of one path group only. In the
@@ -468,11 +469,11 @@ named below passed on the patched RTL in ``make signoff-eco2-ci`` and in
        reset through ``rst_early`` at +40.3 ps, not a count loop at +46.0 ps.
      - medium
      - The timing script reads the worst path over every path group, and
-       the specification's table and its tightest path follow. For the
-       1.0 GHz part the 909 ps aim is either met or replaced by the part's
-       own period.
-     - ``make eco2-timing`` once the script is mended
-     - open
+       the specification's table and its tightest path follow. The 1.0 GHz
+       part is held to its own period (+59.5 ps routed, +12.5 ps placed);
+       at 909 ps it misses by 31.5 ps, as do many of that part's own paths.
+     - ``make eco2-timing``
+     - closed
    * - H7
      - The interface note counts release 3.2's edges from the first edge at
        which the synchronized reset is seen low, yet gives edges 12 and 13,
@@ -482,11 +483,11 @@ named below passed on the patched RTL in ``make signoff-eco2-ci`` and in
        first read is taken at edge 11. The core domain's reset terms give
        the same counts for core pulses of 1 to 8 cycles.
      - low
-     - Count from the input's first low edge, as the release 3.1 paragraph
-       does, or give edges 10 and 11.
+     - The interface note counts from the reset input's first low edge, as
+       the release 3.1 paragraph does, with edges 12 and 13.
      - bench run ``test=reset_cfg`` times the first access against a reset
        of 8 cycles, not against a stated edge
-     - open
+     - closed
    * - H8
      - The specification says that the gather rules' run short_core_reset
        showed a one-cycle core reset acting twice on one request. That run
@@ -497,7 +498,7 @@ named below passed on the patched RTL in ``make signoff-eco2-ci`` and in
      - The text names the run short_core_reset_no_hold and says that the
        double action is a finding of the model and not of release 3.1's RTL.
      - ``make model``; bench run ``test=reset_core`` (one action a request)
-     - open
+     - closed
    * - H9
      - The interface says that any reset shorter than its minimum length
        acts as one of the minimum length. A ``cfg_rst_n`` pulse of one core
@@ -505,10 +506,11 @@ named below passed on the patched RTL in ``make signoff-eco2-ci`` and in
        effect, while the same pulse in the other cycle holds the cfg domain
        for 8 cfg_clk cycles. The bench drives only whole cfg_clk cycles.
      - low
-     - The interface says, as the specification does, that the hold follows
-       a low level that the synchronizer passes.
-     - none in the bench; the pulse was worked in the reset block alone
-     - open
+     - The interface note says that a ``cfg_rst_n`` level that no cfg_clk
+       edge samples has no effect.
+     - none in the bench, which drives whole cfg_clk cycles; the pulse was
+       worked in the reset block alone
+     - closed in the documents; not in the bench
    * - H10
      - Core pulses of 1 to 7 cycles in mid-traffic on the code stream and
        the output, in either cfg_clk phase, and a second low level while the

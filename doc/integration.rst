@@ -162,8 +162,8 @@ Clocks and timing budgets
      - 1,100 ps of cfg_clk each way on the south edge
    * - resets, ``bist_run``
      - asynchronous; held low for the minimum lengths of the interface
-       note at power-up. From release 3.2 a shorter reset later on is held
-       to its minimum length inside the block
+       note at power-up and after a scan test. From release 3.2 a shorter
+       reset after that is held to its minimum length inside the block
 
 The Liberty views time every port against the block's clock at its
 reference register, as the hand-off views section below gives. The budgets

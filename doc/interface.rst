@@ -395,18 +395,22 @@ the clock gates to open and the pipeline flush. The first access after a reset
 ends is served normally.
 
 From release 3.2 a reset shorter than its minimum length acts as one of
-the minimum length. Counted in rising edges of the domain's clock from the
-first edge at which the synchronized reset is seen low, a reset seen low at
-1 to 7 edges holds the domain in reset through edge 8 and ends as if it had
-been seen high again at edge 9, so the outputs stay low through edge 12 and
-the earliest transfer completes at edge 13. A reset seen low at 8 edges or
-more acts cycle for cycle as in release 3.1, with the counts above. A
-second low level while the domain is held does not extend the hold beyond
-the later of edge 9 and the end of that level. The two domains hold
-independently. Up to 7 cycles of a domain's clock after power-up, or after
-``scan_en`` falls at the end of a scan test, the domain may still be held
-in reset while the port is high. In releases 1.0 to 3.1 a reset shorter
-than its minimum length was not allowed.
+the minimum length. Counted as above, in rising edges of the port's clock
+from the first edge at which the reset input is seen low, a reset input
+seen low at 1 to 7 edges acts as one seen high again at edge 9: the outputs
+stay low through edge 12 and the earliest transfer completes at edge 13. A
+reset seen low at 8 edges or more acts cycle for cycle as in release 3.1.
+A second low level while the domain is held ends the reset at the later of
+these and the counts that its own end gives. The two domains hold
+independently. A low level of ``cfg_rst_n`` that no cfg_clk edge samples
+(one core_clk cycle between two cfg_clk edges) has no effect.
+
+The first reset after power-up and after a scan test must still be of the
+minimum length, because the hold stretches short resets only once its own
+state is known. Up to 7 cycles of a domain's clock after power-up, or after
+``scan_en`` falls at the end of a scan test, the domain may be held in
+reset while the port is high. In releases 1.0 to 3.1 every reset had to be
+of its minimum length.
 
 A core reset alone leaves the cfg registers as they were, but the armed
 copies are gone: both sets are free, and the next tensor uses set 0 after

@@ -944,9 +944,11 @@ Release 3.2 closes the short-reset hazards of releases 1.0 to 3.1, which
 relied on the integrator to hold ``core_rst_n`` for 8 core_clk cycles and
 ``cfg_rst_n`` for 8 cfg_clk cycles. A core reset of one cycle during the
 March test could leave the sign memory wrapper's test select set, so that a
-sign load right after lost its word, and the gather rules' run
-short_core_reset showed a one-cycle core reset inside a phase-high cycle
-that made the core act on one control request twice. Release 3.2 holds
+sign load right after lost its word. The gather model showed a one-cycle
+core reset inside a phase-high cycle that made the core act on one control
+request twice (now its run short_core_reset_no_hold). Release 3.1's RTL
+does not show that one, because its control side samples the early and the
+registered reset together, which span two cycles. Release 3.2 holds
 each domain in reset for its minimum length after any low level that its
 synchronizer passes, and reads a new revision in the ``ID`` register. It is
 a metal-only change of release 3.1: both parts keep every base mask, and
@@ -1038,6 +1040,16 @@ A scan test shifts the count with the chains and can leave it at any
 value. With the port high, up to 7 cycles of reset (less than the minimum
 length) may then follow ``scan_en`` falling, in each domain. This is within
 the existing rule that both domains are reset after a scan test.
+
+The hold stretches short resets only once its count is idle. A count left
+running by a scan shift (or a power-up state) can reach 0 in the cycle in
+which a short low level reaches the synchronizer's output while the
+registered reset is still 1, and then no hold starts, so that reset may act
+for as little as 3 cycles. No metal-only design avoids this, since any
+state that tells a leftover count from a real hold can itself be left set
+by the shift. The first reset after power-up and after a scan test must
+therefore still be of the minimum length, as in releases 1.0 to 3.1. From
+then on every low level that the synchronizer passes is held.
 
 Four-state simulation can't take a flop without a reset out of X while the
 reset port is constant (the count's next value is X + 1). The chosen design
@@ -1137,52 +1149,68 @@ AO22, AOI22, OAI21, BUFx4, the fast pair, the fourth flop and the three
 ties. Each ID cluster keeps 23.
 
 Every path that the change adds runs through one of its new nets. We timed
-each new net's worst path in func, setup at SS at the grade's 909 ps in both
-parts and hold at FF, first from the placed positions of release 3.1's
-layouts (wires estimated from the placement), then on the routed result.
+the worst path through each new net over every clock group in func, setup
+at SS at the grade's 909 ps in both parts (and at 1,000 ps in the 1.0 GHz
+part) and hold at FF, first from the placed positions of release 3.1's
+layouts (wires estimated from the placement), then on the routed result
+(``make eco2-timing``).
 
 .. list-table:: Worst new paths (ps)
    :header-rows: 1
 
    * - Part, group
-     - Setup at 909 ps, placed
-     - Setup at 909 ps, routed
+     - Setup at SS, placed
+     - Setup at SS, routed
      - Hold at FF, placed
      - Hold at FF, routed
-   * - 1.0 GHz, core hold
-     - +48.6
-     - +76.4
+   * - 1.0 GHz, core hold, 909 ps
+     - -78.5
+     - -31.5
      - +43.6
      - +44.8
-   * - 1.0 GHz, cfg hold
-     - +933.4
-     - +936.3
+   * - 1.0 GHz, core hold, 1,000 ps
+     - +12.5
+     - +59.5
+     -
+     -
+   * - 1.0 GHz, cfg hold, 909 ps
+     - +204.9
+     - +203.1
      - +45.1
      - +44.9
-   * - 1.0 GHz, ID
+   * - 1.0 GHz, ID, 909 ps
      - +209.7
      - +202.7
      - +77.5
      - +79.0
-   * - grade, core hold
-     - +91.0
-     - +101.1
-     - +46.8
-     - +46.0
-   * - grade, cfg hold
-     - +964.5
-     - +978.2
+   * - grade, core hold, 909 ps
+     - +0.4
+     - +39.9
+     - +39.7
+     - +40.3
+   * - grade, cfg hold, 909 ps
+     - +208.5
+     - +219.4
      - +42.2
      - +42.6
-   * - grade, ID
+   * - grade, ID, 909 ps
      - +326.6
      - +332.4
      - +67.0
      - +65.7
 
-The tightest new setup path runs from a hold flop of the 1.0 GHz part
-through ``hold`` and ``rst_early`` to the enable of the control port's
-response gate. The hold paths are the count's own loops from QN to D on one
-leaf. No path needed another cluster or the fast pair. The change adds
+The tightest new paths run from a core hold flop through ``hold``,
+``rst_early`` and the root gates' reset opening to a root gate's enable:
+the gather unit's in the 1.0 GHz part and the output buffer's in the grade.
+The spare flop's QN (134 ps into five loads at SS) and the NAND3 and OR2
+add about 110 ps to the synchronizer's own path there. The 1.0 GHz part is
+held to its own period, at which the path has +59.5 ps routed, above the
+part's worst path of +17.1 ps. At 909 ps it misses by 31.5 ps, as do many
+of that part's own paths, which were never laid out for 909 ps. The grade
+meets 909 ps with +39.9 ps routed, and its placement estimate of +0.4 ps was
+the closest call. The cfg hold's paths into the core domain get one core
+period. The hold paths at FF are the count's own loops and, in the grade,
+the synchronizer to the registered reset through ``rst_early``. No path
+needed another cluster or the fast pair. The change adds
 123.3 um of wire in the 1.0 GHz part and 146.1 um in the grade, where the
 ID select's driver lies 37 um from the nearest cluster.

@@ -37,11 +37,19 @@ set output [open $::env(OUTPUT) w]
 puts $output "net\tslack_ps\tstartpoint\tendpoint"
 set worst 1e9
 foreach name $nets {
-    set path [lindex [find_timing_paths -through [get_nets $name] -path_delay $delay] 0]
+    # The timer returns the worst path of each clock group; the worst of
+    # them is the net's.
+    set path ""
+    set slack 1e9
+    foreach candidate [find_timing_paths -through [get_nets $name] -path_delay $delay] {
+        if {[get_property $candidate slack] < $slack} {
+            set path $candidate
+            set slack [get_property $candidate slack]
+        }
+    }
     if {$path eq ""} {
         utl::error FLW 960 "No timed path through $name"
     }
-    set slack [get_property $path slack]
     set worst [expr {min($worst, $slack)}]
     puts $output [format "%s\t%.1f\t%s\t%s" $name $slack \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
