@@ -120,11 +120,27 @@ early: $(RESULTS)/3_place.odb
 signoff-ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 
-# The whole sign-off of release 3.1: each part's views, its sign-off and
-# then the project's own checks on it. Each part is frozen against its
-# release 3.0 layout, which is built first.
+# The whole sign-off of release 3.2: each part's metal-only layout on its
+# release 3.1 layout, its views, its sign-off and the project's own checks
+# on it, then the views' and masks' comparisons with release 3.1.
+.PHONY: signoff-3.1 signoff-eco2 signoff-1100-eco2
+signoff: signoff-eco2 signoff-1100-eco2
+	$(MAKE) --no-print-directory views check-masks eco2-timing eco2-equivalence eco2-grade-equivalence
+
+signoff-eco2: eco2 eco2-synth
+	$(MAKE) --no-print-directory part-views PART=1000-eco2
+	signoff run signoff/gurkha_vqd-eco2.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
+	$(MAKE) --no-print-directory -k checks check-spares PART=1000-eco2
+
+signoff-1100-eco2: eco2-grade eco2-grade-synth
+	$(MAKE) --no-print-directory part-views PART=1100-eco2
+	signoff run signoff/gurkha_vqd-1100-eco2.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
+	$(MAKE) --no-print-directory -k checks check-spares PART=1100-eco2
+
+# Release 3.1's sign-off: each part is frozen against its release 3.0
+# layout, which is built first.
 .PHONY: signoff-2.0 signoff-1100 signoff-spare signoff-1100-spare
-signoff: signoff-spare signoff-1100-spare
+signoff-3.1: signoff-spare signoff-1100-spare
 
 signoff-spare: gates spare
 	$(MAKE) --no-print-directory part-views PART=1000-spare
@@ -711,8 +727,9 @@ eco2-timing: $(ECO2_RESULTS)/6_final.gds $(ECO2_GRADE_RESULTS)/6_final.gds
 
 # EQUIVALENCE
 # Each part's final netlist, scan outputs off and scan_en held low, against
-# the patched RTL. The hints are those of the synthesis that the base's
-# netlist came from.
+# the patched RTL. The hints are those of the patched RTL's own synthesis:
+# with release 3.1's, whose claims about the old reset no longer hold, no
+# relation between the registers was found.
 # The hold flops are spare cells, named for their cluster, so the copy
 # that the check reads gives each the name of the RTL register bit that
 # the stage's map assigns to it; nothing else of the netlist changes.
@@ -737,11 +754,11 @@ ECO2_GRADE_EQUIVALENCE := $(ECO2_GRADE_BUILD)/equivalence
 eco2-equivalence: $(ECO2_EQUIVALENCE)/passed
 eco2-grade-equivalence: $(ECO2_GRADE_EQUIVALENCE)/passed
 
-$(ECO2_EQUIVALENCE)/passed: $(ECO2_RESULTS)/6_final.gds $(ECO2_DESIGN) $(GATES_NETLIST) $(EQUIVALENCE_JOB)
-	$(call eco2_equivalence,$(ECO2_EQUIVALENCE),$(ECO2_RESULTS),$(ECO2_RTL),$(GATES)/synth/stages,$(ECO2_REPORTS))
+$(ECO2_EQUIVALENCE)/passed: $(ECO2_RESULTS)/6_final.gds $(ECO2_DESIGN) $(ECO2_NETLIST) $(EQUIVALENCE_JOB)
+	$(call eco2_equivalence,$(ECO2_EQUIVALENCE),$(ECO2_RESULTS),$(ECO2_RTL),$(ECO2_BUILD)/synth/stages,$(ECO2_REPORTS))
 
-$(ECO2_GRADE_EQUIVALENCE)/passed: $(ECO2_GRADE_RESULTS)/6_final.gds $(ECO2_GRADE_DESIGN) $(GRADE_NETLIST) $(EQUIVALENCE_JOB)
-	$(call eco2_equivalence,$(ECO2_GRADE_EQUIVALENCE),$(ECO2_GRADE_RESULTS),$(ECO2_GRADE_RTL),$(GRADE)/synth/stages,$(ECO2_GRADE_REPORTS))
+$(ECO2_GRADE_EQUIVALENCE)/passed: $(ECO2_GRADE_RESULTS)/6_final.gds $(ECO2_GRADE_DESIGN) $(ECO2_GRADE_NETLIST) $(EQUIVALENCE_JOB)
+	$(call eco2_equivalence,$(ECO2_GRADE_EQUIVALENCE),$(ECO2_GRADE_RESULTS),$(ECO2_GRADE_RTL),$(ECO2_GRADE_BUILD)/synth/stages,$(ECO2_GRADE_REPORTS))
 
 # MASKS
 # Each release 3.2 part's GDS against its release 3.1 GDS, layer by layer:
@@ -818,6 +835,7 @@ PRODUCT_NAME   := gurkha_vqd-eco2
 PRODUCT_SRC    := $(ECO2_SRC)
 PRODUCT_DESIGN := $(ECO2_DESIGN)
 PART_DIR       := -eco2
+PART_PLACED    := $(SPARE_RESULTS)
 PART_ENV       :=
 PART_PLUSARGS  :=
 else ifeq ($(PART),1100-eco2)
@@ -828,6 +846,7 @@ PRODUCT_NAME   := gurkha_vqd-1100-eco2
 PRODUCT_SRC    := $(ECO2_GRADE_SRC)
 PRODUCT_DESIGN := $(ECO2_GRADE_DESIGN)
 PART_DIR       := -1100-eco2
+PART_PLACED    := $(SPARE_GRADE_RESULTS)
 PART_ENV       := CORE_PERIOD_PS=$(GRADE_PERIOD)
 PART_PLUSARGS  := +period_ns=$(shell python3 -c 'print($(GRADE_PERIOD) / 1000)')
 else
@@ -856,9 +875,12 @@ $(VIEWS)/gurkha_vqd.lef: $(PRODUCT)/6_final.gds flow/views.tcl $(VIEW_SDC)
 	cp $(PRODUCT)/6_final.gds $(VIEWS)/gurkha_vqd.gds
 
 # The picture of the product's placed floorplan, drawn by OpenROAD itself.
-$(VIEWS)/gurkha_vqd.png: $(PRODUCT)/3_place.odb scripts/layout_picture.tcl
+# A metal-only part has the placement of its base.
+PART_PLACED ?= $(PRODUCT)
+
+$(VIEWS)/gurkha_vqd.png: $(PART_PLACED)/3_place.odb scripts/layout_picture.tcl
 	@mkdir -p $(VIEWS)
-	DEF=$(PRODUCT)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(PRODUCT_LOGS)/7_picture.log 2>&1
+	DEF=$(PART_PLACED)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(PRODUCT_LOGS)/7_picture.log 2>&1
 
 # The ECO's picture: the macros, the 26 new cells and the 52 nets that reach
 # them, with every other cell and wire left out.
@@ -866,12 +888,36 @@ $(VIEWS)/eco-1.png: $(ECO_RESULTS)/6_final.gds scripts/eco_picture.tcl
 	@mkdir -p $(VIEWS)
 	DEF=$(ECO_RESULTS)/6_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/eco_picture.tcl > $(ECO_LOGS)/7_picture.log 2>&1
 
-.PHONY: part-views
-part-views: $(VIEWS)/gurkha_vqd.lef $(VIEWS)/gurkha_vqd.png $(VIEWS)/eco-1.png
+# Release 3.2's picture of the part: the macros, the spare cells that the
+# reset hold and the ID revision use, and their nets.
+$(VIEWS)/eco-2.png: $(PRODUCT)/6_final.gds scripts/eco_picture.tcl
+	@mkdir -p $(VIEWS)
+	DEF=$(PRODUCT)/6_final.def CELLS=$(subst results,reports,$(PRODUCT))/6_eco_reset_hold_cells.txt PICTURE=$@ \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/eco_picture.tcl > $(PRODUCT_LOGS)/7_picture_eco2.log 2>&1
 
-# Both parts' views of releases 3.0 and 3.1, whose abstracts must have the
-# same pins and outline.
+# Each release's part draws its own ECO: ECO 1 for release 3.0's parts,
+# none for release 3.1's and the reset hold for release 3.2's.
+PART_PICTURE := $(if $(findstring eco2,$(PART)),$(VIEWS)/eco-2.png,$(if $(findstring spare,$(PART)),,$(VIEWS)/eco-1.png))
+
+.PHONY: part-views
+part-views: $(VIEWS)/gurkha_vqd.lef $(VIEWS)/gurkha_vqd.png $(PART_PICTURE)
+
+# Both parts' views of release 3.2, whose LEFs must equal release 3.1's byte
+# for byte (a metal-only change keeps the abstract), and whose abstracts
+# have the same pins and outline in both parts.
 views:
+	$(MAKE) --no-print-directory part-views PART=1000-spare
+	$(MAKE) --no-print-directory part-views PART=1100-spare
+	$(MAKE) --no-print-directory part-views PART=1000-eco2
+	$(MAKE) --no-print-directory part-views PART=1100-eco2
+	cmp $(BUILD)/views-spare/gurkha_vqd.lef $(BUILD)/views-eco2/gurkha_vqd.lef
+	cmp $(BUILD)/views-1100-spare/gurkha_vqd.lef $(BUILD)/views-1100-eco2/gurkha_vqd.lef
+	python3 scripts/lef_pins.py $(BUILD)/views-eco2/gurkha_vqd.lef $(BUILD)/views-1100-eco2/gurkha_vqd.lef
+	@echo "PASS views: release 3.2's LEFs equal release 3.1's byte for byte"
+
+# Release 3.0's and 3.1's views, as release 3.1 made them.
+.PHONY: views-3.1
+views-3.1:
 	$(MAKE) --no-print-directory part-views PART=1000
 	$(MAKE) --no-print-directory part-views PART=1100
 	$(MAKE) --no-print-directory part-views PART=1000-spare
@@ -883,9 +929,9 @@ views:
 # The README's pictures are committed: the same views, 640 pixels wide, of
 # the part that PART names (the grade's for doc/layout.png).
 .PHONY: picture
-picture: $(VIEWS)/gurkha_vqd.png $(VIEWS)/eco-1.png
+picture: $(VIEWS)/gurkha_vqd.png $(PART_PICTURE)
 	convert $(VIEWS)/gurkha_vqd.png -resize 640x -colors 64 doc/layout.png
-	convert $(VIEWS)/eco-1.png -resize 640x -colors 64 doc/eco-1.png
+	$(if $(PART_PICTURE),convert $(PART_PICTURE) -resize 640x -colors 64 doc/$(notdir $(PART_PICTURE)))
 
 # VIEWS AGAINST A TOP
 # A small top holds the block as its Liberty cell, with a register on every
