@@ -518,6 +518,10 @@ foreach domain {core cfg} {
 }
 close $file
 
+set file [open $reports/6_eco_reset_hold_cells.txt w]
+foreach inst $used { puts $file [$inst getName] }
+close $file
+
 set file [open $reports/6_eco_reset_hold_nets.txt w]
 foreach net $new_nets { puts $file [$net getName] }
 close $file

@@ -5,12 +5,23 @@ foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeram7_128x64} { read_lef $p
 read_def $::env(DEF)
 set block [ord::get_db_block]
 
+# The ECO's cells: ECO 1's by name, or those that a list names.
+set eco_cells {}
+if {[info exists ::env(CELLS)]} {
+    set file [open $::env(CELLS)]
+    set eco_cells [split [string trim [read $file]] "\n"]
+    close $file
+}
+proc eco_cell {name} {
+    expr {[llength $::eco_cells] ? $name in $::eco_cells : [string match eco_scan_* $name]}
+}
+
 # NETS OF THE ECO
 # Only the macros, the ECO's cells and the nets that reach them stay in this
 # session's copy of the layout, so that the change can be seen.
 set kept {}
 foreach inst [$block getInsts] {
-    if {![string match eco_scan_* [$inst getName]]} continue
+    if {![eco_cell [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set kept [$net getName] 1 }
@@ -26,7 +37,7 @@ foreach net [$block getNets] {
     }
 }
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && ![string match eco_scan_* [$inst getName]]} { odb::dbInst_destroy $inst }
+    if {![[$inst getMaster] isBlock] && ![eco_cell [$inst getName]]} { odb::dbInst_destroy $inst }
 }
 foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
 puts "eco picture: [dict size $kept] nets"
