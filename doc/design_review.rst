@@ -370,8 +370,8 @@ on each part's placed and final database with the constraints of
 new net. These simulations and sessions are not make targets. The bench runs
 named below passed on the patched RTL in ``make signoff-eco2-ci`` and in
 ``make eco2-before``. The hold cases of ``make check-reset-hold``,
-``make check-scan`` and ``make check-xprop`` have run on the grade
-(``PART=1100-eco2``) and not yet on the 1.0 GHz part (``PART=1000-eco2``).
+``make check-scan`` and ``make check-xprop`` passed on both parts
+(``PART=1000-eco2`` and ``PART=1100-eco2``).
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +395,7 @@ named below passed on the patched RTL in ``make signoff-eco2-ci`` and in
        to 12 cycles in each domain); the two-valued sweep
        ``make check-reset-hold``; ``make eco2-mutants`` (a hold restarted by
        a low level at its end)
-     - bench runs pass; the sweep passes on the grade, with pulses of 1 to
+     - bench runs pass; the sweep passes on both parts, with pulses of 1 to
        12 applied for 8, 8, 8, 8, 8, 8, 8, 8, 9, 10, 11 and 12 cycles
    * - H2
      - The hold flops are spare scan flops without a reset. In four-state
@@ -409,8 +409,7 @@ named below passed on the patched RTL in ``make signoff-eco2-ci`` and in
        states of each domain.
      - ``make check-xprop`` on both release 3.2 parts (start counts 0 to 7);
        ``make check-reset-hold``
-     - passes on the grade for all eight start counts; the 1.0 GHz part
-       not yet run
+     - passes on both parts for all eight start counts
    * - H3
      - The bench expects ``ID`` to read ``0x5644_0001`` in the runs
        ``test=control``, ``test=reset_core`` and ``test=reset_cfg``, so the
@@ -423,16 +422,21 @@ named below passed on the patched RTL in ``make signoff-eco2-ci`` and in
      - ``test=control`` fails on release 3.1's RTL with 6 failures, all of
        them ID reads, and the three runs pass on the patched RTL
    * - H4
-     - A scan shift leaves the count at any value. With the port high, the
-       domain may then stay in reset for up to 7 cycles of its clock after
-       ``scan_en`` falls, which is shorter than the minimum length.
+     - A scan shift leaves the count and the synchronizer at any value. With
+       the port high, the domain may then stay in reset after ``scan_en``
+       falls: 8 - c cycles for a count c, and 8 cycles where the count is 0
+       and a synchronizer stage holds a 0 (found by a sweep of the 64 start
+       states with the port high, in a scratch copy). The first statement of
+       the bound, 7 cycles, was wrong for those 4 start states per domain.
      - low
-     - The specification bounds it at 7 cycles in each domain, inside the
-       rule that both domains are reset after a scan test.
+     - The specification and the interface note bound it at the minimum
+       length, leaving reset by the 10th edge, inside the rule that both
+       domains are reset after a scan test.
      - ``make check-scan`` on both release 3.2 parts, whose extra shifts
-       leave each hold mid-count before ``scan_en`` falls
-     - passes on the grade (core 1 and cfg 6, core 4 and cfg 1, each domain
-       out of reset within its bound); the 1.0 GHz part not yet run
+       leave each hold mid-count (core 1 and cfg 6, then core 4 and cfg 1)
+       before ``scan_en`` falls; the count-0 states by the sweep only
+     - passes on both parts; the count-0 states are not in a committed
+       check
    * - H5
      - A short reset that starts while a leftover count from a scan shift
        still runs is not held. The shift leaves the core count at 6 with the
@@ -566,4 +570,4 @@ named below passed on the patched RTL in ``make signoff-eco2-ci`` and in
      - none
      - None needed.
      - ``make check-reset-hold``; ``make check-xprop``
-     - passes on the grade; the 1.0 GHz part not yet run
+     - passes on both parts

@@ -407,9 +407,9 @@ independently. A low level of ``cfg_rst_n`` that no cfg_clk edge samples
 
 The first reset after power-up and after a scan test must still be of the
 minimum length, because the hold stretches short resets only once its own
-state is known. Up to 7 cycles of a domain's clock after power-up, or after
-``scan_en`` falls at the end of a scan test, the domain may be held in
-reset while the port is high. In releases 1.0 to 3.1 every reset had to be
+state is known. After power-up, or after ``scan_en`` falls at the end of a
+scan test, the domain may be held in reset for up to 8 cycles of its clock
+while the port is high, and leaves it by the 10th edge. In releases 1.0 to 3.1 every reset had to be
 of its minimum length.
 
 A core reset alone leaves the cfg registers as they were, but the armed

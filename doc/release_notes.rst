@@ -42,6 +42,50 @@ Runs lists every run with its commit. Every timing and power figure that
 involves the SRAM macros is an estimate, because their views are typical
 only.
 
+Release 3.2
+-----------
+
+Release 3.2 holds each reset domain in reset for its minimum length after a
+shorter low level, and reads revision ``0x5644_0002`` in the ``ID``
+register. It is a metal-only change of both parts of release 3.1, made of
+release 3.1's spare cells: every base mask, the clock tree and the abstract
+stay as they were, and only M1 to M7 and V1 to V6 change. The RTL and bench
+changes are the patches ``eco/reset_hold_rtl.patch`` and
+``eco/reset_hold_bench.patch`` on release 3.1's copies. The specification's
+section Reset hold (release 3.2) gives the rule and the change, and the run
+record *Release 3.2: reset hold in spare cells* holds the runs and sets both
+parts' figures beside release 3.1's.
+
+.. list-table::
+   :widths: 25 75
+
+   * - Layouts
+     - flow variants ``eco2`` and ``eco2_1100``, the stage
+       ``flow/reset_hold_eco.tcl`` on release 3.1's final databases
+   * - Sign-off runs
+     - eco2-1 and eco2_1100-1, with ``--record``
+   * - Release run
+     - not yet made
+   * - Configurations
+     - ``signoff/gurkha_vqd-eco2.toml``, ``signoff/gurkha_vqd-1100-eco2.toml``
+   * - Make targets
+     - ``make eco2`` and ``make eco2-grade`` build the layouts, ``make
+       signoff`` signs off both parts with every own check and compares
+       views and masks with release 3.1, ``make signoff-eco2`` and ``make
+       signoff-1100-eco2`` one part each, ``PART=1000-eco2`` or
+       ``PART=1100-eco2`` selects the part for the own checks, and ``make
+       eco2-before`` and ``make eco2-mutants`` run the failing tests
+
+What changed from release 3.1:
+
+- A reset seen low at 1 to 7 edges of its domain's clock acts as one of 8
+  cycles; 8 or more act cycle for cycle as in release 3.1. The first reset
+  after power-up and after a scan test must still be of the minimum length.
+- ``ID`` reads ``0x5644_0002`` (release 3.1: ``0x5644_0001``).
+- The 1.0 GHz part uses 24 spare cells in clusters ``spare_c57``,
+  ``spare_c56`` and ``spare_c02`` and reroutes 39 nets; the grade uses 25
+  in ``spare_c60``, ``spare_c59`` and ``spare_c46`` and reroutes 43.
+
 Release 3.1
 -----------
 
@@ -66,8 +110,10 @@ cells* holds the runs and sets both parts' figures beside release 3.0's.
      - ``signoff/gurkha_vqd-spare.toml``, ``signoff/gurkha_vqd-1100-spare.toml``
    * - Make targets
      - ``make spare`` and ``make spare-grade`` build the layouts, ``make
-       signoff`` signs off both parts with every own check, ``make
-       signoff-spare`` and ``make signoff-1100-spare`` one part each, and
+       signoff-3.1`` (``make signoff`` until release 3.2) signs off both
+       parts with every own check, ``make signoff-spare`` and ``make
+       signoff-1100-spare`` one part each, ``make views-3.1`` writes release
+       3.0's and 3.1's views, and
        ``PART=1000-spare`` or ``PART=1100-spare`` selects the part for the
        own checks and ``make check-spares``
 

@@ -1031,15 +1031,15 @@ Power-up and scan
 
 The count's flops are spare scan flops, which have no reset. From any value
 the count reaches 0 within 7 cycles, and the domain is held in reset while
-it is not 0, so after power-up the domain comes out of reset within
-7 cycles with the count known, whatever the port does. A reset of the
-minimum length at power-up, which the integration notes ask for, ends with
-the count at 0 from every start state and releases exactly as release 3.1.
-
-A scan test shifts the count with the chains and can leave it at any
-value. With the port high, up to 7 cycles of reset (less than the minimum
-length) may then follow ``scan_en`` falling, in each domain. This is within
-the existing rule that both domains are reset after a scan test.
+it is not 0. A count c other than 0 holds the domain for 8 - c cycles. A
+count of 0 with a 0 in a synchronizer stage (as power-up or a shift can
+leave it) starts a full hold of 8 cycles as that 0 reaches the output. So,
+whatever the port does, the domain is held for at most the minimum length
+after power-up, or after ``scan_en`` falls at the end of a scan test, and
+leaves reset by the 10th edge of its clock with the count known. A reset of
+the minimum length at power-up, which the integration notes ask for, ends
+with the count at 0 from every start state and releases exactly as release
+3.1. Both domains are reset after a scan test in any case.
 
 The hold stretches short resets only once its count is idle. A count left
 running by a scan shift (or a power-up state) can reach 0 in the cycle in
@@ -1055,8 +1055,13 @@ Four-state simulation can't take a flop without a reset out of X while the
 reset port is constant (the count's next value is X + 1). The chosen design
 does not resolve the count during a reset, so the project's four-state
 reset check keeps every other flop unknown and starts the six hold flops
-from each of their states in turn, and a two-valued sweep shows the hold
-idle after one reset of the minimum length from every start state.
+from each of their states in turn. Each of its eight runs forces the hold
+flops' D pins to a start count (core k, cfg k + 3 modulo 8) and releases a
+domain's flops at the first falling edge of core_clk at which its
+synchronizer, registered reset and count are known, which must come before
+its reset port rises. A two-valued sweep, on the RTL and on the final
+netlist, shows the hold idle after one reset of the minimum length from
+every start state.
 
 ID revision
 ~~~~~~~~~~~
