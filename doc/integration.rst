@@ -5,6 +5,68 @@ gurkha_vqd is placed 16 times, once beside each matrix engine, as a flat hard
 macro. These notes list what the accelerator top must provide and what it
 gets. Port behaviour and registers are in the interface note.
 
+Release 3.2
+-----------
+
+Release 3.2 is a metal-only change of both parts of release 3.1: each reset
+is held inside the block for its minimum length after a shorter low level,
+and ``ID`` reads ``0x5644_0002``. For the top:
+
+* The first reset after power-up and after a scan test must still be of
+  the minimum length. After that a shorter reset is held inside the block
+  (interface note, Resets).
+* The abstract is unchanged: ``make views`` writes both parts' LEF files,
+  which equal release 3.1's byte for byte. Timing views, SDC, SPEF and the
+  netlist are written again, in ``build/views-eco2`` and
+  ``build/views-1100-eco2``, and ``make check-views`` passes both parts in
+  the top at their clocks (1.0 GHz: setup +35.7 ps, hold +18.9 ps; grade:
+  +24.4 and +18.1 ps at the worst port). Clock latency and port budgets are
+  release 3.1's.
+* Masks: only M1 to M7 and V1 to V6 change from release 3.1 (``make
+  check-masks``). V0, the base layers, V7, M8, V8 and M9 stay as they are,
+  and the reserved M7 tracks stay free.
+* The scan chains are release 3.1's, flop for flop.
+
+Spares used and left, by floorplan region (ties counted as left), from
+``make check-spares`` on each part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - 1.0 GHz: clusters, used, left
+     - Grade: clusters, used, left
+   * - centre
+     - 16, 0, 400
+     - 18, 0, 450
+   * - centre west
+     - 9, 0, 225
+     - 10, 0, 250
+   * - east strip
+     - 5, 0, 125
+     - 6, 0, 150
+   * - north band, west half
+     - 9, 0, 225
+     - 8, 0, 200
+   * - south band, west half
+     - 13, 24 (18 gates, 6 flops), 301
+     - 14, 25 (19 gates, 6 flops), 325
+   * - south, middle
+     - 4, 0, 100
+     - 2, 0, 50
+   * - west strip
+     - 2, 0, 50
+     - 3, 0, 75
+   * - all
+     - 58, 24, 1,426
+     - 61, 25, 1,500
+
+The used clusters are ``spare_c57`` and ``spare_c56`` (11 used and 14 left
+each) and ``spare_c02`` (2 used, 23 left) in the 1.0 GHz part, and
+``spare_c60`` (12 used, 13 left), ``spare_c59`` (11 used, 14 left) and
+``spare_c46`` (2 used, 23 left) in the grade, beside the two reset
+synchronizers and the control port's read data register.
+
 Release 3.1
 -----------
 
