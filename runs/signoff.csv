@@ -37,6 +37,25 @@ gurkha_vqd-1100,setup_slack_ns,0.019243
 gurkha_vqd-1100,synth_cells,49118
 gurkha_vqd-1100,timed_endpoints,76111
 gurkha_vqd-1100,wire_length_um,393882
+gurkha_vqd-1100-eco2,bench_conflict_free_wpc,32
+gurkha_vqd-1100-eco2,bench_latency_cycles,17
+gurkha_vqd-1100-eco2,bench_partial_wpc,16
+gurkha_vqd-1100-eco2,bench_sustained_wpc,26.14
+gurkha_vqd-1100-eco2,bench_window_end_ns,13717.7
+gurkha_vqd-1100-eco2,bench_window_start_ns,12008.8
+gurkha_vqd-1100-eco2,cell_area_um2,9823.09
+gurkha_vqd-1100-eco2,core_area_um2,25975.8
+gurkha_vqd-1100-eco2,die_area_um2,26689.5
+gurkha_vqd-1100-eco2,excepted_endpoints,18
+gurkha_vqd-1100-eco2,exceptions,6
+gurkha_vqd-1100-eco2,hold_slack_ns,0.013904
+gurkha_vqd-1100-eco2,max_delays_ns,6
+gurkha_vqd-1100-eco2,period_ns,0.909
+gurkha_vqd-1100-eco2,power_mw,90.3824
+gurkha_vqd-1100-eco2,setup_slack_ns,0.008154
+gurkha_vqd-1100-eco2,synth_cells,49553
+gurkha_vqd-1100-eco2,timed_endpoints,76861
+gurkha_vqd-1100-eco2,wire_length_um,397975
 gurkha_vqd-1100-spare,bench_conflict_free_wpc,32
 gurkha_vqd-1100-spare,bench_latency_cycles,17
 gurkha_vqd-1100-spare,bench_partial_wpc,16
@@ -75,6 +94,25 @@ gurkha_vqd-eco1,setup_slack_ns,0.017731
 gurkha_vqd-eco1,synth_cells,48060
 gurkha_vqd-eco1,timed_endpoints,76069
 gurkha_vqd-eco1,wire_length_um,383522
+gurkha_vqd-eco2,bench_conflict_free_wpc,32
+gurkha_vqd-eco2,bench_latency_cycles,17
+gurkha_vqd-eco2,bench_partial_wpc,16
+gurkha_vqd-eco2,bench_sustained_wpc,26.14
+gurkha_vqd-eco2,bench_window_end_ns,15091
+gurkha_vqd-eco2,bench_window_start_ns,13211
+gurkha_vqd-eco2,cell_area_um2,9652.46
+gurkha_vqd-eco2,core_area_um2,25975.8
+gurkha_vqd-eco2,die_area_um2,26689.5
+gurkha_vqd-eco2,excepted_endpoints,18
+gurkha_vqd-eco2,exceptions,6
+gurkha_vqd-eco2,hold_slack_ns,0.014498
+gurkha_vqd-eco2,max_delays_ns,6
+gurkha_vqd-eco2,period_ns,1
+gurkha_vqd-eco2,power_mw,81.1662
+gurkha_vqd-eco2,setup_slack_ns,0.017131
+gurkha_vqd-eco2,synth_cells,48132
+gurkha_vqd-eco2,timed_endpoints,76825
+gurkha_vqd-eco2,wire_length_um,385985
 gurkha_vqd-gates,bench_conflict_free_wpc,32
 gurkha_vqd-gates,bench_latency_cycles,17
 gurkha_vqd-gates,bench_partial_wpc,16
