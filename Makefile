@@ -32,7 +32,8 @@ FORCE:
 .PHONY: all ci signoff signoff-ci synth floorplan place equivalence early check-floorplan cts route final views clean
 all: place equivalence early check-floorplan final eco eco-equivalence gates gates-equivalence gates-early \
     gates-check-floorplan grade grade-equivalence grade-early grade-check-floorplan spare spare-equivalence spare-early \
-    spare-check-floorplan spare-grade spare-grade-equivalence spare-grade-check-floorplan views
+    spare-check-floorplan spare-grade spare-grade-equivalence spare-grade-check-floorplan eco2 eco2-grade \
+    eco2-equivalence eco2-grade-equivalence views
 
 # SYNTHESIS
 NETLIST := $(BUILD)/synth/gurkha_vqd.v
