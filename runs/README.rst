@@ -17,7 +17,8 @@ each configuration, as ``signoff run --record`` wrote them: rc-1 for release
 whose figures rc3-1 wrote again unchanged, g1100-3 for the 1.1 GHz
 grade (``gurkha_vqd-1100``), and spare-3 and spare1100-3 for release 3.1's
 parts (``gurkha_vqd-spare``, ``gurkha_vqd-1100-spare``), which replaced
-spare-2's and spare1100-2's.
+spare-2's and spare1100-2's, and eco2-1 and eco2_1100-1 for release 3.2's
+parts (``gurkha_vqd-eco2``, ``gurkha_vqd-1100-eco2``).
 
 .. list-table::
    :header-rows: 1
@@ -473,6 +474,29 @@ spare-2's and spare1100-2's.
      - not read
      - not read
      - `clock-latency.rst`_
+   * - eco2-1
+     - cef978e
+     - release 3.2's 1.0 GHz part: the reset hold and ID revision in spare
+       cells on spare-3's routed layout, metal only; whole sign-off with
+       the record (71f1712)
+     - 17.1
+     - 0.0
+     - 14.5
+     - not read
+     - 0
+     - 9652.5
+     - `release-3.2.rst`_
+   * - eco2_1100-1
+     - cef978e
+     - release 3.2's grade, the same change on spare1100-3; whole sign-off
+       with the record (71f1712)
+     - 8.2
+     - 0.0
+     - 13.9
+     - not read
+     - 0
+     - 9823.1
+     - `release-3.2.rst`_
 
 .. _placement-timing.rst: placement-timing.rst
 .. _power-grid.rst: power-grid.rst
@@ -489,3 +513,4 @@ spare-2's and spare1100-2's.
 .. _release-3.0.rst: release-3.0.rst
 .. _release-3.1.rst: release-3.1.rst
 .. _clock-latency.rst: clock-latency.rst
+.. _release-3.2.rst: release-3.2.rst
