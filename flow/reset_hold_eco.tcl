@@ -316,47 +316,20 @@ foreach {domain sync_name register_name} $domains {
     set next1   [spare_net eco2_${domain}_hold_next1]
     set next2   [spare_net eco2_${domain}_hold_next2]
 
-    set gate [spare $cluster nand30]
-    wire $gate A $q0
-    wire $gate B $q1
-    wire $gate C $q2
-    wire $gate Y $hold
-
-    set gate [spare $cluster or20]
-    wire $gate A $seen
-    wire $gate B $hold
-    wire $gate Y $early
-
-    set gate [spare $cluster xor20]
-    wire $gate A $q0
-    wire $gate B $q1
-    wire $gate Y $next1
-
-    set gate [spare $cluster nor20]
-    wire $gate A $q0
-    wire $gate B $q1
-    wire $gate Y $carry
-
-    set gate [spare $cluster xnor20]
-    wire $gate A $q2
-    wire $gate B $carry
-    wire $gate Y $next2
-
-    set gate [spare $cluster nand20]
-    wire $gate A $q1
-    wire $gate B $q2
-    wire $gate Y $upper
-
-    set gate [spare $cluster ao210]
-    wire $gate A1 $seen
-    wire $gate A2 $register_n
-    wire $gate B $upper
-    wire $gate Y $start
-
-    set gate [spare $cluster and20]
-    wire $gate A $q0
-    wire $gate B $start
-    wire $gate Y $next0
+    # Spare, then its pins and nets
+    set netlist [list \
+        nand30 [list A $q0 B $q1 C $q2 Y $hold] \
+        or20   [list A $seen B $hold Y $early] \
+        xor20  [list A $q0 B $q1 Y $next1] \
+        nor20  [list A $q0 B $q1 Y $carry] \
+        xnor20 [list A $q2 B $carry Y $next2] \
+        nand20 [list A $q1 B $q2 Y $upper] \
+        ao210  [list A1 $seen A2 $register_n B $upper Y $start] \
+        and20  [list A $q0 B $start Y $next0]]
+    foreach {function pins} $netlist {
+        set gate [spare $cluster $function]
+        foreach {pin net} $pins { wire $gate $pin $net }
+    }
 
     foreach bit {0 1 2} {
         wire [spare $cluster flop$bit] D [set next$bit]
@@ -390,14 +363,10 @@ set data0 [pin_net $read0 D]
 set data1 [pin_net $read1 D]
 set id_bit0 [spare_net eco2_id_read_bit0]
 set id_bit1 [spare_net eco2_id_read_bit1]
-set gate [spare $id_cluster and20]
-wire $gate A $data0
-wire $gate B $id_select_n
-wire $gate Y $id_bit0
-set gate [spare $id_cluster or20]
-wire $gate A $data1
-wire $gate B $id_select
-wire $gate Y $id_bit1
+foreach {function pins} [list and20 [list A $data0 B $id_select_n Y $id_bit0] or20 [list A $data1 B $id_select Y $id_bit1]] {
+    set gate [spare $id_cluster $function]
+    foreach {pin net} $pins { wire $gate $pin $net }
+}
 wire $read0 D $id_bit0
 wire $read1 D $id_bit1
 
