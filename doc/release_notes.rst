@@ -63,7 +63,8 @@ parts' figures beside release 3.1's.
      - flow variants ``eco2`` and ``eco2_1100``, the stage
        ``flow/reset_hold_eco.tcl`` on release 3.1's final databases
    * - Sign-off runs
-     - eco2-1 and eco2_1100-1, with ``--record``
+     - eco2-1 and eco2_1100-1, with ``--record`` (recorded in 71f1712),
+       and eco2-2 and eco2_1100-2 with ``--release``
    * - Release run
      - not yet made
    * - Configurations

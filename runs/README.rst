@@ -497,6 +497,28 @@ parts (``gurkha_vqd-eco2``, ``gurkha_vqd-1100-eco2``).
      - 0
      - 9823.1
      - `release-3.2.rst`_
+   * - eco2-2
+     - 1b0cff9
+     - eco2-1's layout and configuration with ``--release``: SIGNOFF PASS,
+       31 checks, record 21 of 21
+     - 17.1
+     - 0.0
+     - 14.5
+     - not read
+     - 0
+     - 9652.5
+     - `release-3.2.rst`_
+   * - eco2_1100-2
+     - 1b0cff9
+     - eco2_1100-1's layout and configuration with ``--release``: SIGNOFF
+       PASS, 31 checks, record 21 of 21
+     - 8.2
+     - 0.0
+     - 13.9
+     - not read
+     - 0
+     - 9823.1
+     - `release-3.2.rst`_
 
 .. _placement-timing.rst: placement-timing.rst
 .. _power-grid.rst: power-grid.rst

@@ -415,6 +415,17 @@ rebuilt, levels and record not applicable):
      - \-
      - 0, 0, 0, 0; 43
 
+Runs eco2-2 and eco2_1100-2 are the same configurations with ``--release``
+on the same layouts at commit 1b0cff9, after the record: SIGNOFF PASS with
+31 checks passed each, the record's 21 figures equal, the three faults
+caught and nothing open.
+
+::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS gurkha_vqd-eco2: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS gurkha_vqd-1100-eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
 The grade's worst setup path is still the one-wire input from ``cfg_rst_n``
 into its synchronizer, whose slack is the port budget against its reference
 register's clock. That register's clock and the input wire each arrive
