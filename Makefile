@@ -678,7 +678,8 @@ LAYOUT_ECO2_GRADE   = $(LAYOUT) DESIGN_CONFIG=$(CURDIR)/flow/spare_1100.mk FLOW_
 # $(call eco2_layout,name,results,logs,reports,base results,layout command variable,environment)
 define eco2_layout
 $$(STAMPS)/$(1)-layout: FORCE $(5)/6_final.gds
-	$$(call stamp,$$@,$(5)/6_final.odb $(5)/6_final.sdc $(5)/6_final.v flow/reset_hold_eco.tcl scripts/eco2_plan.py)
+	$$(call stamp,$$@,$(5)/6_final.odb $(5)/6_final.sdc $(5)/6_final.v flow/reset_hold_eco.tcl flow/corner_libraries.tcl \
+	    scripts/eco2_plan.py)
 
 $(2)/6_1_fill.odb: $$(STAMPS)/$(1)-layout
 	@mkdir -p $(2) $(3) $(4)
