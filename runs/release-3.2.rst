@@ -16,7 +16,9 @@ the own checks.
 
 The final layouts are those of commit cef978e's flow: flow variants ``eco2``
 (final DEF sha256 5582d2ac...) and ``eco2_1100`` (1864b0f6...), on release
-3.1's spare-3 and spare1100-3 (f1558b57... and 2ade43bb...).
+3.1's spare-3 and spare1100-3 (f1558b57... and 2ade43bb...). The stage's
+later clean-ups (commits 5162e58 and 9133881, a table of the cluster's gates
+and one shared library file) rebuilt the same two DEFs.
 
 Bench, failing tests and mutants
 --------------------------------
