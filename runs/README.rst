@@ -519,6 +519,28 @@ parts (``gurkha_vqd-eco2``, ``gurkha_vqd-1100-eco2``).
      - 0
      - 9823.1
      - `release-3.2.rst`_
+   * - spare-4
+     - 9133881
+     - release 3.1's 1.0 GHz part again, ``signoff run --release`` on the
+       layout as make rebuilds it: SIGNOFF PASS, 31 checks, record 21 of 21
+     - 17.1
+     - 0.0
+     - 14.5
+     - not read
+     - 0
+     - 9652.5
+     - `release-3.2.rst`_
+   * - spare1100-4
+     - 9133881
+     - release 3.1's grade again, as spare-4: SIGNOFF PASS, 31 checks,
+       record 21 of 21
+     - 9.5
+     - 0.0
+     - 13.4
+     - not read
+     - 0
+     - 9823.1
+     - `release-3.2.rst`_
 
 .. _placement-timing.rst: placement-timing.rst
 .. _power-grid.rst: power-grid.rst

@@ -606,10 +606,13 @@ What was not run
 - The release run of release 3.2, one ``make signoff
   SIGNOFF_OPTIONS=--release`` from an empty build on a clean clone of the
   release commit, has not been made.
-- ``make signoff-3.1``, ``make views-3.1`` and the sign-off targets of
-  releases 1.0 to 3.0 were not run again after ``make signoff`` and ``make
-  views`` moved to release 3.2 (release 3.1's part views no longer draw
-  ECO 1's picture).
+- Release 3.1's configurations ran again with ``--release`` on its
+  layouts as make rebuilds them (runs spare-4 and spare1100-4, commit
+  9133881): SIGNOFF PASS with 31 checks each and the record's 21 figures
+  equal. The whole target ``make signoff-3.1`` (its views and own checks as
+  well), ``make views-3.1`` and the sign-off targets of releases 1.0 to 3.0
+  were not run after ``make signoff`` and ``make views`` moved to release
+  3.2 (release 3.1's part views no longer draw ECO 1's picture).
 - The hold's count-0 start states after a scan test, and short resets
   from every start state, rest on scratch sweeps, not committed checks. The
   bench drives no reset during a sign load, no short reset during a
