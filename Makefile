@@ -1307,8 +1307,11 @@ endif
 # unknown: each domain from all 64 start states of its count, registered
 # reset and synchronizer through one reset of the minimum length, which
 # must end at release 3.1's edge with the count at 0; pulses of 1 to 12
-# cycles from idle, which must apply 8 or their length; and 280 pairs of
-# pulses, judged cycle by cycle by the rule at the ports.
+# cycles from idle, which must apply 8 or their length; 280 pairs of
+# pulses, judged cycle by cycle by the rule at the ports; and all 64 start
+# states again with the port high, as power-up or the end of a scan test
+# leaves them, which must be out of reset within the minimum length, by
+# the 10th edge, and stay out.
 .PHONY: check-reset-hold
 RESET_HOLD      := $(CHECKS)/reset-hold
 RESET_HOLD_BASE := $(RESET_HOLD)/vqd_clkrst_base.sv
@@ -1421,7 +1424,8 @@ endif
 # RELEASE 3.2'S BAD INPUTS
 # The spare check with one used gate's input back on its tie, the
 # four-state reset with a map that names a spare flop for core_hold[2],
-# the scan hold case and the reset hold sweep on a netlist with
+# the scan hold case and the reset hold sweep (a minimum reset and the
+# port held high) on a netlist with
 # core_hold[0]'s D on its tie, and the sweep on RTL copies without the core
 # hold term and with cfg_hold[2] stuck at 0. check-cases runs them first on
 # a release 3.2 part.
@@ -1458,6 +1462,8 @@ check-hold-cases: $(CELL_MODELS) $(HOLD_MACROS) $(RESET_HOLD_BASE)
 	    $(CASES)/reset_hold_cfg_bit2.log,^reset hold: cfg pulse of 1 from idle: early reset 0 after edge 6)
 	@$(call expect_fail,$(call SIMULATE,$(CASES)/reset_hold_netlist.f,vqd_reset_hold_tb,),\
 	    $(CASES)/reset_hold_netlist.log,^reset hold: core from count 1. registered reset 0. synchronizer 00. minimum reset: leaves reset at edge 41)
+	@grep -m1 '^reset hold: core with the port high from count 1. registered reset 0. synchronizer 00: registered reset high at 40 edges' $(CASES)/reset_hold_netlist.log \
+	    || { echo "FAIL check cases: the sweep with the port high passed the netlist with core_hold[0]'s D on its tie"; exit 1; }
 	@echo "PASS hold cases: the spare, four-state reset, scan hold and reset hold checks each failed on their bad inputs"
 endif
 

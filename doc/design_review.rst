@@ -434,9 +434,10 @@ named below passed on the patched RTL in ``make signoff-eco2-ci`` and in
        domains are reset after a scan test.
      - ``make check-scan`` on both release 3.2 parts, whose extra shifts
        leave each hold mid-count (core 1 and cfg 6, then core 4 and cfg 1)
-       before ``scan_en`` falls; the count-0 states by the sweep only
-     - passes on both parts; the count-0 states are not in a committed
-       check
+       before ``scan_en`` falls; ``make check-reset-hold``, whose sweep
+       with the port high starts each domain from all 64 states
+     - passes on both parts; the sweep finds at most 8 cycles (4 start
+       states a domain) and every state out of reset by the 10th edge
    * - H5
      - A short reset that starts while a leftover count from a scan shift
        still runs is not held. The shift leaves the core count at 6 with the

@@ -1061,7 +1061,8 @@ domain's flops at the first falling edge of core_clk at which its
 synchronizer, registered reset and count are known, which must come before
 its reset port rises. A two-valued sweep, on the RTL and on the final
 netlist, shows the hold idle after one reset of the minimum length from
-every start state.
+every start state, and, with the port held high from every start state,
+the domain out of reset within the minimum length, by the 10th edge.
 
 ID revision
 ~~~~~~~~~~~

@@ -546,7 +546,21 @@ A sweep in a scratch copy, with the ports held high from every start
 state, found that a count of 0 with a shifted 0 in the synchronizer holds
 the domain for the full 8 cycles (4 of 64 start states a domain). The
 specification first gave 7 cycles as the bound; it now gives the minimum
-length. That sweep is not a committed check.
+length. ``make check-reset-hold`` now runs that sweep as well: each domain
+from all 64 start states with the port high must have its registered
+reset high for at most 8 edges, be out of reset by the 10th edge and stay
+out with the count at 0. Run on the RTL and on both final netlists (the
+layouts above, in the build of the commit that added it), it passed with
+the registered reset high for at most 8 edges (4 start states a domain)
+and out by edge 10 in both domains of both parts. On the bad input of
+``make check-cases`` (the netlist with ``core_hold[0]``'s D on its tie) it
+fails from count 1 with the registered reset high for all 40 edges
+watched.
+
+::
+
+    reset hold: core with the port high, 64 start states: registered reset high at most 8 edges (4 states hold 8), out of reset by edge 10 (bound 8 edges, by edge 10), 0 faults
+    reset hold: cfg with the port high, 64 start states: registered reset high at most 8 edges (4 states hold 8), out of reset by edge 10 (bound 8 edges, by edge 10), 0 faults
 
 Views
 -----
@@ -613,8 +627,8 @@ What was not run
   well), ``make views-3.1`` and the sign-off targets of releases 1.0 to 3.0
   were not run after ``make signoff`` and ``make views`` moved to release
   3.2 (release 3.1's part views no longer draw ECO 1's picture).
-- The hold's count-0 start states after a scan test, and short resets
-  from every start state, rest on scratch sweeps, not committed checks. The
+- Short resets from every start state rest on a scratch sweep, not a
+  committed check; the committed sweep starts short pulses from idle. The
   bench drives no reset during a sign load, no short reset during a
   codebook load and no cfg pulse shorter than a cfg_clk cycle.
 - The new path of the 1.0 GHz part misses the grade's 909 ps; that part is

@@ -6,7 +6,7 @@ module vqd_reset_hold_tb;
 
   localparam int MINIMUM = 8;    // cycles of the domain's clock
   localparam int WATCH   = 40;   // domain edges recorded in each trial
-  localparam int SHOWN   = 12;   // faults printed in full
+  localparam int SHOWN   = 12;   // faults printed in full in each part of the sweep
 
   logic core_clk   = 1'b0;
   logic core_rst_n = 1'b1;
@@ -252,11 +252,13 @@ module vqd_reset_hold_tb;
 
   sample_t record [WATCH + 1];
   int      faults = 0;
+  int      shown  = 0;
 
   task automatic note(input string text);
-    if (faults < SHOWN) begin
+    if (shown < SHOWN) begin
       $display("reset hold: %s", text);
     end
+    shown++;
     faults++;
   endtask
 
@@ -355,6 +357,9 @@ module vqd_reset_hold_tb;
     int leave_edges [2][$];
     int twice [2];
     int earlier;
+    int most_held;
+    int most_out;
+    int full_hold;
     repeat (4) @(posedge core_clk);
     for (int domain = 0; domain < 2; domain++) begin
       deposit(domain, 0, 1'b0, 2'b11);
@@ -366,6 +371,7 @@ module vqd_reset_hold_tb;
 
       // Every start state, then one reset of the minimum length.
       earlier = faults;
+      shown   = 0;
       for (int count = 0; count < 8; count++) begin
         for (int registered = 0; registered < 2; registered++) begin
           for (int stage = 0; stage < 4; stage++) begin
@@ -396,6 +402,7 @@ module vqd_reset_hold_tb;
       lengths.delete();
       base_lengths.delete();
       earlier = faults;
+      shown   = 0;
       for (int length = 1; length <= 12; length++) begin
         string label;
         label = $sformatf("%s pulse of %0d from idle", name, length);
@@ -424,6 +431,7 @@ module vqd_reset_hold_tb;
       // Two pulses, the second within the hold, at its end or after it.
       twice[domain] = 0;
       earlier = faults;
+      shown   = 0;
       for (int first_low = 1; first_low < MINIMUM; first_low++) begin
         for (int gap = 1; gap <= 10; gap++) begin
           for (int second_low = 1; second_low <= 4; second_low++) begin
@@ -435,13 +443,55 @@ module vqd_reset_hold_tb;
       end
       $display("reset hold: %s, %0d pairs of pulses (first 1 to 7 cycles, gap 1 to 10, second 1 to 4) against the rule, %0d faults",
                name, twice[domain], faults - earlier);
+
+      // Every start state with the port high throughout, as power-up or the
+      // end of a scan test can leave the domain: the specification bounds
+      // the reset that follows at the minimum length, over by edge
+      // MINIMUM + 2, with the count, early and registered reset at 0 from
+      // then on.
+      earlier   = faults;
+      shown     = 0;
+      most_held = 0;
+      most_out  = 0;
+      full_hold = 0;
+      for (int count = 0; count < 8; count++) begin
+        for (int registered = 0; registered < 2; registered++) begin
+          for (int stage = 0; stage < 4; stage++) begin
+            string label;
+            int    held;
+            int    out;
+            label = $sformatf("%s with the port high from count %0d, registered reset %0d, synchronizer %b", name, count,
+                              registered, 2'(stage));
+            pulse_trial(domain, count, registered[0], 2'(stage), 0, 0, 0);
+            held = high_edges(1'b0);
+            out  = last_high(1'b0) + 1;
+            if (held > most_held) most_held = held;
+            if (out > most_out) most_out = out;
+            if (held == MINIMUM) full_hold++;
+            if (held > MINIMUM || out > MINIMUM + 2) begin
+              note($sformatf("%s: registered reset high at %0d edges, last after edge %0d; the bound is %0d edges, over by edge %0d",
+                             label, held, out - 1, MINIMUM, MINIMUM + 2));
+              continue;
+            end
+            for (int n = out; n <= WATCH; n++) begin
+              if (record[n].count !== 3'd0 || record[n].early !== 1'b0 || record[n].registered !== 1'b0) begin
+                note($sformatf("%s: count %0d, early reset %b, registered reset %b after edge %0d, past the end at %0d", label,
+                               record[n].count, record[n].early, record[n].registered, n, out));
+                break;
+              end
+            end
+          end
+        end
+      end
+      $display("reset hold: %s with the port high, 64 start states: registered reset high at most %0d edges (%0d states hold %0d), out of reset by edge %0d (bound %0d edges, by edge %0d), %0d faults",
+               name, most_held, full_hold, MINIMUM, most_out, MINIMUM, MINIMUM + 2, faults - earlier);
     end
 
     if (faults) begin
       $error("FAIL reset hold: %s, %0d faults", source, faults);
     end else begin
-      $display("PASS reset hold: %s, both domains, 64 start states each leave a minimum reset at release 3.1's edge with the count at 0, pulses of 1 to 12 cycles and %0d pairs follow the rule",
-               source, twice[0] + twice[1]);
+      $display("PASS reset hold: %s, both domains, 64 start states each leave a minimum reset at release 3.1's edge with the count at 0, pulses of 1 to 12 cycles and %0d pairs follow the rule, and with the port high every start state is out of reset within the minimum length, by edge %0d",
+               source, twice[0] + twice[1], MINIMUM + 2);
     end
     $finish;
   end
