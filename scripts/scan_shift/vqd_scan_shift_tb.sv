@@ -136,7 +136,10 @@ module vqd_scan_shift_tb;
   // cfg count at the given values, every other bit random. scan_en then
   // falls with both reset ports high. From a count c of 1 to 6 the domain's
   // registered reset must be high after exactly 8 - c edges of its own
-  // clock and low from then on. The specification bounds that hold at 7.
+  // clock and low from then on, so at most 7 edges from a count other than
+  // 0. The specification's bound over every start state, count 0 with a 0
+  // in the synchronizer among them, is the minimum length of 8 edges,
+  // which the reset hold sweep checks with the port high.
   localparam int HOLD_BOUND = 7;
   localparam int HOLD_WATCH = 24;   // edges of each domain's clock
 
