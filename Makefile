@@ -1231,6 +1231,41 @@ $(CHECKS)/power-%.log: $(CHECKS)/gate/%.vcd scripts/power.tcl
 power-estimate: $(foreach run,$(POWER_RUNS),$(CHECKS)/power-$(run).log)
 	python3 scripts/power_ratio.py $^
 
+# SHIFT POWER
+# A figure, not a check with a limit: the scan shift check's random
+# patterns on the netlist, dumped over 60 shift cycles at the 5 ns shift
+# period once every flop holds a random bit, and their power at the typical
+# corner with the layout's parasitics. The spare flops and gates are groups
+# of their own. It fails where the dump does not annotate the design.
+SHIFT_POWER := $(CHECKS)/shift-power
+# $(call shift_window_ns,edges past the longest chain)
+shift_window_ns = $$(awk 'NR <= 16 && $$2 > longest { longest = $$2 } END { print 5 * (longest + $(1)) }' $(CHECKS)/scan/chains.txt)
+
+$(SHIFT_POWER)/shift.vcd: $(CHECKS)/scan/chains.txt $(NETLIST_MODELS) $(HOLD_MACROS) scripts/scan_shift/vqd_scan_shift_tb.sv \
+    scripts/scan_shift/vqd_shift_power_dump.sv
+	$(NEED_SIMULATOR)
+	@mkdir -p $(@D)
+	$(call file_list,$(SHIFT_POWER)/files.f,$(NETLIST_MODELS) $(HOLD_MACROS) scripts/scan_shift/vqd_scan_shift_tb.sv \
+	    scripts/scan_shift/vqd_shift_power_dump.sv)
+	$(call SIMULATE,$(SHIFT_POWER)/files.f,vqd_shift_power_dump,+chains=$< +dump_from_ns=$(call shift_window_ns,2) \
+	    +dump_to_ns=$(call shift_window_ns,62) +dump_file=$@) > $(SHIFT_POWER)/dump.log 2>&1 \
+	    || { grep -v '^MACRO\|^SHIFT\|ifnone' $(SHIFT_POWER)/dump.log | tail -20; exit 1; }
+	grep '^shift power dump' $(SHIFT_POWER)/dump.log
+
+.PHONY: shift-power
+shift-power: $(SHIFT_POWER)/shift.vcd scripts/power.tcl
+	$(call LAYOUT_SCRIPT,scripts/power.tcl,LIBERTY="$(TYPICAL_LIBS)" DATABASE=$(CHECK_DB) SDC=constraints/shift.sdc \
+	    SPEF=$(CHECK_SPEF) VCD=$< SCOPE=vqd_shift_power_dump/bench/dut) > $(SHIFT_POWER)/power.log 2>&1 \
+	    || { tail -5 $(SHIFT_POWER)/power.log; exit 1; }
+	sed -n '/^group /,$$p' $(SHIFT_POWER)/power.log
+
+# Its bad input: the same dump read at the harness's scope, one level above
+# the slice, which annotates no pin of the design.
+.PHONY: shift-power-case
+shift-power-case: $(SHIFT_POWER)/shift.vcd scripts/power.tcl
+	@$(call expect_fail,$(call LAYOUT_SCRIPT,scripts/power.tcl,LIBERTY="$(TYPICAL_LIBS)" DATABASE=$(CHECK_DB) \
+	    SDC=constraints/shift.sdc SPEF=$(CHECK_SPEF) VCD=$< SCOPE=vqd_shift_power_dump/bench),$(SHIFT_POWER)/wrong_scope.log,^FAIL power)
+
 # HOLD FLOPS
 # Release 3.2's reset hold counts in six spare flops, which have no reset.
 # The stage's map names them, and the netlist simulations reach them

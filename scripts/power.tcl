@@ -31,10 +31,12 @@ foreach inst [get_cells *] {
     set group [lindex [split $name .] 0]
     if {![string match "u_*" $group]} {
         switch -glob -- $name {
-            clkbuf* { set group "clock tree" }
-            hold*   { set group "hold buffers" }
-            _*      { set group "unnamed logic" }
-            default { set group "other buffers" }
+            clkbuf*            { set group "clock tree" }
+            hold*              { set group "hold buffers" }
+            spare_c*_flop*     { set group "spare flops" }
+            spare_c*           { set group "spare gates" }
+            _*                 { set group "unnamed logic" }
+            default            { set group "other buffers" }
         }
     }
     set kind [expr {[string match "fake*" [get_property $inst ref_name]] ? "macro" : "cells"}]
