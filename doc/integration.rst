@@ -244,6 +244,10 @@ Since release 1.1 every macro enable is held low while ``scan_en`` is high,
 so scan shift leaves the memories as they were. The capture cycles run with
 ``scan_en`` low and can write any macro, so after a scan test both domains
 must be reset and the codebooks and sign words of both sets loaded again.
+Shift with random fill at 200 MHz takes about 20 mW a slice at TT (release
+3.2: 19.95 mW in the 1.0 GHz part and 20.21 mW in the grade, 9.09 mW of it
+in the macros, none of them enabled, and 0.09 mW in the spare flops; ``make
+shift-power``), so 0.32 W for 16 slices shifting together.
 
 Software sequence
 -----------------

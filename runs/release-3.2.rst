@@ -614,6 +614,48 @@ ran on the machine. The release 3.2 lane (``signoff-eco2-ci``,
     === total: 639 s, 6 lanes of 21 threads in all
     16 passed, 0 failed
 
+Shift power
+-----------
+
+``make shift-power PART=1000-eco2`` and ``PART=1100-eco2`` (commit a7d2309,
+after the release commit, on the same two layouts) dump the scan shift
+check's random patterns on the final netlist over 60 shift cycles at the
+5 ns shift period, from the second edge after the longest chain is full,
+and take their power at TT with the layout's parasitics; every pin of the
+design is annotated from the dump. Random fill toggles each flop at about
+half its shift edges, so this is an upper figure for shift, not a test
+program's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift at 200 MHz, TT
+     - 1.0 GHz part
+     - Grade
+   * - Total
+     - 19.95 mW
+     - 20.21 mW
+   * - Macros (none enabled)
+     - 9.09 mW
+     - 9.09 mW
+   * - Cells
+     - 10.86 mW
+     - 11.12 mW
+   * - Clock tree
+     - 1.64 mW
+     - 1.66 mW
+   * - Spare flops (232 and 244, in the chains)
+     - 0.090 mW
+     - 0.094 mW
+   * - Spare gates
+     - 0.001 mW
+     - 0.002 mW
+
+The spare flops take 0.8% of the cells' shift power. ``make
+shift-power-case`` reads the same dump one scope above the slice, where it
+annotates no pin, and the run fails (``FAIL power: the activity annotation
+report could not be read``).
+
 What was not run
 ----------------
 
@@ -633,5 +675,5 @@ What was not run
   codebook load and no cfg pulse shorter than a cfg_clk cycle.
 - The new path of the 1.0 GHz part misses the grade's 909 ps; that part is
   held to its own 1,000 ps.
-- The spare flops' shift power, an antenna check and device-level LVS
-  (the kit has neither) were not run, as in release 3.1.
+- An antenna check and device-level LVS (the kit has neither) were not
+  run, as in release 3.1.
