@@ -1,6 +1,4 @@
-// Shift power harness: runs the scan shift check on the netlist and writes
-// the slice's activity in a window of shift cycles to a VCD, then ends the
-// run. The window is given in ns from the start of the shift.
+// Shift power harness: the scan shift check's activity in a window of shift cycles, written to a VCD.
 module vqd_shift_power_dump;
 
   timeunit 1ns;
