@@ -972,17 +972,19 @@ model:
 # PROOF
 # k-induction on control and the memory test with the datapath left free:
 # no load is pending while the test holds the macros. The covers run with the
-# interface's rules for cfg_phase and scan_en. The job names its files from
-# formal/, and reads the changed copies of vqd_ctrl.sv from build/formal/copies.
+# interface's rules for cfg_phase and scan_en. The job reads release 3.2's
+# RTL from the patched copy in build/eco2/src, names its files from formal/,
+# and reads the changed copies of vqd_ctrl.sv from build/formal/copies.
 .PHONY: prove prove-cases prove-mutant
 
-SBY   ?= sby
-PROOF := $(BUILD)/formal
+SBY       ?= sby
+PROOF     := $(BUILD)/formal
+PROOF_RTL := $(ECO2_SRC)/rtl
 
 # $(call proof_task,task): one task of the job in its own folder, log beside it
 proof_task = (cd formal && $(SBY) -f -d $(CURDIR)/$(PROOF)/$(1) test_exclusion.sby $(1) > $(CURDIR)/$(PROOF)/$(1).log 2>&1)
 
-prove:
+prove: $(ECO2_DESIGN)
 	@mkdir -p $(PROOF)
 	$(call proof_task,prove) || { grep 'failed assertion\|DONE\|ERROR' $(PROOF)/prove.log; echo "FAIL proof: see $(PROOF)/prove"; exit 1; }
 	$(call proof_task,cover) || { grep 'nreached\|DONE\|ERROR' $(PROOF)/cover.log; echo "FAIL proof covers: see $(PROOF)/cover"; exit 1; }
@@ -991,10 +993,10 @@ prove:
 
 # A copy that accepts codebook loads during the test must give a
 # counterexample to one of the two properties.
-prove-cases:
+prove-cases: $(ECO2_DESIGN)
 	@mkdir -p $(PROOF)/copies/refuse
-	sed 's/^\(  assign refuse_codebook = \)bist_busy | /\1/' rtl/vqd_ctrl.sv > $(PROOF)/copies/refuse/vqd_ctrl.sv
-	@! cmp -s rtl/vqd_ctrl.sv $(PROOF)/copies/refuse/vqd_ctrl.sv || { echo "FAIL proof cases: the refuse edit no longer applies"; exit 1; }
+	sed 's/^\(  assign refuse_codebook = \)bist_busy | /\1/' $(PROOF_RTL)/vqd_ctrl.sv > $(PROOF)/copies/refuse/vqd_ctrl.sv
+	@! cmp -s $(PROOF_RTL)/vqd_ctrl.sv $(PROOF)/copies/refuse/vqd_ctrl.sv || { echo "FAIL proof cases: the refuse edit no longer applies"; exit 1; }
 	@if $(call proof_task,refuse); then echo "FAIL proof cases: the refuse copy passed, see $(PROOF)/refuse"; exit 1; fi
 	@grep -q 'DONE (FAIL, rc=2)' $(PROOF)/refuse.log || { tail -3 $(PROOF)/refuse.log; echo "FAIL proof cases: the refuse copy did not finish with a counterexample"; exit 1; }
 	@grep -m1 'failed assertion vqd_test_exclusion.\(drain_ends_without_load\|no_load_while_test_owns\)' $(PROOF)/refuse.log | sed 's/.*summary: *//'
@@ -1002,10 +1004,10 @@ prove-cases:
 
 # The surviving mutant of pipe_empty, held to the same two properties. It
 # passes only if the proof shows the mutant harmless.
-prove-mutant:
+prove-mutant: $(ECO2_DESIGN)
 	@mkdir -p $(PROOF)/copies/mutant
-	sed "372s/~loading;/1'b1;/" rtl/vqd_ctrl.sv > $(PROOF)/copies/mutant/vqd_ctrl.sv
-	@! cmp -s rtl/vqd_ctrl.sv $(PROOF)/copies/mutant/vqd_ctrl.sv || { echo "FAIL proof mutant: the mutant edit no longer applies"; exit 1; }
+	sed "372s/~loading;/1'b1;/" $(PROOF_RTL)/vqd_ctrl.sv > $(PROOF)/copies/mutant/vqd_ctrl.sv
+	@! cmp -s $(PROOF_RTL)/vqd_ctrl.sv $(PROOF)/copies/mutant/vqd_ctrl.sv || { echo "FAIL proof mutant: the mutant edit no longer applies"; exit 1; }
 	@if $(call proof_task,mutant); then echo "PASS proof mutant: both properties hold with the mutant"; \
 	else grep 'failed assertion\|DONE\|ERROR' $(PROOF)/mutant.log | sed 's/.*\] //'; echo "FAIL proof mutant: not shown harmless, see $(PROOF)/mutant"; exit 1; fi
 

@@ -196,6 +196,7 @@ module vqd_test_exclusion (
   // FIFO macros take no loads and are left out.
   vqd_codebook_ram u_bank (
     .clk       (root_clk[1]),
+    .scan_en   (scan_en),
     .ce        (bank_ce),
     .we        (bank_we),
     .addr      (bank_addr),
@@ -211,6 +212,7 @@ module vqd_test_exclusion (
 
   vqd_sign_ram u_sign (
     .clk       (root_clk[4]),
+    .scan_en   (scan_en),
     .ce        (sign_ce),
     .we        (sign_we),
     .addr      (sign_addr),
