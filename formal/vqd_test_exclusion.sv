@@ -246,18 +246,23 @@ module vqd_test_exclusion (
 `endif
 
   // CORE RESET LENGTH
-  // A core reset holds core_rst_n low for at least 8 core_clk cycles. We
-  // assume only two sampled low edges in a row. With a single one, the
-  // sign and codebook wrappers can keep the test select of a test cut by
-  // the reset while their root gates stay shut.
-  logic [1:0] core_rst_n_past = 2'b11;  // last two sampled values, latest in bit 0
+  // Only the first core reset is assumed to hold core_rst_n low for its
+  // minimum length, 8 sampled edges. The hold's count starts at any value
+  // and may not stretch a shorter first reset. Every later reset is free,
+  // down to a single sampled edge, which the hold stretches to 8 cycles.
+  // Releases 1.0 to 3.1 needed two sampled edges for every reset: with one,
+  // the sign and codebook wrappers could keep the test select of a test cut
+  // by the reset while their root gates stayed shut.
+  logic [3:0] first_reset_edges = 4'd0;  // low samples of the first core reset, up to 8
 
   always_ff @(posedge core_clk) begin
-    core_rst_n_past <= {core_rst_n_past[0], core_rst_n};
+    if (!core_rst_n && (first_reset_edges != 4'd8)) begin
+      first_reset_edges <= first_reset_edges + 4'd1;
+    end
   end
 
   always_comb begin
-    if (core_rst_n_past == 2'b10) begin
+    if ((first_reset_edges != 4'd0) && (first_reset_edges != 4'd8)) begin
       assume (!core_rst_n);
     end
   end
@@ -265,7 +270,8 @@ module vqd_test_exclusion (
   // RESET SEEN
   // The registers start at any value. The properties hold from the second
   // cycle of the first core reset on, which has cleared every register they
-  // read. Both resets stay free after that, within the length above. A cfg
+  // read. A reset that the start values alone raise before core_rst_n is
+  // first seen low does not count. Both resets stay free after that. A cfg
   // reset counts once it has met a cfg_clk edge.
   logic core_rst_q      = 1'b0;
   logic core_reset_seen = 1'b0;
@@ -273,7 +279,7 @@ module vqd_test_exclusion (
 
   always_ff @(posedge core_clk) begin
     core_rst_q <= core_rst;
-    if (core_rst && core_rst_q) begin
+    if (core_rst && core_rst_q && (first_reset_edges != 4'd0)) begin
       core_reset_seen <= 1'b1;
     end
     if (cfg_rst && (u_clkrst.phase_q || scan_en)) begin
@@ -345,6 +351,26 @@ module vqd_test_exclusion (
     end
   end
 
+  // Short core reset in a March test
+  // One low edge of core_rst_n while both wrappers hold the test select and
+  // no other reset is under way, then high until the cover's load.
+  logic       core_rst_n_q = 1'b1;
+  logic       core_quiet;
+  logic [1:0] short_reset  = 2'd0;  // 1 after the low edge, 2 while high again
+
+  assign core_quiet = !core_rst && !core_rst_early && (&u_clkrst.u_core_rst_sync.stage) && core_rst_n_q;
+
+  always_ff @(posedge core_clk) begin
+    core_rst_n_q <= core_rst_n;
+    if (short_reset == 2'd0) begin
+      if (clean_start && core_quiet && !core_rst_n && u_bank.test_sel && u_sign.test_sel) begin
+        short_reset <= 2'd1;
+      end
+    end else begin
+      short_reset <= core_rst_n ? 2'd2 : 2'd0;
+    end
+  end
+
   always_comb begin
     if (clean_start) begin
       cover_codebook_load:     cover (u_ctrl.loading & cl_valid);
@@ -353,6 +379,7 @@ module vqd_test_exclusion (
       cover_test_owns:         cover (u_bank.test_sel & u_sign.test_sel & u_bank.test_ce);
       cover_load_before_test:  cover (load_in_drain & u_bank.test_sel);
       cover_load_refused:      cover (u_ctrl.take & (u_ctrl.req_op == OP_CODEBOOK) & test_past_drain);
+      cover_short_reset_load:  cover ((short_reset == 2'd2) & !core_rst & u_ctrl.loading & cl_valid);
     end
   end
 
