@@ -973,8 +973,9 @@ model:
 # k-induction on control and the memory test with the datapath left free:
 # no load is pending while the test holds the macros. The covers run with the
 # interface's rules for cfg_phase and scan_en. The job reads release 3.2's
-# RTL from the patched copy in build/eco2/src, names its files from formal/,
-# and reads the changed copies of vqd_ctrl.sv from build/formal/copies.
+# RTL from the patched copy in build/eco2/src and names its files from
+# formal/. Its bad inputs are the changed copies of vqd_ctrl.sv in
+# build/formal/copies and release 3.1's vqd_clkrst.sv, which is rtl/'s.
 .PHONY: prove prove-cases prove-mutant
 
 SBY       ?= sby
@@ -992,15 +993,23 @@ prove: $(ECO2_DESIGN)
 	@echo "PASS proof: no load pending while the memory test holds the macros, $$(grep -c 'Reached cover' $(PROOF)/cover.log) covers reached"
 
 # A copy that accepts codebook loads during the test must give a
-# counterexample to one of the two properties.
+# counterexample to one of the two properties, and so must release 3.1's
+# reset logic, which applies a core reset seen at one edge for one cycle.
+# $(call proof_case,task,bad input): the task must end with such a counterexample
+define proof_case
+	@if $(call proof_task,$(1)); then echo "FAIL proof cases: $(2) passed, see $(PROOF)/$(1)"; exit 1; fi
+	@grep -q 'DONE (FAIL, rc=2)' $(PROOF)/$(1).log || { tail -3 $(PROOF)/$(1).log; echo "FAIL proof cases: $(2) did not finish with a counterexample"; exit 1; }
+	@grep -m1 'failed assertion vqd_test_exclusion.\(drain_ends_without_load\|no_load_while_test_owns\)' $(PROOF)/$(1).log | sed 's/.*summary: *//'
+endef
+
 prove-cases: $(ECO2_DESIGN)
 	@mkdir -p $(PROOF)/copies/refuse
 	sed 's/^\(  assign refuse_codebook = \)bist_busy | /\1/' $(PROOF_RTL)/vqd_ctrl.sv > $(PROOF)/copies/refuse/vqd_ctrl.sv
 	@! cmp -s $(PROOF_RTL)/vqd_ctrl.sv $(PROOF)/copies/refuse/vqd_ctrl.sv || { echo "FAIL proof cases: the refuse edit no longer applies"; exit 1; }
-	@if $(call proof_task,refuse); then echo "FAIL proof cases: the refuse copy passed, see $(PROOF)/refuse"; exit 1; fi
-	@grep -q 'DONE (FAIL, rc=2)' $(PROOF)/refuse.log || { tail -3 $(PROOF)/refuse.log; echo "FAIL proof cases: the refuse copy did not finish with a counterexample"; exit 1; }
-	@grep -m1 'failed assertion vqd_test_exclusion.\(drain_ends_without_load\|no_load_while_test_owns\)' $(PROOF)/refuse.log | sed 's/.*summary: *//'
-	@echo "PASS proof cases: the refuse copy gave a counterexample"
+	$(call proof_case,refuse,the refuse copy)
+	@! cmp -s rtl/vqd_clkrst.sv $(PROOF_RTL)/vqd_clkrst.sv || { echo "FAIL proof cases: release 3.2's reset logic is release 3.1's"; exit 1; }
+	$(call proof_case,nohold,release 3.1's reset logic)
+	@echo "PASS proof cases: the refuse copy and release 3.1's reset logic each gave a counterexample"
 
 # The surviving mutant of pipe_empty, held to the same two properties. It
 # passes only if the proof shows the mutant harmless.
