@@ -351,7 +351,7 @@ module vqd_test_exclusion (
     end
   end
 
-  // Short core reset in a March test
+  // SHORT CORE RESET IN A MARCH TEST
   // One low edge of core_rst_n while both wrappers hold the test select and
   // no other reset is under way, then high until the cover's load.
   logic       core_rst_n_q = 1'b1;
