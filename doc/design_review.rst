@@ -549,8 +549,10 @@ named below passed on the patched RTL in ``make signoff-eco2-ci`` and in
      - None needed.
      - bench run ``test=reset_core`` (sign load after a one-cycle reset in
        the March test); ``make eco2-before`` (the run fails on release
-       3.1's RTL)
-     - passes
+       3.1's RTL); ``make prove`` with every core reset after the first
+       free down to one edge, and ``make prove-cases``, in which release
+       3.1's reset logic gives a counterexample
+     - passes; the proof fails on release 3.1's reset logic as it must
    * - H13
      - Short core and cfg pulses during a codebook load and a sign load. No
        fault by reasoning: a pulse of 1 to 7 cycles applies exactly the

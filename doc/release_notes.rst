@@ -83,6 +83,9 @@ What changed from release 3.1:
   cycles; 8 or more act cycle for cycle as in release 3.1. The first reset
   after power-up and after a scan test must still be of the minimum length.
 - ``ID`` reads ``0x5644_0002`` (release 3.1: ``0x5644_0001``).
+- ``make prove`` reads release 3.2's RTL and leaves every core reset
+  after the first free down to one sampled edge; release 3.1's reset logic
+  is one of its bad inputs.
 - The 1.0 GHz part uses 24 spare cells in clusters ``spare_c57``,
   ``spare_c56`` and ``spare_c02`` and reroutes 39 nets; the grade uses 25
   in ``spare_c60``, ``spare_c59`` and ``spare_c46`` and reroutes 43.

@@ -1063,6 +1063,9 @@ its reset port rises. A two-valued sweep, on the RTL and on the final
 netlist, shows the hold idle after one reset of the minimum length from
 every start state, and, with the port held high from every start state,
 the domain out of reset within the minimum length, by the 10th edge.
+The proof that no load is pending while the March test holds the macros
+runs on release 3.2's RTL with only the first core reset of the minimum
+length and every later one free, down to a single sampled edge.
 
 ID revision
 ~~~~~~~~~~~

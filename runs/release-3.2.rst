@@ -614,6 +614,46 @@ ran on the machine. The release 3.2 lane (``signoff-eco2-ci``,
     === total: 639 s, 6 lanes of 21 threads in all
     16 passed, 0 failed
 
+Proof
+-----
+
+Until this release ``make prove`` read release 1.0's files, and it assumed
+that every core reset holds ``core_rst_n`` low for at least two sampled
+edges, since with one the wrappers could keep the test select of a March
+test cut by the reset. It now reads release 3.2's patched copy (reset hold,
+ID, wrappers with the macro clock gate and ``scan_en``), and only the first
+core reset is assumed to be of the minimum length. Every later core reset
+is free, down to one sampled edge. The properties count from the first
+reset seen at the port. ``make prove-cases`` runs a second bad input,
+release 3.1's reset logic, which must give a counterexample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Result
+   * - ``prove``, depth 30
+     - both properties proved by k-induction (induction succeeds at step 27)
+   * - ``cover``, depth 60
+     - 7 covers reached, among them a one-edge core reset while both
+       wrappers hold the test select, then a codebook load (step 43)
+   * - ``refuse`` (codebook loads taken during the test)
+     - counterexample, ``drain_ends_without_load`` at step 20
+   * - ``nohold`` (release 3.1's reset logic)
+     - counterexample, ``no_load_while_test_owns`` at step 28: a one-edge
+       core reset in the March test leaves the codebook wrapper's test
+       select set with its root gate shut, and a codebook load is taken
+   * - ``mutant`` (``~loading`` stuck at 1)
+     - counterexample, ``drain_ends_without_load`` at step 20, with the
+       load completions free; the mutant is still not shown harmless
+
+``make prove prove-cases prove-mutant`` took 54 s from an empty build
+folder. The proof does not need the first-reset assumption to pass (a
+trial without it passed as well), because its properties count only from
+two cycles of registered reset. The macros are empty in the proof, so the
+macro clock gate's own effect is not part of it, and ``cfg_rst_n``,
+``scan_en`` and ``cfg_phase`` stay free as before.
+
 Shift power
 -----------
 
