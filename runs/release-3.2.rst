@@ -702,8 +702,8 @@ Earlier layouts
 ``make final eco gates grade THREADS=8`` on a clean clone of commit 7a62fc9
 with an empty build folder took 18 minutes and rebuilt the final DEFs of
 releases 1.0, 1.1 and 2.0 and of release 3.0's grade with their recorded
-hashes (sha256 f8de5c08..., 894207e9..., 3ed861f3... and 02b1f05b...). No
-layout script or setting of those variants has changed since.
+hashes (sha256 f8de5c08..., 894207e9..., 3ed861f3... and 02b1f05b...). The
+commits after 7a62fc9 change no layout script or setting.
 
 What was not run
 ----------------
