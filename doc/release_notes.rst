@@ -66,7 +66,7 @@ parts' figures beside release 3.1's.
      - eco2-1 and eco2_1100-1, with ``--record`` (recorded in 71f1712),
        and eco2-2 and eco2_1100-2 with ``--release``
    * - Release run
-     - not yet made
+     - release-3.2, commit dcc357f (tag v3.2), 3 hours 20 minutes
    * - Configurations
      - ``signoff/gurkha_vqd-eco2.toml``, ``signoff/gurkha_vqd-1100-eco2.toml``
    * - Make targets

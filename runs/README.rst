@@ -519,6 +519,18 @@ parts (``gurkha_vqd-eco2``, ``gurkha_vqd-1100-eco2``).
      - 0
      - 9823.1
      - `release-3.2.rst`_
+   * - release-3.2
+     - dcc357f
+     - release 3.1's and 3.2's layouts of both parts from an empty build,
+       release sign-off of release 3.2's parts and every own check: SIGNOFF
+       PASS, 30 checks each, record 21 of 21; the grade's figures
+     - 8.2
+     - 0.0
+     - 13.9
+     - not read
+     - 0
+     - 9823.1
+     - `release-3.2.rst`_
    * - spare-4
      - 9133881
      - release 3.1's 1.0 GHz part again, ``signoff run --release`` on the

@@ -696,6 +696,74 @@ shift-power-case`` reads the same dump one scope above the slice, where it
 annotates no pin, and the run fails (``FAIL power: the activity annotation
 report could not be read``).
 
+Release run
+-----------
+
+Run release-3.2 is the release run of commit dcc357f (tag v3.2): ``make
+signoff SIGNOFF_OPTIONS=--release THREADS=8``, one command, on a clean clone
+with an empty build folder, from 06:05 to 09:25 (3 hours 20 minutes, its largest
+process 8.5 GB), with other runs of at most 8 threads on the machine beside it. It
+built release 3.0's floorplans, both parts of release 3.1 and both parts of
+release 3.2, signed off each part of release 3.2 as a release, ran every
+own check on it, wrote both parts' views and compared views and masks with
+release 3.1, timed the new paths and proved each ECO'd netlist equal to the
+patched RTL. The make exit status was 0, with 120 PASS lines and no FAIL
+line in its log.
+
+::
+
+    SIGNOFF PASS gurkha_vqd-eco2: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    SIGNOFF PASS gurkha_vqd-1100-eco2: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    PASS  record       21 of 21 items passed, 0 s
+    PASS views: release 3.2's LEFs equal release 3.1's byte for byte
+    PASS masks: only metal and via layers differ: M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+    PASS proof: no load pending while the memory test holds the macros, 7 covers reached
+
+The lock check is not applicable in a clone outside the project's folder,
+as in release 3.1's release run; it passed in runs eco2-2 and eco2_1100-2.
+Both passed the record (21 of 21 items), so every recorded figure came out
+within its tolerance, and the final DEFs are those of the record: release
+3.1's f1558b57... and 2ade43bb..., release 3.2's 5582d2ac... and
+1864b0f6....
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release-3.2)
+     - 1.0 GHz part
+     - Grade
+   * - Setup at SS, func
+     - +17.1 ps
+     - +8.2 ps
+   * - Hold at FF, func
+     - +14.5 ps
+     - +13.9 ps
+   * - Views in a top, func SS setup and FF hold
+     - +35.7, +18.9 ps
+     - +24.4, +18.1 ps
+   * - New paths at 909 ps SS, extracted
+     - -31.5 ps (held to 1,000 ps: +59.5 ps)
+     - +39.9 ps
+
+Earlier releases' targets
+-------------------------
+
+Release 3.1's whole target, ``make signoff-3.1 THREADS=4``, ran once in the
+working build, started on commit e08935d (the commits made while it ran
+changed release 3.2's checks only). Both configurations gave SIGNOFF PASS
+with 31 checks (lock included) and the record's 21 figures equal, and every
+own check passed (102 PASS lines, no FAIL), spare check and picture
+included. Release 3.0's grade, ``make signoff-1100 THREADS=4``, ran on
+commit 7658b7e in the clean build described below and gave SIGNOFF PASS
+with 30 checks, record 21 of 21, and every own check passed, the proof on
+release 3.2's RTL among them (53 PASS lines, no FAIL).
+
+::
+
+    SIGNOFF PASS gurkha_vqd-spare: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS gurkha_vqd-1100-spare: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS gurkha_vqd-1100: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
 Earlier layouts
 ---------------
 
@@ -708,16 +776,9 @@ commits after 7a62fc9 change no layout script or setting.
 What was not run
 ----------------
 
-- The release run of release 3.2, one ``make signoff
-  SIGNOFF_OPTIONS=--release`` from an empty build on a clean clone of the
-  release commit, has not been made.
-- Release 3.1's configurations ran again with ``--release`` on its
-  layouts as make rebuilds them (runs spare-4 and spare1100-4, commit
-  9133881): SIGNOFF PASS with 31 checks each and the record's 21 figures
-  equal. The whole target ``make signoff-3.1`` (its views and own checks as
-  well), ``make views-3.1`` and the sign-off targets of releases 1.0 to 3.0
-  were not run after ``make signoff`` and ``make views`` moved to release
-  3.2 (release 3.1's part views no longer draw ECO 1's picture).
+- ``make signoff-1.0`` and ``make signoff-1.1``, whose recipes and
+  configurations have not changed since release 3.1's release run, were
+  not run again.
 - Short resets from every start state rest on a scratch sweep, not a
   committed check; the committed sweep starts short pulses from idle. The
   bench drives no reset during a sign load, no short reset during a
