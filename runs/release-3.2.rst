@@ -603,7 +603,10 @@ CI
 
 A dry run of ``.ci/run`` on a clean clone of commit 71f1712 passed its 16
 steps in 639 s (10.7 minutes) in six lanes of 21 threads, while nothing else
-ran on the machine. The release 3.2 lane (``signoff-eco2-ci``,
+ran on the machine. Once the proof read release 3.2's RTL, a dry run on a
+clean clone of commit c31075a passed the same 16 steps in 547 s, with
+``make views-3.1`` running beside it (``prove`` 28 s, ``prove-cases``
+13 s). The release 3.2 lane (``signoff-eco2-ci``,
 ``eco2-before``, ``eco2-mutants``) took 574, 31 and 28 s on three threads.
 
 ::
@@ -756,13 +759,19 @@ own check passed (102 PASS lines, no FAIL), spare check and picture
 included. Release 3.0's grade, ``make signoff-1100 THREADS=4``, ran on
 commit 7658b7e in the clean build described below and gave SIGNOFF PASS
 with 30 checks, record 21 of 21, and every own check passed, the proof on
-release 3.2's RTL among them (53 PASS lines, no FAIL).
+release 3.2's RTL among them (53 PASS lines, no FAIL). Release 2.0's
+target, ``make signoff-2.0 THREADS=4``, ran on commit 7658b7e in the
+working build: SIGNOFF PASS with 31 checks, record 21 of 21, every own
+check passed (50 PASS lines, no FAIL). ``make views-3.1`` then wrote
+release 3.0's and 3.1's views again and found the four abstracts' 802 pins,
+835 shapes and outline the same.
 
 ::
 
     SIGNOFF PASS gurkha_vqd-spare: 31 passed; not applicable: antenna, rebuilt, levels
     SIGNOFF PASS gurkha_vqd-1100-spare: 31 passed; not applicable: antenna, rebuilt, levels
     SIGNOFF PASS gurkha_vqd-1100: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    SIGNOFF PASS gurkha_vqd-gates: 31 passed; not applicable: antenna, rebuilt, levels
 
 Earlier layouts
 ---------------
