@@ -215,7 +215,9 @@ Clocks and timing budgets
    * - ``cfg_phase``
      - high in every core_clk cycle that begins with a rising edge of the
        top's cfg_clk (500 MHz, or 550 MHz for the grade), from a register at
-       the divider, 500 ps budget
+       the divider, 500 ps budget. It must toggle, with ``core_clk``
+       running, through every reset of either domain, so the divider must
+       not be held in reset with the slices
    * - code stream
      - 450 ps of core_clk each way on the west edge
    * - weight output
@@ -224,8 +226,12 @@ Clocks and timing budgets
      - 1,100 ps of cfg_clk each way on the south edge
    * - resets, ``bist_run``
      - asynchronous; held low for the minimum lengths of the interface
-       note at power-up and after a scan test. From release 3.2 a shorter
-       reset after that is held to its minimum length inside the block
+       note at power-up and after a scan test (the cfg minimum counts
+       cfg_clk edges, 16 core_clk cycles only while ``cfg_phase``
+       toggles). From release 3.2 a shorter reset after that is held to
+       its minimum length inside the block. ``bist_run`` high for at least
+       2 core_clk cycles and low for at least 2 before the next start; an
+       edge during a core reset is ignored
 
 The Liberty views time every port against the block's clock at its
 reference register, as the hand-off views section below gives. The budgets
@@ -253,7 +259,8 @@ Software sequence
 -----------------
 
 1. Release ``cfg_rst_n`` and ``core_rst_n`` (either order), after their
-   minimum lengths.
+   minimum lengths, with ``core_clk`` running and ``cfg_phase`` toggling
+   throughout.
 2. Load the codebooks through the codebook window and the sign words of set 0
    through the sign window.
 3. Write ``DESC_MODE``, ``DESC_SCALE`` and ``DESC_ROWLEN`` of set 0 and arm

@@ -31,7 +31,7 @@ Clocks and resets
      - in
      - High in each core_clk cycle that begins with a rising edge of the
        accelerator's cfg_clk, core_clk divided by two (500 or 550 MHz). It must toggle every cycle while the
-       block is in use.
+       block is in use and through every reset of either domain.
    * - ``core_rst_n``
      - in
      - Core reset, active low, asynchronous at the port.
@@ -43,6 +43,10 @@ The block makes its own cfg_clk from core_clk with a clock gate enabled by the
 registered ``cfg_phase``. The control port is sampled on its rising edges,
 which fall on the same core_clk edges as those of the accelerator's cfg_clk.
 The control port's inputs and outputs are therefore timed against cfg_clk.
+The cfg domain, its reset synchronizer and its reset hold run only on these
+edges, so ``core_clk`` must run and ``cfg_phase`` must toggle through every
+reset of either domain: with ``cfg_phase`` held low, a cfg reset has no
+effect.
 
 Code stream
 -----------
@@ -114,7 +118,9 @@ Each output beat holds 32 consecutive columns of one row: the first or the
 second half of a 64-column block. Beats leave in the order their codes
 arrived. Once ``out_valid`` is high it stays high, with ``out_data`` and
 ``out_last`` unchanged, until the beat is taken. While ``out_valid`` is low,
-``out_data`` and ``out_last`` keep the values of the last beat offered.
+``out_data`` and ``out_last`` keep the values of the last beat offered,
+except that a core reset clears ``out_last`` and leaves ``out_data``
+undefined until the next beat.
 
 A single-stage beat gives two output beats, a two-stage beat one. The output
 beat that ends the tensor's last block carries ``out_last``.
@@ -164,6 +170,8 @@ Register map
 
 Fields not listed read 0 and ignore writes. "Core" marks a register that lives
 in the core domain: during a core reset an access to it completes with SLVERR.
+A read of a core register returns the value that the register holds in the
+core_clk cycle that ends at the edge at which ``s_axil_rvalid`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +206,9 @@ in the core domain: during a core reset an access to it completes with SLVERR.
      - RW
      - core
      - Write [0] ``START``. Read [0] ``BUSY``, [1] ``DONE``, [2] ``PASS``,
-       [27:16] ``FAIL``, one bit per macro (order below)
+       [27:16] ``FAIL``, one bit per macro (order below). ``BUSY`` is 1
+       from the start, through the drain before the March test, until
+       ``DONE`` rises.
    * - 0x0100 + 0x10 n
      - ``DESC_MODE`` (set n)
      - RW
@@ -216,7 +226,9 @@ in the core domain: during a core reset an access to it completes with SLVERR.
      - RW
      - cfg
      - [7:0] ``ROWLEN``, the row length in 64-column blocks, 1 to 128.
-       A write of 0 or of more than 128 is refused with SLVERR.
+       A write whose [7:0] is 0 or more than 128 is refused with SLVERR;
+       bits [31:8] are ignored (``0x105`` is taken as 5, ``0x100`` is
+       refused).
    * - 0x010C + 0x10 n
      - ``DESC_ARM`` (set n)
      - RW
@@ -260,11 +272,15 @@ in the core domain: during a core reset an access to it completes with SLVERR.
      - Address bit [10] is the set, [9:3] the block within the row and [2]
        the half: a write with [2] = 0 holds the low 32 signs, and a write
        with [2] = 1 writes them together with the high 32 to the memory.
+       One low half is held for all addresses, and a high half writes it
+       into the word that the high half's own address names.
 
 Reads of the two load windows and of ``CONTROL``, and writes to read-only
 registers, are refused with SLVERR. Every other address is decoded as DECERR,
 which takes precedence over a refused ``s_axil_wstrb``. Writing 0 to
-``DESC_ARM[0]`` or ``BIST[0]`` does nothing and responds OKAY. The ``DESC_*``
+``DESC_ARM[0]`` or ``BIST[0]`` does nothing and responds OKAY in any state,
+during BIST and for a set in use too; during a core reset it completes with
+SLVERR, as every core access does. The ``DESC_*``
 registers reset to 0, and arming a set whose ``ROWLEN`` is 0 is refused with
 SLVERR. The low half written to the sign window is refused on the same rules
 as a sign load, and is held only when it responds OKAY.
@@ -273,7 +289,9 @@ Arming copies the set's ``DESC_MODE``, ``DESC_SCALE`` and ``DESC_ROWLEN`` into
 core-domain shadow registers. From then on the set decodes with the copied
 values, whatever later happens to the ``DESC_*`` registers or to the cfg
 domain. The counters count in the core domain and wrap at 2^32. They read the
-values of the last ``SNAPSHOT``, and 0 after a core reset.
+values of the last ``SNAPSHOT``, and 0 after a core reset. A ``SNAPSHOT`` is
+taken at the core_clk edge at which its write's ``s_axil_bvalid`` rises and
+holds the port events of the edges up to two before that edge.
 
 A set has three states. It is free after a core reset, armed from a
 successful ``DESC_ARM`` write until its tensor's first beat is accepted, and
@@ -288,7 +306,7 @@ Conflicts between requests
 
    * - Requests that meet
      - Outcome
-   * - ``DESC_ARM`` of a set that is in use
+   * - ``DESC_ARM[0]`` = 1 for a set that is in use
      - SLVERR, no effect.
    * - Write of ``DESC_*`` of a set that is in use
      - Takes effect in the cfg registers only. The armed copy is not
@@ -318,7 +336,7 @@ Conflicts between requests
        block boundary (a two-stage block that has its first beat still takes
        its second), and the March test begins once every accepted beat has
        left the output. Loads
-       and ``DESC_ARM`` writes during BIST are refused with SLVERR. When the
+       and ``DESC_ARM[0]`` = 1 writes during BIST are refused with SLVERR. When the
        test ends both sets are free, ``SET_PTR`` is unchanged, and every
        codebook and sign memory word is 0, so codebooks and signs must be
        loaded again.
@@ -370,7 +388,7 @@ domain only. Neither reset clears the contents of the twelve memories.
        is cleared by the reset, but a load whose memory write was already
        issued may have written its word.
    * - ``cfg_rst_n``
-     - 8 cfg_clk cycles (16 core_clk cycles)
+     - 8 cfg_clk edges (16 core_clk cycles while ``cfg_phase`` toggles)
      - the AXI4-Lite slave, the ``DESC_*`` registers and the low half held
        by the sign window. A core-domain operation that was waiting for its
        memory (a load) is cancelled, and its response is not given. A load
@@ -378,7 +396,8 @@ domain only. Neither reset clears the contents of the twelve memories.
        completion is dropped.
      - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
        ``s_axil_bvalid`` and ``s_axil_rvalid`` 0; ``s_axil_bresp``,
-       ``s_axil_rresp`` and ``s_axil_rdata`` read 0 until the next response
+       ``s_axil_rresp`` and ``s_axil_rdata`` read 0 from one cfg_clk edge
+       after the readies and valids are cleared until the next response
 
 A port's ready and valid outputs go low in the first cycle of the reset and
 rise again one cycle after the logic behind them leaves reset, so no transfer
@@ -389,7 +408,9 @@ low, the outputs are cleared at edge 3, so no transfer completes at edge 4
 or later. Counted from the first edge at which the reset input is seen high
 again, they stay low through edge 4, so the earliest transfer after a reset
 completes at edge 5. A transfer that completes at edges 1 to 3 of a reset is
-discarded by it. Within the minimum
+discarded by it; on the control port a response at edges 1 to 3 can still
+reach the master, and the access it answers may or may not have taken
+effect. Within the minimum
 length this covers the two synchronizer stages, the reset tree, one cycle for
 the clock gates to open and the pipeline flush. The first access after a reset
 ends is served normally.
@@ -401,7 +422,9 @@ seen low at 1 to 7 edges acts as one seen high again at edge 9: the outputs
 stay low through edge 12 and the earliest transfer completes at edge 13. A
 reset seen low at 8 edges or more acts cycle for cycle as in release 3.1.
 A second low level while the domain is held ends the reset at the later of
-these and the counts that its own end gives. The two domains hold
+these and the counts that its own end gives. A low level first seen at edge
+9 still continues the reset, which then ends at edge 10 at the earliest; one
+first seen at edge 10 or later starts a new hold. The two domains hold
 independently. A low level of ``cfg_rst_n`` that no cfg_clk edge samples
 (one core_clk cycle between two cfg_clk edges) has no effect.
 
@@ -438,8 +461,11 @@ Test pins
        The scan flops have only an inverting output, so the chains invert.
    * - ``bist_run``
      - in
-     - Asynchronous. A rising edge starts the March test, as ``BIST.START``
-       does.
+     - Asynchronous, sampled at core_clk edges. A rising edge starts the
+       March test, as ``BIST.START`` does. It must be high for at least 2
+       core_clk cycles, and low for at least 2 before the next start. An
+       edge seen while the core domain is in reset is ignored, so
+       ``bist_run`` held high through a core reset starts no test.
    * - ``bist_done``
      - out
      - High from the end of a test until the next start or a core reset.

@@ -252,7 +252,9 @@ indices a beat often puts two or more reads on one bank. The per-bank queues
 of 8 requests absorb these bursts, and the window, which holds whole beats
 from dispatch to in-order retire, sets the sustained rate. A queueing model
 with the dispatch-to-retire delay of the latency table gives about 23 weights
-a cycle for a 6-beat window, 24.7 for 7, 26 for 8, 28 for 10 and 29 for 12.
+a cycle for a 6-beat window and 24.7 for 7. With uniformly random indices the
+RTL sustains 26.14 weights a cycle at 8 beats, 27.08 at 10 and 27.25 at 12
+(the table in Size and outline).
 The window depth is the parameter ``REORDER_BEATS``, planned at 8 and allowed
 from 8 to 12. The gather rules, as model-checked, are in the gather rules
 note.
@@ -971,11 +973,13 @@ seen low.
   counts hold unchanged.
 - A second low level while the hold runs does not start it again. The
   domain leaves reset at the later of edge 9 and the first edge after the
-  last low one. A low level that starts after the domain has left reset
-  is a new reset.
+  last low one. A low level first seen at edge 9 continues the reset, which
+  then ends at edge 10 at the earliest. A low level first seen at edge 10 or
+  later is a new reset and starts a new hold.
 - The two domains hold independently, so both resets together, or
   overlapping, act as each alone. A short cfg reset holds for 8 cfg_clk
-  cycles, 16 core_clk cycles, in either cfg_clk phase.
+  cycles, 16 core_clk cycles while ``cfg_phase`` toggles, in either cfg_clk
+  phase.
 
 The hold logic
 ~~~~~~~~~~~~~~
