@@ -296,7 +296,9 @@ holds the port events of the edges up to two before that edge.
 A set has three states. It is free after a core reset, armed from a
 successful ``DESC_ARM`` write until its tensor's first beat is accepted, and
 active from then until the output beat with ``out_last`` of that tensor is
-taken. "In use" means armed or active.
+taken. "In use" means armed or active. A set becomes active, and becomes
+free, at the core_clk edge after the transfer that changes its state, and
+``FRAME_ERR`` is set at the edge after the beat that causes it.
 
 Conflicts between requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
